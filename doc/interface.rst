@@ -69,11 +69,11 @@ Every input is sampled on the rising edge of its clock and every output changes 
    * - ``downlink_out_data[79:0]``
      - out
      - core
-     - ``downlink_in_data`` three cycles later
+     - ``downlink_in_data`` after three register stages
    * - ``downlink_out_valid``
      - out
      - core
-     - ``downlink_in_valid`` three cycles later
+     - ``downlink_in_valid`` after three register stages
    * - ``cfg_in_data[7:0]``
      - in
      - sc

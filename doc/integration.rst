@@ -1,0 +1,179 @@
+Foix-ELX integration notes
+==========================
+
+Foix-ELX is a hard block placed between the I/O cells of the 32 uplink e-links and the FEC encoder. It maps the uplink payload into one 32-bit word per ``clk_core`` cycle for the FEC encoder and carries the downlink deframer's 80-bit frame bus from its west edge to its east edge in three register stages. Its tables are loaded and read back over the configuration byte stream from the slow-control block. The ports, packets and registers are specified in the Foix-ELX interface.
+
+We deliver two revisions, the base and a second revision with two ECOs. Both have the same outline, pins and power pins.
+
+Outline and pins
+----------------
+
+The block is a rectangle of about 1.6:1 with its long side west to east. The outline is fixed at RTL freeze. Its size and the pin coordinates come from the floorplan run and are given in the LEF view. Pins are on Metal2 on the north and south edges and on Metal3 on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - edge
+     - pins
+     - order
+   * - south
+     - ``ingress_data[127:0]``, ``ingress_valid[31:0]``
+     - port 0 at the west end to port 31 at the east end, each port's valid followed by its four data bits, under the east part of the block
+   * - south
+     - ``clk_core``, ``rst_core_n``
+     - below the middle of the block, west of the ingress run
+   * - east
+     - ``egress_data[31:0]``, ``egress_valid``, ``egress_sof``, ``egress_frame[1:0]``
+     - middle of the part below the north-east macros
+   * - east
+     - ``downlink_out_data[79:0]``, ``downlink_out_valid``
+     - lower part, in the same order as the inputs on the west edge
+   * - west
+     - ``downlink_in_data[79:0]``, ``downlink_in_valid``
+     - lower part
+   * - west
+     - ``cfg_in_*``, ``cfg_out_*``, ``clk_sc``, ``rst_sc_n``
+     - lower part, above the downlink inputs
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - above the middle of the block
+
+The pin order file gives the exact sequence on every edge. The downlink bus enters and leaves at the same height, so the chip can route it straight across.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - clock
+     - functional
+     - scan shift
+     - note
+   * - ``clk_core``
+     - 140 MHz (7.142 ns)
+     - 25 MHz (40 ns)
+     - ingress, egress, downlink, tables
+   * - ``clk_sc``
+     - 40 MHz (25 ns)
+     - 25 MHz (40 ns)
+     - configuration stream, asynchronous to ``clk_core``
+
+The block is timed with a setup uncertainty of 3% of each period and a hold uncertainty of 50 ps. The two clocks need no phase relation, since the configuration path crosses between them through asynchronous FIFOs. The clock insertion delay to the port registers is in the Liberty view.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_sc_n`` are active low and may be asserted and released asynchronously. The block releases them synchronously inside. Each reset must stay low for at least 8 ``clk_sc`` cycles (200 ns) with both clocks running.
+
+- ``rst_core_n`` clears the table controller, the group modes, the frame counter, the egress and the downlink valids. The tables are kept. ``egress_valid`` then stays low until the first frame after the next commit.
+- ``rst_sc_n`` clears only the configuration path. Traffic on egress and downlink continues with the same tables and mapping.
+- Either reset drops the configuration packet and answer in flight. ``cfg_in_ready`` is low during the reset and rises within 4 ``clk_sc`` cycles after both resets are high.
+
+``test_mode`` bypasses the reset synchronizers, so that the reset pins act directly in test. It and ``scan_en`` must be low in functional operation.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 1.2 V (1.08 V at the slow corner). Its grid is on Metal5 and TopMetal1. The block's power pins are its TopMetal1 straps, which run north to south over the whole block, and their positions are in the LEF view.
+
+- The chip feeds them from its own TopMetal2 straps, which run west to east across the block and connect to our TopMetal1 straps of the same net where they cross.
+- Our IR analysis assumes chip TopMetal2 straps of each net every 150 um over the block. A wider pitch must be checked with us.
+- The block draws nothing on TopMetal2. TopMetal2 over the block belongs to the chip.
+- The static drop inside the block stays within 3% of the supply on each rail, measured from those crossings. The drop on the chip's own straps comes on top of it and belongs to the chip's share.
+
+The SRAM reads take about 27 mW (an estimate from the kit's typical SRAM model). The total power of the block will be given from the workload run.
+
+Port timing
+-----------
+
+The block is closed against the outside delays below at the slow corner, with a ``sg13g2_buf_4`` driving every input and 10 fF on every output. The budgets count from the mean clock arrival at the port registers, and the minimum outside delay is 0 ns on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - ports
+     - clock
+     - outside delay
+     - left inside
+     - neighbour
+   * - ``ingress_*``
+     - ``clk_core``
+     - input 3.6 ns
+     - 3.33 ns
+     - e-link I/O cells
+   * - ``egress_*``
+     - ``clk_core``
+     - output 2.9 ns
+     - 4.03 ns
+     - FEC encoder
+   * - ``downlink_in_*``
+     - ``clk_core``
+     - input 3.2 ns
+     - 3.73 ns
+     - downlink deframer
+   * - ``downlink_out_*``
+     - ``clk_core``
+     - output 3.2 ns
+     - 3.73 ns
+     - downlink neighbour to the east
+   * - ``cfg_*``
+     - ``clk_sc``
+     - 10 ns in and out
+     - 14.25 ns
+     - slow-control block
+
+The time left inside is the period less the outside delay and the setup uncertainty. No input reaches an output without passing a register.
+
+Scan
+----
+
+Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 are on ``clk_core`` and chain 7 is on ``clk_sc``, and both clocks shift at 25 MHz from their own pins. ``scan_en`` selects shift and ``test_mode`` must be high during test. The SRAMs are not in the chains and their BIST pins are tied off inside.
+
+Configuration host
+------------------
+
+Every packet gets exactly one answer. A host that misses an answer, or gets the answer ``0x0D``, or knows that a reset occurred, should do the following:
+
+- Send a register read of ``STATUS`` (0x00). If a reset occurred and no packet has been answered since, this first packet is discarded and answered ``0x0D``, so send it again.
+- Bit 0 tells that a reset reached the configuration path. It is cleared by that read.
+- While bit 6 (commit pending) is set, read again until it clears.
+- Bits 2 and 5:3 give the active set and mapping. Compare them with what was last committed to learn whether a commit whose answer was lost took effect, and do not send that commit again if it did.
+- If bit 7 (egress running) is low, the core was reset or nothing has been committed since power-up. Set A is then active and set B is standby, and ``MODE_NEXT_LO`` and ``MODE_NEXT_HI`` are back to 0. Write the wanted mapping into the standby set in full, write the modes, and commit.
+
+Revisions
+---------
+
+The base revision ships without the two changes below. The second revision contains both, applied as ECOs on the routed base database, with the same outline, pins and power pins.
+
+- The swap rule. A commit is taken only at a frame boundary where bits 1:0 of the new frame's number are zero, so the first frame mapped by the new set has ``egress_frame`` equal to 0. A commit and its answer can then wait up to three more frames.
+- Table error flags. Register ``0x06`` (``ERRORS``) holds a sticky double-error flag for each set and register ``0x07`` (``CORRECTED``) a saturating 8-bit count of table reads with a corrected error. Only reads of words sent with ``egress_valid`` high count. Reading a register clears it. In the base revision both addresses answer with code 3.
+
+Hand-off views
+--------------
+
+Each revision is delivered with these views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - view
+     - contents
+   * - GDS
+     - the layout, with nothing drawn on TopMetal2
+   * - LEF
+     - abstract with the outline, signal pins, TopMetal1 power pins and obstructions on Metal1 to TopMetal1
+   * - Liberty
+     - timing of the block's ports at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, in functional mode
+   * - netlist
+     - gate-level Verilog with scan inserted
+   * - SPEF
+     - parasitics of the routed block at each extraction corner
+   * - SDC
+     - constraints of the functional and scan shift modes
+   * - pin order
+     - edge, layer and order of every pin

@@ -1,0 +1,380 @@
+Foix-ELX plan
+=============
+
+Foix-ELX is the uplink e-link port group crossbar of the link concentrator. It sits between the I/O cells of the 32 uplink e-links and the FEC encoder, and it is built as one flat block, ``foix_elx``, on IHP SG13G2.
+
+The 32 ports form eight groups of four. A group carries 560 Mb/s as one port at 560, two at 280 or four at 140 Mb/s, so at 140 MHz every group delivers exactly four bits per core cycle. We pack each group into its own field of a frame, map every egress bit from any bit of that frame through tables held in SRAM, and send one 32-bit word per cycle to the FEC encoder. The tables are loaded and read back in-band over a byte stream from the slow-control block. The downlink deframer's 80-bit frame bus also crosses the block from west to east in three register stages.
+
+The ports, packet formats and registers are specified in the Foix-ELX interface and are not repeated here.
+
+Data flow
+---------
+
+- The ingress register samples ``ingress_data`` and ``ingress_valid`` in every cycle. The gearbox packs the four lanes of each group by the group's mode and writes one nibble per group into the fill bank.
+- The staging registers are two banks of ``32*SLOTS`` bits. One bank fills while the crossbar reads the other, and they swap at every frame boundary.
+- The active table set is read one word per cycle. The word is corrected and registered as 32 selects of eight bits.
+- Each of the 32 output selectors picks one staging bit with its select, and the egress register sends the word.
+- Configuration packets cross from ``clk_sc`` in an asynchronous FIFO, are executed on ``clk_core`` against the standby table set and the registers, and are answered through a second FIFO.
+- The downlink bus passes through three registers and shares no logic with the uplink path.
+
+Frame and sizing
+----------------
+
+A frame has ``SLOTS`` slots of one cycle each. Group ``g`` owns ``4*SLOTS`` bits of the ``32*SLOTS``-bit frame and writes one nibble in each slot. The egress sends ``SLOTS`` words per frame, so the payload rate is 32 bits per cycle for any ``SLOTS``. Selects are eight bits wide, and a select at or above ``32*SLOTS`` gives a zero bit. The workload run measures the rate and reports it as ``payload_bits_per_cycle``, which must be 32.
+
+``SLOTS`` is 6, 7 or 8 and defaults to 8, which gives a 256-bit frame. It is the only sizing parameter, and lowering it only removes cells (staging bits and crossbar inputs). We keep 8 unless the first synthesis at 8 counts more than 30,000 cells. No logic is added to reach a size.
+
+Our estimate at ``SLOTS`` = 8 is about 20,000 logic cells, about 11,000 of them in the crossbar. Tie cells for the SRAM BIST pins, fan-out buffers, hold cells and the clock tree bring it to about 26,000.
+
+.. note::
+
+   Planned size. The planned size carried in the sign-off limits is the cell count of the first synthesis run at ``SLOTS`` = 8, as recorded in the run records. That count replaces the estimate above, and the floorplan figures below are then derived again from it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 66 16
+
+   * - unit
+     - contents
+     - flops (est.)
+   * - ``gearbox``
+     - ingress register, nibble packing for eight groups
+     - 160
+   * - ``staging``
+     - two banks of ``32*SLOTS`` bits, fill and read alternating every frame
+     - 512
+   * - ``xbar``
+     - 32 output selectors as a two-level multiplexer tree, egress register
+     - 36
+   * - ``table_set`` (two)
+     - five ``sram_64x64`` wrappers, address and enable registers, read capture registers, byte read-back multiplexer
+     - 350 each
+   * - ``table_ecc``
+     - set multiplexer, eight (40,32) decoders, select registers
+     - 256
+   * - ``frame_ctrl``
+     - three controller copies, voters, triplicated delay flops for the set select and mapping
+     - 110
+   * - ``cfg``
+     - two 8-entry asynchronous FIFOs of a byte and a last flag, parser, registers, table write with check byte encoder, read-back, answer serializer
+     - 350
+   * - ``downlink_pipe``
+     - three stages of 80 data bits and a valid
+     - 243
+   * - wrappers
+     - ``sram_64x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     -
+
+That is about 2,370 flops, about 100 of them on ``clk_sc`` (the write side of the inbound FIFO and the read side of the outbound FIFO).
+
+Pipeline
+--------
+
+The pipeline is the same for every mapping. Edges are counted from edge 0, the edge at which the ingress register samples the last slot of frame F.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - edge
+     - frame path
+     - table path
+   * - ``1-SLOTS``
+     - slot 0 of F sampled, a pending commit is taken
+     -
+   * - -2
+     -
+     - address ``{mapping, 0}`` and set select registered
+   * - -1
+     -
+     - the macros of the set sample the address
+   * - 0
+     - last slot of F sampled
+     - capture registers take ``A_DOUT``
+   * - 1
+     - last slot written to the fill bank, banks swap
+     - corrected selects of word 0 in the select register
+   * - 2
+     - egress register holds word 0 of F
+     -
+   * - ``2+w``
+     - egress register holds word ``w`` of F
+     - (word ``w`` was addressed at ``w-2``)
+
+The first egress word of F therefore leaves two cycles after its last ingress cycle, against the specification's bound of five cycles. The table read runs ahead of the frame path and reads one new word in every cycle. The crossbar path, from the staging and select registers to the egress register, is one cycle and stays so.
+
+The crossbar is written as two levels so that placement can follow it. The first level picks one bit from a block of 16 staging bits with select bits 3:0 and is placed with its block. The second level picks one of the 16 block results with select bits 7:4 and sits next to the egress register. Each staging bit then drives 32 loads inside its own block, and each low select bit drives one input in each of the 16 blocks. The split is a starting point and trial placement decides it.
+
+Tables and error correction
+---------------------------
+
+Each table set has five ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macros. Data macro ``m`` holds the selects of egress bits ``8m`` to ``8m+7`` and the fifth holds eight check bytes, one per 32 select bits, with a (40,32) Hsiao SEC-DED code. The word address is ``{mapping[2:0], slot[2:0]}``, so a set stores eight mappings. The word layout, the code and the decode outcomes are given in the Foix-ELX interface, sections Tables and Error correction.
+
+- The active set is read in every cycle and corrected on read. Only its 64 set-multiplexer outputs leave each channel.
+- The standby set serves configuration only. A table write writes the data word whole and its two check bytes (through the byte mask of the check macro) in the same cycle, so no read-modify-write exists. A raw write skips the check update and lets the testbench inject single and double errors.
+- Read-back has its own path because the set multiplexer must carry the active set in every cycle. A byte multiplexer on the standby capture registers of each channel feeds an 8-bit read-back bus to ``cfg``.
+- The standby capture registers load only on a configuration read, behind their own clock gate, so a read-back word stays in place until its answer has been sent.
+- Each decoder is its own module under ``keep_hierarchy``, with its syndrome as an output port, so that the second ECO can reach the eight syndromes.
+- ``A_DLY`` is tied high, the BIST pins are tied off and ``A_BIST_EN`` is low.
+
+The registers that drive the SRAM inputs have no asynchronous reset, and the write and memory enables are cleared synchronously. A reset therefore never changes a macro input inside its setup or hold window.
+
+Configuration path
+------------------
+
+The inbound FIFO is written on ``clk_sc`` and read on ``clk_core``, and the outbound FIFO the other way round. Each holds eight entries of a byte and a last flag and passes Gray-coded pointers through ``sync_2ff``. The parser and everything behind it run on ``clk_core``.
+
+- The parser handles one packet at a time and judges it at its last byte. It starts the next packet only after the last byte of the previous answer is in the outbound FIFO.
+- A table write collects its eight data bytes, the encoder computes the two check bytes, and the write registers drive data macro ``m`` and the check macro of the standby set in one cycle.
+- A read-back does one read of the standby macro and returns the captured word a byte at a time over the read-back bus.
+- Configuration accesses are steered by the registered set select at the table address, never by the controller's own active-set bit.
+- The parser also starts a packet only when no commit is pending and the registered set select agrees with the voted active set. In normal operation this already holds when a commit is answered. It matters after a reset of the configuration path, which can end while a commit is still waiting for its frame boundary.
+
+Commit and swap
+---------------
+
+A commit names a mapping. The voted controller takes a pending commit at the frame boundary, the edge that samples slot 0 of the frame being filled. Every consumer sees that one event after its own fixed delay, so the group modes, the table address and set select, the ECC set multiplexer and the egress framing all change on the same frame F. A commit that reaches the controller after a boundary waits for the next one.
+
+The old set is still read for the last words of frame F-1 after the take. The set select registered beside the table address changes at edge -2 together with the address of word 0 of F, and the macros of the new set sample that address at edge -1. The parser takes no packet from the commit until that select has changed and only then answers the commit, so no configuration access can reach the set that is becoming active or the set that is still being read.
+
+Group mode changes are written as standby values and are copied into the active modes by the commit. ``egress_valid`` stays low from reset until the first frame mapped after a commit, and the egress data is zero whenever it is low.
+
+The three controller copies each hold the slot counter, the frame counter, the active set and mapping, and the pending commit with its mapping. Each copy computes its next state from the voted state.
+
+- The delay flops that carry the set select and mapping to the table address, to the ECC set multiplexer and to the bank pointer are triplicated too, and every point of use votes its own three copies. A single upset therefore cannot map part of a frame from the other set.
+- Each copy is its own module under ``keep_hierarchy``, so synthesis merges neither the registers nor their next-state logic, and the copies are placed at least 50 um apart.
+- A sticky disagreement flag (``STATUS`` bit 1) records any cycle in which one copy differs from the vote.
+
+The frame counter names the frame being filled. Its two low bits are latched beside the read-bank pointer at the bank swap and drive ``egress_frame``, so every word of a frame carries that frame's number. This is the counter that the first ECO tests.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - setup uncertainty (func)
+   * - ``clk_core``
+     - 7.142 ns (140 MHz)
+     - 40 ns (25 MHz)
+     - 0.215 ns
+   * - ``clk_sc``
+     - 25 ns (40 MHz), asynchronous to ``clk_core``
+     - 40 ns (25 MHz)
+     - 0.75 ns
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. In ``func`` mode ``scan_en`` and ``test_mode`` are low, and in ``shift`` mode both are high.
+
+The only crossing is the configuration path. The Gray pointers and the FIFO words read across are bounded with ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period (7.142 ns) and their hold checks are removed. The bound keeps the bits of a pointer within one sampling period of each other. The reset inputs are asynchronous inputs and get the same kind of bound.
+
+Both resets are active low. Their effects are given in the Foix-ELX interface, section Resets, and are built as follows:
+
+- ``rst_core_n`` goes through a ``reset_sync`` on ``clk_core``, asserted asynchronously and released synchronously. It clears the gearbox, the staging banks, the egress register and the downlink valid flops.
+- ``rst_core_n`` is also sampled by a ``sync_2ff`` that has no reset of its own, and its output is a synchronous clear of the controller copies and their delay flops, the active and standby modes and the frame counter. These drive the table address and enables, so their clear must not land near a macro's sampling edge. The tables are kept.
+- ``rst_sc_n`` alone clears only the configuration path. The controller, the modes, the tables and the traffic on egress and downlink are kept, and a commit already taken by the controller still completes while its answer is dropped.
+- The configuration path is reset while either input is low. On ``clk_sc`` that combined reset goes through its own ``reset_sync`` and clears the ``clk_sc`` side of both FIFOs at once, ``cfg_in_ready`` and ``cfg_out_valid`` included.
+- On ``clk_core`` the combined reset is sampled by a ``sync_2ff`` that has no reset of its own. Its output is a synchronous clear of the core side of both FIFOs, the parser, the table-write registers and the commit request, and it sets reset seen (``STATUS`` bit 0). Because the clear is synchronous, a table write or commit being issued either completes whole or never starts.
+- The write pointer of the inbound FIFO passes a third register stage on ``clk_core``, so a pointer change caused by a reset on ``clk_sc`` reaches the parser no earlier than its clear. Without it the core side could see the pointer jump back before the clear and read stale entries, one of which could carry a last flag and complete an old packet.
+- With ``test_mode`` high both synchronous clears are taken directly from the reset pins.
+- After any reset the parser discards bytes up to and including the next ``cfg_in_last`` and answers them with one byte of ``0x0D``.
+
+The minimum reset length is eight ``clk_sc`` cycles (200 ns) with both clocks running. Both sides are clear and their pointers have crossed within about 100 ns (three ``clk_core`` cycles for the synchronized clear and three ``clk_sc`` cycles to pass the cleared core pointers across), so 200 ns leaves margin. ``cfg_in_ready`` rises within four ``clk_sc`` cycles after both resets are high.
+
+Floorplan
+---------
+
+We start from 45% utilization, counting standard cells and macros over the core. With the estimate above the cells take about 340,000 um² (about 2,400 scan flops at 65 to 70 um² and the rest at about 7.5 um² on average). The ten macros take 10 × 50,489 = 504,900 um². The core area is then (340,000 + 504,900) / 0.45 = 1.88 mm², which at 1.6:1 is about 1,733 by 1,083 um.
+
+The macro arrangement below needs a core at least 784.48 + 150 + 784.48 = 1,719 um wide. The 45% outline at 1.6:1 reaches that width only with at least about 326,000 um² of cells, so the estimate clears it by little. If the scan-inserted netlist is smaller, the core keeps the 45% area, takes the 1,719 um width and moves toward 1.7:1. At the estimate we plan a core of 1,733 by 1,083 um, which leaves a spine of 164 um, and the die adds about 10 um on each side for the pins. The outline is fixed at RTL freeze from the area of the scan-inserted netlist.
+
+The macros are 784.48 um wide and 64.36 um tall, with every signal pin on one long edge, and they block Metal1 to Metal4. We place them only in R0 and MX, in facing pairs. Macro ``m`` of set A sits in R0 above macro ``m`` of set B in MX, so both pin edges face one channel and bit ``i`` of both read ports lies at the same x. The capture registers and the set multiplexer of that bit sit between them, within 30 um of the pins.
+
+- Channels start at 80 um. About 170 wires run along a channel to the spine (64 corrected-path bits, the shared write data, byte enables, addresses, enables and read-back), against about 350 horizontal tracks on Metal3 and Metal5.
+- Back-to-back gaps are 10 um under a hard blockage.
+- A pair is then 2 × 64.36 + 80 = 208.7 um tall, and the column of four pairs with three gaps is 864.9 um tall.
+
+.. list-table:: Regions at the planned core of 1,733 by 1,083 um (origin at the south-west corner)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - data pairs 0 to 3, north to south
+     - 0 to 785
+     - 218 to 1,083
+     - set A and set B data macros, channels
+   * - spine
+     - 785 to 949
+     - 0 to 1,083
+     - ECC, select registers, controller, table address drivers, write and read-back buses, parser
+   * - check pair
+     - 949 to 1,733
+     - 874 to 1,083
+     - set A and set B check macros, channel
+   * - east region
+     - 949 to 1,733
+     - 0 to 864
+     - staging banks, crossbar, egress register, ingress row
+   * - south corridor
+     - 0 to 785
+     - 0 to 218
+     - downlink stage 1, ``clk_sc`` side of the configuration path
+
+- The spine runs the full height between the data column and the check pair, and every channel opens onto it. The corrected selects of data pair 0 and the check bytes run down the spine. At the cut beside pair 0 about 258 wires cross vertically, against about 375 usable tracks on Metal2 and Metal4 at the minimum width of 150 um.
+- The crossbar and staging banks fill the middle of the east region, with the egress register against the east edge. The ingress registers form a row along the south edge of the east region, in port order from west to east.
+- The downlink bus runs in a band along the south. Stage 1 sits in the south corridor near its pins, stage 2 at the foot of the spine and stage 3 near the east edge. It crosses the ingress paths at right angles and stays out of the crossbar. Only its 80 data flops per stage are gated on the incoming valid, and the valid flops are clocked in every cycle.
+
+Over the core the utilization is 45%. Outside the macros and blockages the cells fill about 25% on average, about 30% in the east region, and the spine is held at or below 50% for the ECOs.
+
+Signal routing uses Metal1 to Metal5. Pins sit on Metal2 on the north and south edges and on Metal3 on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - interface
+     - ports
+     - edge
+   * - ingress
+     - ``ingress_data[127:0]``, ``ingress_valid[31:0]``, port order west to east
+     - south, under the east region
+   * - egress
+     - ``egress_data[31:0]``, ``egress_valid``, ``egress_sof``, ``egress_frame[1:0]``
+     - east, middle
+   * - downlink in
+     - ``downlink_in_data[79:0]``, ``downlink_in_valid``
+     - west, south corridor
+   * - downlink out
+     - ``downlink_out_data[79:0]``, ``downlink_out_valid``
+     - east, lower part
+   * - configuration
+     - ``cfg_in_*``, ``cfg_out_*``, ``clk_sc``, ``rst_sc_n``
+     - west, south corridor
+   * - core clock and reset
+     - ``clk_core``, ``rst_core_n``
+     - south, below the spine
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - north, over the spine
+
+The floorplan script finds macros, pins and regions by query and places them from these rules. Trial global route settles the channel width and the crossbar split.
+
+Power grid
+----------
+
+- The standard-cell rails are on Metal1.
+- TopMetal1 straps of VDD and VSS run north to south over the whole core, 2.2 um wide, one of each net every 75.6 um. They are the block's power pins and connect to the Metal1 rails through via stacks at every crossing.
+- Metal5 straps run west to east over every macro, 2 um wide and every 24 um, so that each net crosses every macro at least twice, across its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes on Metal4. Over the logic they run every 75.6 um and tie the TopMetal1 straps together.
+- TopMetal2 belongs to the chip and the block draws nothing on it. The IR analysis feeds the grid only where the chip's TopMetal2 straps cross ours, and we assume chip straps of each net every 150 um. The integration notes state that pitch.
+
+The static drop must stay within 3% on each rail, which is 36 mV of the 1.2 V supply. This is the block's share, measured from the TopMetal2 crossings, and the drop on the chip's own straps comes on top of it.
+
+Our estimate of the drop starts from the SRAMs. The kit's typical Liberty gives about 39 pJ per read, and five macros are read in every cycle, so the reads take about 27 mW (23 mA). An active macro draws about 4.6 mA, or 0.09 uA/um² of its footprint. As a bound we take that density over the whole core:
+
+- along a TopMetal1 strap between two feeds 150 um apart, about 0.2 mV.
+- along a Metal1 rail between two TopMetal1 straps 75.6 um apart, about 0.1 mV.
+- through a via stack from TopMetal1 to Metal1 (about 20 ohm), about 0.5 mV.
+- along a Metal5 strap over a macro, about 0.1 mV.
+
+These are estimates from the typical SRAM model. The drop is far below the limit, so the grid is set by routing resources and via placement, and the check that matters most is that every strap and every macro pin is connected.
+
+Clock tree
+----------
+
+``clk_core`` enters at the foot of the spine. A trunk runs up the spine, with branches west into each data channel, east into the check channel and east into the crossbar region, the ingress row and the egress register.
+
+- The SRAM clock pins of a channel and their capture registers share a branch.
+- The SRAM read path is the tightest in the block (5.15 to 5.46 ns from ``A_CLK`` to ``A_DOUT`` at the slow corner, against a 7.142 ns period). We allow useful skew there. The SRAM clocks may be early against the capture registers and against the address and write registers, which also helps hold at the SRAM inputs. The skew is taken from the capture-to-select margin.
+- Clock gates sit beside their registers. They gate the staging banks per bank and group, the capture registers per macro, the downlink data flops on their incoming valid, and the configuration registers.
+- Every clock net keeps the fanout limit of eight, and the spine leaves keep two free slots for the ECOs.
+- The port registers of each interface are balanced among themselves, because the port budgets count from their mean clock arrival.
+
+``clk_sc`` has a small tree of its own in the south corridor.
+
+Scan and test
+-------------
+
+Full scan uses eight chains, seven on ``clk_core`` and one (chain 7) on ``clk_sc``, and no chain mixes clocks. The seven core chains hold about 325 flops each and the ``clk_sc`` chain about 100. Chains are balanced and stitched by placement, starting and ending at the test pins over the spine.
+
+- ``scan_en`` enables every clock gate in shift.
+- ``test_mode`` bypasses the reset synchronizers and both synchronous clears, so that the reset pins act directly in test.
+- No chain ends on the first stage of a synchronizer.
+- The SRAMs are not in the chains.
+
+A scan shift simulation passes a pattern through every chain in ``shift`` mode.
+
+ECO readiness
+-------------
+
+Both ECOs land in the spine. The first changes the voted swap rule in the three controller copies and the set select that steers the table read, about 15 cells. The second adds a sticky double-error flag per set, a saturating 8-bit count of corrected reads and the read-back of registers ``0x06`` and ``0x07`` with clear on read, about 170 cells. It counts only reads of words that are sent with ``egress_valid`` high, so that unwritten SRAM before the first commit sets nothing, and it takes its inputs from the syndrome ports of the kept decoders.
+
+- The spine is kept at or below 50% local density.
+- Its clock leaves keep two free fanout slots, and a pool of spare gates with tied inputs is placed there.
+- New flops join the nearest existing leaf and ``clk_core`` chain.
+- Each ECO stays within 300 added or moved cells, with the clock tree and existing placement frozen.
+
+Budgets
+-------
+
+For a register-to-register path on ``clk_core`` the available time is the period less the setup uncertainty, 7.142 - 0.215 = 6.93 ns (the uncertainty is 3% of 7.142 ns, 0.214 ns, taken as 0.215 ns). For a port path the outside delay is taken off as well, so the ingress has 7.142 - 3.6 - 0.215 = 3.33 ns and the configuration inputs 25 - 10 - 0.75 = 14.25 ns. Port budgets count from the mean clock arrival at the port registers. The estimates are at the slow corner, and the 5% OCV derate is then applied to them. The margin is the available time less the derated estimate, and it must still cover the setup time of the capturing flop (about 0.35 ns at the slow corner) and the clock skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - path
+     - estimate (ns)
+     - derated (ns)
+     - available (ns)
+     - margin (ns)
+   * - SRAM clock to capture register
+     - 5.4
+     - 5.67
+     - 6.93
+     - 1.26
+   * - capture to select register (set multiplexer, up to 1,430 um of wire for check bytes, ECC)
+     - 5.0
+     - 5.25
+     - 6.93
+     - 1.68
+   * - select and staging registers to egress register
+     - 5.8
+     - 6.09
+     - 6.93
+     - 0.84
+   * - downlink stage to stage (870 um)
+     - 1.5
+     - 1.58
+     - 6.93
+     - 5.35
+   * - ingress pin to ingress register (input 3.6 ns)
+     - under 1.0
+     - under 1.05
+     - 3.33
+     - over 2.28
+   * - egress register to pin (output 2.9 ns)
+     - under 1.5
+     - under 1.58
+     - 4.03
+     - over 2.45
+   * - downlink pin to stage 1, stage 3 to pin (3.2 ns)
+     - under 1.0
+     - under 1.05
+     - 3.73
+     - over 2.68
+   * - configuration pins to and from ``clk_sc`` registers (10 ns)
+     - under 1.5
+     - under 1.58
+     - 14.25
+     - over 12.67
+
+The crossbar path has the least margin and is also the most crowded region, so its placement is watched first. Hold at the SRAM inputs needs care. At the slow corner ``A_DIN`` and ``A_BM`` hold for up to 1.05 ns and ``A_ADDR`` for up to 0.85 ns, so the write and address nets get delay cells, and the early SRAM clock helps here too. Hold is also met at the fast corner with 50 ps of uncertainty.
