@@ -270,7 +270,7 @@ The first byte of an answer is ``{opcode, code}``, with the opcode of the packet
      - discarded
      - the bytes up to this ``cfg_in_last`` were dropped after a reset. The opcode field is 0.
 
-A packet is judged once its last byte has arrived, so an error answer always follows the whole packet.
+A packet is judged once its last byte has arrived, so an error answer always follows the whole packet. Where several codes apply, opcode (2) wins over length (1), and length over address (3). The argument of a register write or read is ignored.
 
 Registers
 ~~~~~~~~~
@@ -286,7 +286,7 @@ Registers
    * - 0x00
      - ``STATUS``
      - read
-     - [0] reset seen, [1] copy disagreement, [2] active set, [5:3] active mapping, [6] commit pending, [7] egress running. Bits 0 and 1 are sticky and cleared by the read that returns them.
+     - [0] reset seen, [1] copy disagreement, [2] active set, [5:3] active mapping, [6] commit pending, [7] egress running (a commit has been taken since ``rst_core_n``). Bits 0 and 1 are sticky and cleared by the read that returns them.
    * - 0x01
      - ``MODE_NEXT_LO``
      - read, write
@@ -354,7 +354,7 @@ The parser handles one packet at a time, in order of arrival, and starts the nex
 Resets
 ------
 
-Both resets are asserted asynchronously and released synchronously in their own domain. The configuration path (both FIFOs, the parser and the reply serializer) is held in reset while either reset is low.
+Both resets are asserted asynchronously and released synchronously in their own domain. The ingress, staging, egress and downlink registers clear as soon as ``rst_core_n`` falls. The controller, the modes and the ``clk_core`` side of the configuration path clear within three ``clk_core`` edges of the reset reaching them, through a synchronized clear. The configuration path (both FIFOs, the parser and the reply serializer) is held in reset while either reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ Each reset must stay low for at least 8 ``clk_sc`` cycles (200 ns) with both clo
 Downlink
 --------
 
-The downlink bus passes through three register stages. ``downlink_in_data`` and ``downlink_in_valid`` sampled at edge ``k`` appear on ``downlink_out_data`` and ``downlink_out_valid`` from edge ``k+2`` to edge ``k+3``. The data stages load only when their valid is high, so ``downlink_out_data`` holds the last valid frame while ``downlink_out_valid`` is low.
+The downlink bus passes through three register stages. ``downlink_in_data`` and ``downlink_in_valid`` sampled at edge ``k`` appear on ``downlink_out_data`` and ``downlink_out_valid`` from edge ``k+2`` to edge ``k+3``. The data stages load only when their valid is high, so ``downlink_out_data`` holds the last valid frame while ``downlink_out_valid`` is low. ``rst_core_n`` clears the data stages to zero.
 
 Second revision
 ---------------

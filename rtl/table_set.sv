@@ -1,0 +1,166 @@
+// One table set: five SRAMs with their address stage, capture registers and read-back byte.
+module table_set #(
+  parameter bit SET = 1'b0
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             core_clear,
+  input  logic             cfg_clear,
+  input  logic [2:0]       set_copy,          // set read at the table address
+  input  logic [2:0][2:0]  mapping_copy,
+  input  logic [2:0]       word,
+  input  logic             request,
+  input  logic             write,
+  input  logic [4:0]       macro_enable,
+  input  logic [5:0]       address,
+  input  logic [63:0]      write_data,
+  input  logic [7:0]       data_byte_mask,
+  input  logic [63:0]      check_data,
+  input  logic [7:0]       check_byte_mask,
+  input  logic [2:0]       readback_macro,
+  input  logic [2:0]       readback_byte,
+  output logic [4:0][63:0] capture,
+  output logic [7:0]       readback
+);
+
+  logic            read_set;
+  logic [2:0]      read_mapping;
+  logic            active;
+  logic            access;
+  logic [63:0]     data_bit_mask;
+  logic [63:0]     check_bit_mask;
+  logic [5:0]      address_q;
+  logic            write_q;
+  logic            read_q;
+  logic [4:0]      enable_q;
+  logic [4:0]      capture_enable_q;
+  logic [4:0][63:0] data_out;
+  logic [4:0]      capture_clk;
+  logic [63:0]     readback_word;
+
+  vote3 #(
+    .WIDTH (1)
+  ) u_vote_set (
+    .a (set_copy[0]),
+    .b (set_copy[1]),
+    .c (set_copy[2]),
+    .y (read_set)
+  );
+
+  vote3 #(
+    .WIDTH (3)
+  ) u_vote_mapping (
+    .a (mapping_copy[0]),
+    .b (mapping_copy[1]),
+    .c (mapping_copy[2]),
+    .y (read_mapping)
+  );
+
+  assign active = (read_set == SET);
+  assign access = request & ~cfg_clear & ~active;
+
+  // ADDRESS STAGE
+  // These registers drive the macro pins, so they have no asynchronous reset and a reset can
+  // never move a pin inside its setup or hold window. The enables are cleared synchronously.
+  always_ff @(posedge clk) begin
+    address_q <= active ? {read_mapping, word} : address;
+    write_q <= access & write;
+    read_q <= active | (access & ~write);
+    enable_q <= (active ? 5'b11111 : (macro_enable & {5{access}})) & {5{~core_clear}};
+    capture_enable_q <= enable_q & {5{read_q}};
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_mask
+    assign data_bit_mask[8*k +: 8] = {8{data_byte_mask[k]}};
+    assign check_bit_mask[8*k +: 8] = {8{check_byte_mask[k]}};
+  end
+
+  // MACROS
+  sram_64x64 u_mem0 (
+    .clk      (clk),
+    .enable   (enable_q[0]),
+    .write    (write_q),
+    .read     (read_q),
+    .address  (address_q),
+    .data_in  (write_data),
+    .bit_mask (data_bit_mask),
+    .data_out (data_out[0])
+  );
+
+  sram_64x64 u_mem1 (
+    .clk      (clk),
+    .enable   (enable_q[1]),
+    .write    (write_q),
+    .read     (read_q),
+    .address  (address_q),
+    .data_in  (write_data),
+    .bit_mask (data_bit_mask),
+    .data_out (data_out[1])
+  );
+
+  sram_64x64 u_mem2 (
+    .clk      (clk),
+    .enable   (enable_q[2]),
+    .write    (write_q),
+    .read     (read_q),
+    .address  (address_q),
+    .data_in  (write_data),
+    .bit_mask (data_bit_mask),
+    .data_out (data_out[2])
+  );
+
+  sram_64x64 u_mem3 (
+    .clk      (clk),
+    .enable   (enable_q[3]),
+    .write    (write_q),
+    .read     (read_q),
+    .address  (address_q),
+    .data_in  (write_data),
+    .bit_mask (data_bit_mask),
+    .data_out (data_out[3])
+  );
+
+  sram_64x64 u_mem4 (
+    .clk      (clk),
+    .enable   (enable_q[4]),
+    .write    (write_q),
+    .read     (read_q),
+    .address  (address_q),
+    .data_in  (check_data),
+    .bit_mask (check_bit_mask),
+    .data_out (data_out[4])
+  );
+
+  // CAPTURE REGISTERS
+  // Nothing but the capture register may follow A_DOUT in the cycle after the read.
+  for (genvar m = 0; m < 5; m++) begin : g_capture
+    logic [63:0] capture_q;
+
+    clock_gate u_cg (
+      .clk     (clk),
+      .enable  (capture_enable_q[m]),
+      .scan_en (scan_en),
+      .gclk    (capture_clk[m])
+    );
+
+    always_ff @(posedge capture_clk[m]) begin
+      capture_q <= data_out[m];
+    end
+
+    assign capture[m] = capture_q;
+  end
+
+  // READ-BACK BYTE
+  always_comb begin
+    case (readback_macro)
+      3'd0: readback_word = capture[0];
+      3'd1: readback_word = capture[1];
+      3'd2: readback_word = capture[2];
+      3'd3: readback_word = capture[3];
+      default: readback_word = capture[4];
+    endcase
+  end
+
+  assign readback = readback_word[8*readback_byte +: 8];
+
+endmodule
