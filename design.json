@@ -42,7 +42,8 @@
               "+test=reset_mix +seed=8",
               "+test=downlink +seed=9",
               "+test=random +seed=10",
-              "+test=random +seed=11"
+              "+test=random +seed=11",
+              "+test=sweep +seed=12"
             ]},
   "spec": "doc/interface.rst",
   "model": "tb/foix_elx_model.sv",

@@ -37,7 +37,7 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
-timeout 300 vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1
+timeout 120 vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1
 status=$?
 grep "XCHECK" "$out/run.log"
 if [ $status -ne 0 ] || grep -q "XCHECK FAIL" "$out/run.log" || [ "$(grep XCHECK "$out/run.log" | tail -n 1)" != "XCHECK PASS" ]; then

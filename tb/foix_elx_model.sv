@@ -41,13 +41,17 @@ class foix_elx_model;
   int errors = 0;
   int slots  = 0;                            // taken from the SLOTS register
 
-  // counters read by the testbench for coverage notes
-  int commits_seen       = 0;
-  int frames_checked     = 0;
-  int corrected_words    = 0;
-  int uncorrectable_words = 0;
-  int answers_checked    = 0;
-  int discards_seen      = 0;
+  // COVERAGE COUNTERS FOR THE RUN SUMMARY
+  int         commits_seen        = 0;
+  int         frames_checked      = 0;
+  int         corrected_words     = 0;
+  int         uncorrectable_words = 0;
+  int         answers_checked     = 0;
+  int         discards_seen       = 0;
+  int         frames_single       = 0;     // frames that only one configuration explains
+  int         frames_either       = 0;     // frames that the old and the new configuration both explain
+  logic [7:0] commit_phases       = '0;    // slots of the frame in which a commit byte was taken
+  realtime    answer_margin       = 1.0e9; // least time from an old frame's first word to a commit answer
 
   function void fail(input string what);
     errors++;
@@ -133,6 +137,11 @@ class foix_elx_model;
   logic [31:0]  cand_word [16][8];
   bit           egress_seen;
   int           late_samples;
+  realtime      word0_time;
+  realtime      previous_launch;
+  int           previous_highest;
+  bit           frame_open;
+  realtime      core_period;
 
   // DOWNLINK TRACKING
   logic [79:0]  downlink_last;
@@ -190,6 +199,7 @@ class foix_elx_model;
     config_done[0] = 0.0;
     config_state[0] = CERTAIN;
     locked = 0;
+    frame_open = 0;
     cand_base = 0;
     cand_mask = 16'h0001;
     egress_seen = 0;
@@ -242,18 +252,10 @@ class foix_elx_model;
     return -1;
   endfunction
 
-  function bit any_unsure();
-    for (int s = 0; s < 2; s++)
-      for (int m = 0; m < 5; m++)
-        for (int a = 0; a < 64; a++)
-          if (table_unsure[s][m][a]) return 1;
-    return mode_next_unsure[0] || mode_next_unsure[1];
-  endfunction
-
   // TABLE UPDATES
 
   function void write_bytes(input int set, input int macro, input int address,
-                                      input logic [63:0] data, input logic [7:0] mask);
+                            input logic [63:0] data, input logic [7:0] mask);
     for (int k = 0; k < 8; k++)
       if (mask[k]) begin
         table_value[set][macro][address][8*k +: 8] = data[8*k +: 8];
@@ -267,7 +269,7 @@ class foix_elx_model;
   endfunction
 
   function void make_unsure(input int set, input int macro, input int address,
-                                      input logic [63:0] alt, input logic [7:0] alt_known);
+                            input logic [63:0] alt, input logic [7:0] alt_known);
     if (alt == table_value[set][macro][address] && alt_known == table_known[set][macro][address]) return;
     if (table_unsure[set][macro][address]) begin
       fail($sformatf("testbench let a second reset fall on unsettled word %0d of macro %0d of set %0d",
@@ -280,7 +282,7 @@ class foix_elx_model;
   endfunction
 
   function logic [63:0] replace_bytes(input logic [63:0] word, input logic [63:0] data,
-                                                input logic [7:0] mask);
+                                      input logic [7:0] mask);
     for (int k = 0; k < 8; k++)
       if (mask[k]) word[8*k +: 8] = data[8*k +: 8];
     return word;
@@ -493,6 +495,8 @@ class foix_elx_model;
           if (mode_next_unsure[0] || mode_next_unsure[1])
             fail("testbench committed with unsettled standby modes");
           commits_seen++;
+          if (locked && core_period > 0.0)
+            commit_phases[int'($floor((now - word0_time) / core_period)) % slots] = 1'b1;
           expect_begin(K_COMMIT);
           eff_config[cur] = c;
           a = expect_alt();
@@ -602,6 +606,12 @@ class foix_elx_model;
     return text;
   endfunction
 
+  function int highest_candidate();
+    for (int k = 15; k >= 0; k--)
+      if (cand_mask[k]) return cand_base + k;
+    return -1;
+  endfunction
+
   function void remove_last_config();
     int c;
     c = config_count - 1;
@@ -629,7 +639,14 @@ class foix_elx_model;
       fail($sformatf("answer%s, expected%s", answer_text(rx_count), expected_text(e)));
     end else begin
       case (exp_kind[e])
-        K_COMMIT: config_done[eff_config[e]] = now;
+        K_COMMIT: begin
+          config_done[eff_config[e]] = now;
+          if (locked && highest_candidate() < eff_config[e]) begin
+            if (now - (word0_time - core_period) < answer_margin) answer_margin = now - (word0_time - core_period);
+          end else if (locked && previous_highest < eff_config[e]) begin
+            if (now - previous_launch < answer_margin) answer_margin = now - previous_launch;
+          end
+        end
         K_READ_BACK:
           if (table_unsure[eff_set[e]][eff_macro[e]][eff_addr[e]]) begin
             if (matched == 1) begin
@@ -828,6 +845,14 @@ class foix_elx_model;
     int lo, hi, base;
     logic [16:0] wide;
     logic [15:0] mask;
+    if (frame_open) begin
+      if ($countones(cand_mask) == 1) frames_single++;
+      else frames_either++;
+      previous_highest = highest_candidate();
+      previous_launch = word0_time - core_period;
+    end
+    frame_open = 1;
+    word0_time = now;
     last_slot = sample_count - 3;
     first_slot = last_slot - slots + 1;
     launch = edge_time_hist[hist(sample_count - 1)];
@@ -974,6 +999,7 @@ class foix_elx_model;
     h = hist(sample_count);
     ingress_data_hist[h] = ingress_data;
     ingress_valid_hist[h] = ingress_valid;
+    core_period = now - edge_time_hist[hist(sample_count - 1)];
     edge_time_hist[h] = now;
     core_reset_hist[h] = !rst_core_n;
     downlink_data_hist[h] = downlink_in_data;

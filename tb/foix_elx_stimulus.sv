@@ -28,6 +28,15 @@ class foix_elx_stimulus;
         endcase
   endfunction
 
+  // Mapping j of a series of 32 that together give every egress bit every select of the frame.
+  function void make_sweep(input int j, input int slots);
+    int bits;
+    bits = 32 * slots;
+    for (int w = 0; w < 8; w++)
+      for (int b = 0; b < 32; b++)
+        select_buffer[w][b] = 8'((slots * j + w + 37 * b) % bits);
+  endfunction
+
   function logic [63:0] select_word(input int w, input int macro);
     logic [63:0] data;
     for (int k = 0; k < 8; k++) data[8*k +: 8] = select_buffer[w][8*macro + k];

@@ -115,6 +115,7 @@ module foix_elx_tb;
   localparam int TRAFFIC_FULL = 0;
   localparam int TRAFFIC_GAPS = 1;
   localparam int TRAFFIC_IDLE = 2;
+  localparam int TRAFFIC_PATTERN = 3;
 
   int traffic = TRAFFIC_GAPS;
   int port_gap [32];
@@ -124,9 +125,15 @@ module foix_elx_tb;
   always @(posedge clk_core) begin
     #(period_ns * 0.25);
     ingress_data = {$urandom, $urandom, $urandom, $urandom};
+    if (traffic == TRAFFIC_PATTERN)
+      case ($urandom % 4)
+        0: ingress_data = '1;
+        1: ingress_data = '0;
+        default: ;
+      endcase
     for (int p = 0; p < 32; p++) begin
       case (traffic)
-        TRAFFIC_FULL: ingress_valid[p] = 1'b1;
+        TRAFFIC_FULL, TRAFFIC_PATTERN: ingress_valid[p] = 1'b1;
         TRAFFIC_IDLE: ingress_valid[p] = 1'b0;
         default: begin
           if (port_gap[p] > 0) port_gap[p]--;
@@ -411,12 +418,21 @@ module foix_elx_tb;
   localparam int SELECT_PERMUTATION = foix_elx_stimulus::SELECT_PERMUTATION;
   localparam int SELECT_WIDE        = foix_elx_stimulus::SELECT_WIDE;
 
-  task automatic load_mapping(input int mapping, input int kind);
-    stimulus.make_selects(kind, slots);
+  task automatic write_mapping(input int mapping);
     for (int w = 0; w < slots; w++)
       for (int m = 0; m < 4; m++)
         send_table_write(m, mapping * 8 + w, stimulus.select_word(w, m));
     wait_idle();
+  endtask
+
+  task automatic load_mapping(input int mapping, input int kind);
+    stimulus.make_selects(kind, slots);
+    write_mapping(mapping);
+  endtask
+
+  task automatic load_sweep(input int mapping, input int j);
+    stimulus.make_sweep(j, slots);
+    write_mapping(mapping);
   endtask
 
   function automatic int find_ready(input int set, input int avoid = -1);
@@ -709,6 +725,24 @@ module foix_elx_tb;
     wait_frames(3);
   endtask
 
+  // Every select value on every egress bit, with frames of all ones, all zeros and random data.
+  task automatic test_sweep();
+    traffic = TRAFFIC_PATTERN;
+    bring_up();
+    for (int j = 0; j < 32; j++) begin
+      load_sweep(j % 8, j);
+      commit_at(j % 8, j % slots);
+      wait_frames(4);
+    end
+    write_reg(REG_MODE_NEXT_LO, 8'b11_10_01_00);
+    write_reg(REG_MODE_NEXT_HI, 8'b00_01_10_11);
+    for (int j = 0; j < 4; j++) begin
+      load_sweep(j % 8, 7 * j + 3);
+      commit_at(j % 8, j);
+      wait_frames(4);
+    end
+  endtask
+
   // Raw writes that flip one or two bits of a code word, in its data or its check byte.
   task automatic inject_errors(input int mapping, input int errors_wanted);
     int set, w, g, address;
@@ -738,6 +772,44 @@ module foix_elx_tb;
     wait_idle();
   endtask
 
+  // Single data errors at every bit of every code word, single check-bit errors and double
+  // data errors, each pass written over a clean copy of the same mapping in both sets.
+  task automatic ecc_sweep(input int mapping);
+    stimulus.make_selects(SELECT_RANDOM, slots);
+    write_mapping(mapping);
+    commit_at(7, 0);
+    write_mapping(mapping);
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int w = 0; w < slots; w++) begin
+        logic [63:0] check;
+        for (int m = 0; m < 4; m++) begin
+          logic [63:0] clean, error;
+          clean = stimulus.select_word(w, m);
+          check[16*m +: 8] = hsiao_check(clean[31:0]);
+          check[16*m + 8 +: 8] = hsiao_check(clean[63:32]);
+          error = '0;
+          if (pass < 4 || pass >= 6)
+            for (int h = 0; h < 2; h++) begin
+              int position;
+              position = (pass * slots + w + 5 * (2 * m + h)) % 32;
+              error[32 * h + position] = 1'b1;
+              if (pass >= 6) error[32 * h + (position + 1 + w + m) % 32] = 1'b1;
+            end
+          send_raw_write(m, mapping * 8 + w, 8'hff, clean ^ error);
+        end
+        if (pass == 4 || pass == 5) begin
+          logic [63:0] error;
+          for (int g = 0; g < 8; g++) error[8*g +: 8] = 8'(1 << ((pass * slots + w + g) % 8));
+          check = check ^ error;
+        end
+        send_raw_write(CHECK_MACRO, mapping * 8 + w, 8'hff, check);
+      end
+      wait_idle();
+      commit_at(mapping, pass % slots);
+      wait_frames(3);
+    end
+  endtask
+
   task automatic read_back_all(input int set_mapping_count);
     for (int m = 0; m < 5; m++)
       for (int i = 0; i < set_mapping_count; i++)
@@ -757,6 +829,9 @@ module foix_elx_tb;
     load_mapping(3, SELECT_PERMUTATION);
     // read-back of every macro of the standby set during traffic
     read_back_all(2);
+    traffic = TRAFFIC_PATTERN;
+    ecc_sweep(5);
+    traffic = TRAFFIC_FULL;
     for (int trial = 0; trial < 24; trial++) begin
       int n;
       n = 2 + trial % 2;
@@ -860,6 +935,12 @@ module foix_elx_tb;
       if (length != 1)  send_sized(header(OP_COMMIT, 4'($urandom % 8)), 8'($urandom), length);
       if (length != 3)  send_sized(header(OP_REG_WRITE, 4'd0), REG_MODE_NEXT_LO, length);
       if (length != 2)  send_sized(header(OP_REG_READ, 4'd0), REG_STATUS, length);
+      wait_idle();
+    end
+    // packets longer than any opcode needs
+    for (int op = 1; op < 7; op++) begin
+      send_sized(header(4'(op), 4'd0), 8'h01, 14 + $urandom % 8);
+      send_sized(header(4'(op), 4'd1), 8'h02, 22 + $urandom % 20);
       wait_idle();
     end
     // arguments and addresses out of range
@@ -1127,6 +1208,9 @@ module foix_elx_tb;
              core_resets, sc_resets, model.corrected_words, model.uncorrectable_words);
     $display("summary: inbound stalls %0d, answer stalls %0d, downlink back-to-back %0d",
              tx_stalls, out_stalls, downlink_back_to_back);
+    $display("summary: %0d frames explained by one configuration, %0d by either side of a commit, commit slots %08b",
+             model.frames_single, model.frames_either, model.commit_phases);
+    $display("summary: smallest time from an old frame's first word to the commit answer %0.1f ns", model.answer_margin);
     if (model.errors != 0 || bench_errors != 0)
       $display("BENCH FAIL: %0d model and %0d testbench errors", model.errors, bench_errors);
     else
@@ -1155,6 +1239,7 @@ module foix_elx_tb;
       "workload":   test_workload();
       "mappings":   test_mappings();
       "ecc":        test_ecc();
+      "sweep":      test_sweep();
       "commits":    test_commits();
       "packets":    test_packets();
       "reset_core": test_reset(0);

@@ -164,6 +164,12 @@ module xcheck_tb;
     end
   endtask
 
+  initial begin
+    #100000;
+    $display("XCHECK FAIL: watchdog expired with %0d failing edges", failures);
+    $finish;
+  end
+
   // SEQUENCE
   initial begin
     #1.0;
