@@ -151,3 +151,24 @@ module scan_shift_tb;
   end
 
 endmodule
+
+// The cell models come from the kit's Liberty, which gives the clock gate no function. This is
+// its function: the enable latch is open while CLK is low.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable <= GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
