@@ -46,7 +46,6 @@ module foix_elx #(
   logic [2:0]           table_set_copy;
   logic [2:0][2:0]      table_mapping_copy;
   logic [2:0]           ecc_set_copy;
-  logic [2:0]           read_bank_copy;
   logic [2:0][1:0]      read_frame_copy;
   logic [2:0]           read_valid_copy;
   logic [15:0]          mode_active;
@@ -138,7 +137,6 @@ module foix_elx #(
     .table_set_copy     (table_set_copy),
     .table_mapping_copy (table_mapping_copy),
     .ecc_set_copy       (ecc_set_copy),
-    .read_bank_copy     (read_bank_copy),
     .read_frame_copy    (read_frame_copy),
     .read_valid_copy    (read_valid_copy),
     .mode_active        (mode_active),
@@ -163,13 +161,12 @@ module foix_elx #(
   staging #(
     .SLOTS (SLOTS)
   ) u_staging (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .slot           (slot),
-    .read_bank_copy (read_bank_copy),
-    .nibble         (nibble),
-    .read_bits      (read_bits)
+    .clk       (clk_core),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .slot      (slot),
+    .nibble    (nibble),
+    .read_bits (read_bits)
   );
 
   // TABLES

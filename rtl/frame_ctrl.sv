@@ -14,7 +14,6 @@ module frame_ctrl #(
   output logic [2:0]      table_set_copy,
   output logic [2:0][2:0] table_mapping_copy,
   output logic [2:0]      ecc_set_copy,
-  output logic [2:0]      read_bank_copy,
   output logic [2:0][1:0] read_frame_copy,
   output logic [2:0]      read_valid_copy,
   output logic [15:0]     mode_active,
@@ -26,7 +25,7 @@ module frame_ctrl #(
   output logic            disagreement
 );
 
-  localparam int STATE_BITS = 23;
+  localparam int STATE_BITS = 22;
   localparam logic [2:0] LAST_SLOT = 3'(SLOTS - 1);
   localparam logic [2:0] FIRST_TABLE_SLOT = 3'(SLOTS - 4);
 
@@ -41,7 +40,6 @@ module frame_ctrl #(
   logic       voted_pending;
   logic [2:0] voted_pending_mapping;
   logic       voted_running;
-  logic       voted_read_bank;
   logic [1:0] voted_read_frame;
   logic       voted_read_valid;
   logic       voted_table_set;
@@ -65,20 +63,18 @@ module frame_ctrl #(
     .voted_pending         (voted_pending),
     .voted_pending_mapping (voted_pending_mapping),
     .voted_running         (voted_running),
-    .voted_read_bank       (voted_read_bank),
     .voted_read_frame      (voted_read_frame),
     .voted_read_valid      (voted_read_valid),
     .voted_table_set       (voted_table_set),
     .voted_table_mapping   (voted_table_mapping),
     .voted_ecc_set         (voted_ecc_set),
-    .slot                  (copy_state[0][22:20]),
-    .frame                 (copy_state[0][19:18]),
-    .active_set            (copy_state[0][17]),
-    .active_mapping        (copy_state[0][16:14]),
-    .pending               (copy_state[0][13]),
-    .pending_mapping       (copy_state[0][12:10]),
-    .running               (copy_state[0][9]),
-    .read_bank             (copy_state[0][8]),
+    .slot                  (copy_state[0][21:19]),
+    .frame                 (copy_state[0][18:17]),
+    .active_set            (copy_state[0][16]),
+    .active_mapping        (copy_state[0][15:13]),
+    .pending               (copy_state[0][12]),
+    .pending_mapping       (copy_state[0][11:9]),
+    .running               (copy_state[0][8]),
     .read_frame            (copy_state[0][7:6]),
     .read_valid            (copy_state[0][5]),
     .table_set             (copy_state[0][4]),
@@ -100,20 +96,18 @@ module frame_ctrl #(
     .voted_pending         (voted_pending),
     .voted_pending_mapping (voted_pending_mapping),
     .voted_running         (voted_running),
-    .voted_read_bank       (voted_read_bank),
     .voted_read_frame      (voted_read_frame),
     .voted_read_valid      (voted_read_valid),
     .voted_table_set       (voted_table_set),
     .voted_table_mapping   (voted_table_mapping),
     .voted_ecc_set         (voted_ecc_set),
-    .slot                  (copy_state[1][22:20]),
-    .frame                 (copy_state[1][19:18]),
-    .active_set            (copy_state[1][17]),
-    .active_mapping        (copy_state[1][16:14]),
-    .pending               (copy_state[1][13]),
-    .pending_mapping       (copy_state[1][12:10]),
-    .running               (copy_state[1][9]),
-    .read_bank             (copy_state[1][8]),
+    .slot                  (copy_state[1][21:19]),
+    .frame                 (copy_state[1][18:17]),
+    .active_set            (copy_state[1][16]),
+    .active_mapping        (copy_state[1][15:13]),
+    .pending               (copy_state[1][12]),
+    .pending_mapping       (copy_state[1][11:9]),
+    .running               (copy_state[1][8]),
     .read_frame            (copy_state[1][7:6]),
     .read_valid            (copy_state[1][5]),
     .table_set             (copy_state[1][4]),
@@ -135,20 +129,18 @@ module frame_ctrl #(
     .voted_pending         (voted_pending),
     .voted_pending_mapping (voted_pending_mapping),
     .voted_running         (voted_running),
-    .voted_read_bank       (voted_read_bank),
     .voted_read_frame      (voted_read_frame),
     .voted_read_valid      (voted_read_valid),
     .voted_table_set       (voted_table_set),
     .voted_table_mapping   (voted_table_mapping),
     .voted_ecc_set         (voted_ecc_set),
-    .slot                  (copy_state[2][22:20]),
-    .frame                 (copy_state[2][19:18]),
-    .active_set            (copy_state[2][17]),
-    .active_mapping        (copy_state[2][16:14]),
-    .pending               (copy_state[2][13]),
-    .pending_mapping       (copy_state[2][12:10]),
-    .running               (copy_state[2][9]),
-    .read_bank             (copy_state[2][8]),
+    .slot                  (copy_state[2][21:19]),
+    .frame                 (copy_state[2][18:17]),
+    .active_set            (copy_state[2][16]),
+    .active_mapping        (copy_state[2][15:13]),
+    .pending               (copy_state[2][12]),
+    .pending_mapping       (copy_state[2][11:9]),
+    .running               (copy_state[2][8]),
     .read_frame            (copy_state[2][7:6]),
     .read_valid            (copy_state[2][5]),
     .table_set             (copy_state[2][4]),
@@ -166,14 +158,13 @@ module frame_ctrl #(
     .y (voted)
   );
 
-  assign voted_slot = voted[22:20];
-  assign voted_frame = voted[19:18];
-  assign voted_active_set = voted[17];
-  assign voted_active_mapping = voted[16:14];
-  assign voted_pending = voted[13];
-  assign voted_pending_mapping = voted[12:10];
-  assign voted_running = voted[9];
-  assign voted_read_bank = voted[8];
+  assign voted_slot = voted[21:19];
+  assign voted_frame = voted[18:17];
+  assign voted_active_set = voted[16];
+  assign voted_active_mapping = voted[15:13];
+  assign voted_pending = voted[12];
+  assign voted_pending_mapping = voted[11:9];
+  assign voted_running = voted[8];
   assign voted_read_frame = voted[7:6];
   assign voted_read_valid = voted[5];
   assign voted_table_set = voted[4];
@@ -208,7 +199,6 @@ module frame_ctrl #(
     assign table_set_copy[i] = copy_state[i][4];
     assign table_mapping_copy[i] = copy_state[i][3:1];
     assign ecc_set_copy[i] = copy_state[i][0];
-    assign read_bank_copy[i] = copy_state[i][8];
     assign read_frame_copy[i] = copy_state[i][7:6];
     assign read_valid_copy[i] = copy_state[i][5];
   end

@@ -14,7 +14,6 @@ module frame_ctrl_copy #(
   input  logic       voted_pending,
   input  logic [2:0] voted_pending_mapping,
   input  logic       voted_running,
-  input  logic       voted_read_bank,
   input  logic [1:0] voted_read_frame,
   input  logic       voted_read_valid,
   input  logic       voted_table_set,
@@ -27,7 +26,6 @@ module frame_ctrl_copy #(
   output logic       pending,
   output logic [2:0] pending_mapping,
   output logic       running,
-  output logic       read_bank,
   output logic [1:0] read_frame,
   output logic       read_valid,
   output logic       table_set,            // set and mapping at the table address
@@ -49,8 +47,8 @@ module frame_ctrl_copy #(
 
   // DELAYED SET SELECTS
   // The address of word 0 of a frame is loaded three edges before the frame reaches the read
-  // bank and its data is captured one edge before, so the table select follows the active set
-  // into slot SLOTS-4 and the ECC select into slot SLOTS-1.
+  // register and its data is captured one edge before, so the table select follows the active
+  // set into slot SLOTS-4 and the ECC select into slot SLOTS-1.
   assign table_switch = (voted_slot == TABLE_SLOT);
   assign ecc_switch = (voted_slot == ECC_SLOT);
 
@@ -63,7 +61,6 @@ module frame_ctrl_copy #(
       pending <= 1'b0;
       pending_mapping <= 3'd0;
       running <= 1'b0;
-      read_bank <= 1'b0;
       read_frame <= 2'b00;
       read_valid <= 1'b0;
       table_set <= 1'b0;
@@ -77,7 +74,6 @@ module frame_ctrl_copy #(
       pending <= (voted_pending & ~take) | commit_request;
       pending_mapping <= commit_request ? commit_mapping : voted_pending_mapping;
       running <= voted_running | take;
-      read_bank <= voted_read_bank ^ boundary;
       read_frame <= boundary ? voted_frame : voted_read_frame;
       read_valid <= boundary ? voted_running : voted_read_valid;
       table_set <= table_switch ? voted_active_set : voted_table_set;

@@ -1,4 +1,4 @@
-// Egress crossbar over the read bank, and the egress register.
+// Egress crossbar over the staging read register, and the egress register.
 module xbar #(
   parameter int SLOTS = 8
 ) (
