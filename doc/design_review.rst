@@ -47,7 +47,7 @@ The last column names what covers each case, either a testbench run by its ``+te
    * - R7
      - ``egress_frame`` taken from the voted counter mislabelled frames. The counter steps at the ingress boundary of F+1 while words of F are still leaving, so F is labelled F+1 and the first ECO would swap at 1 mod 4.
      - medium
-     - The two low bits are latched beside the read-bank pointer at the bank swap.
+     - The two low bits are latched when the staging read register loads the frame.
      - testbench runs ``workload`` and ``commits``, every word's frame number checked against the model
    * - R8
      - Gating every downlink stage on its valid repeated the last frame. With ``downlink_in_valid`` high for one cycle, the gated valid flops kept their 1 and ``downlink_out_valid`` stayed high.

@@ -363,7 +363,7 @@ Both resets are asserted asynchronously and released synchronously in their own 
    * - reset
      - effect
    * - ``rst_core_n`` alone
-     - clears the controller (set A active, mapping 0, no commit pending), the active and standby modes, the frame counter, the staging banks and the egress register. ``egress_valid`` stays low until the first frame after the next commit. ``downlink_out_valid`` goes low and the downlink pipeline restarts. The configuration path drops the packet and answer in flight and sets reset seen. The table contents are kept.
+     - clears the controller (set A active, mapping 0, no commit pending), the active and standby modes, the frame counter, the staging registers and the egress register. ``egress_valid`` stays low until the first frame after the next commit. ``downlink_out_valid`` goes low and the downlink pipeline restarts. The configuration path drops the packet and answer in flight and sets reset seen. The table contents are kept.
    * - ``rst_sc_n`` alone
      - the configuration path drops the packet and answer in flight and sets reset seen. The controller, the modes, the tables and the traffic on egress and downlink are kept. A commit already taken by the controller still completes, and its answer is dropped.
    * - both

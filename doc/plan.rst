@@ -10,8 +10,8 @@ The ports, packet formats and registers are specified in the Foix-ELX interface 
 Data flow
 ---------
 
-- The ingress register samples ``ingress_data`` and ``ingress_valid`` in every cycle. The gearbox packs the four lanes of each group by the group's mode and writes one nibble per group into the fill bank.
-- The staging registers are two banks of ``32*SLOTS`` bits. One bank fills while the crossbar reads the other, and they swap at every frame boundary.
+- The ingress register samples ``ingress_data`` and ``ingress_valid`` in every cycle. The gearbox packs the four lanes of each group by the group's mode and writes one nibble per group into the fill register.
+- Staging has a fill register and a read register. The fill register takes slots 0 to ``SLOTS-2`` of a frame, and at the last slot the read register loads the whole frame at once, so the crossbar reads flops with no bank multiplexer in its cycle.
 - The active table set is read one word per cycle. The word is corrected and registered as 32 selects of eight bits.
 - Each of the 32 output selectors picks one staging bit with its select, and the egress register sends the word.
 - Configuration packets cross from ``clk_sc`` in an asynchronous FIFO, are executed on ``clk_core`` against the standby table set and the registers, and are answered through a second FIFO.
@@ -44,8 +44,8 @@ Units
      - ingress register, nibble packing for eight groups
      - 160
    * - ``staging``
-     - two banks of ``32*SLOTS`` bits, fill and read alternating every frame
-     - 512
+     - fill register of ``28*SLOTS`` bits and read register of ``32*SLOTS`` bits, the read register loaded once a frame
+     - 480
    * - ``xbar``
      - 32 output selectors as a two-level multiplexer tree, egress register
      - 36
@@ -95,7 +95,7 @@ The pipeline is the same for every mapping. Edges are counted from edge 0, the e
      - last slot of F sampled
      - capture registers take ``A_DOUT``
    * - 1
-     - last slot written to the fill bank, banks swap
+     - read register loads frame F (fill register and last nibble)
      - corrected selects of word 0 in the select register
    * - 2
      - egress register holds word 0 of F
@@ -144,11 +144,11 @@ Group mode changes are written as standby values and are copied into the active 
 
 The three controller copies each hold the slot counter, the frame counter, the active set and mapping, and the pending commit with its mapping. Each copy computes its next state from the voted state.
 
-- The delay flops that carry the set select and mapping to the table address, to the ECC set multiplexer and to the bank pointer are triplicated too, and every point of use votes its own three copies. A single upset therefore cannot map part of a frame from the other set.
+- The delay flops that carry the set select and mapping to the table address, to the ECC set multiplexer and to the egress frame label are triplicated too, and every point of use votes its own three copies. A single upset therefore cannot map part of a frame from the other set.
 - Each copy is its own module under ``keep_hierarchy``, so synthesis merges neither the registers nor their next-state logic, and the copies are placed at least 50 um apart.
 - A sticky disagreement flag (``STATUS`` bit 1) records any cycle in which one copy differs from the vote.
 
-The frame counter names the frame being filled. Its two low bits are latched beside the read-bank pointer at the bank swap and drive ``egress_frame``, so every word of a frame carries that frame's number. This is the counter that the first ECO tests.
+The frame counter names the frame being filled. Its two low bits are latched when the read register loads the frame and drive ``egress_frame``, so every word of a frame carries that frame's number. This is the counter that the first ECO tests.
 
 Clocks, resets and modes
 ------------------------
@@ -176,7 +176,7 @@ The only crossing is the configuration path. The Gray pointers and the FIFO word
 
 Both resets are active low. Their effects are given in the Foix-ELX interface, section Resets, and are built as follows:
 
-- ``rst_core_n`` goes through a ``reset_sync`` on ``clk_core``, asserted asynchronously and released synchronously. It clears the gearbox, the staging banks, the egress register and the downlink valid flops.
+- ``rst_core_n`` goes through a ``reset_sync`` on ``clk_core``, asserted asynchronously and released synchronously. It clears the gearbox, the staging registers, the egress register and the downlink valid flops.
 - ``rst_core_n`` is also sampled by a ``sync_2ff`` that has no reset of its own, and its output is a synchronous clear of the controller copies and their delay flops, the active and standby modes and the frame counter. These drive the table address and enables, so their clear must not land near a macro's sampling edge. The tables are kept.
 - ``rst_sc_n`` alone clears only the configuration path. The controller, the modes, the tables and the traffic on egress and downlink are kept, and a commit already taken by the controller still completes while its answer is dropped.
 - The configuration path is reset while either input is low. On ``clk_sc`` that combined reset goes through its own ``reset_sync`` and clears the ``clk_sc`` side of both FIFOs at once, ``cfg_in_ready`` and ``cfg_out_valid`` included.
@@ -223,14 +223,14 @@ The macros are 784.48 um wide and 64.36 um tall, with every signal pin on one lo
    * - east region
      - 949 to 1,733
      - 0 to 864
-     - staging banks, crossbar, egress register, ingress row
+     - staging registers, crossbar, egress register, ingress row
    * - south corridor
      - 0 to 785
      - 0 to 218
      - downlink stage 1, ``clk_sc`` side of the configuration path
 
 - The spine runs the full height between the data column and the check pair, and every channel opens onto it. The corrected selects of data pair 0 and the check bytes run down the spine. At the cut beside pair 0 about 258 wires cross vertically, against about 375 usable tracks on Metal2 and Metal4 at the minimum width of 150 um.
-- The crossbar and staging banks fill the middle of the east region, with the egress register against the east edge. The ingress registers form a row along the south edge of the east region, in port order from west to east.
+- The crossbar and staging registers fill the middle of the east region, with the egress register against the east edge. The ingress registers form a row along the south edge of the east region, in port order from west to east.
 - The downlink bus runs in a band along the south. Stage 1 sits in the south corridor near its pins, stage 2 at the foot of the spine and stage 3 near the east edge. It crosses the ingress paths at right angles and stays out of the crossbar. Only its 80 data flops per stage are gated on the incoming valid, and the valid flops are clocked in every cycle.
 
 Over the core the utilization is 45%. Outside the macros and blockages the cells fill about 25% on average, about 30% in the east region, and the spine is held at or below 50% for the ECOs.
@@ -294,7 +294,7 @@ Clock tree
 
 - The SRAM clock pins of a channel and their capture registers share a branch.
 - The SRAM read path is the tightest in the block (5.15 to 5.46 ns from ``A_CLK`` to ``A_DOUT`` at the slow corner, against a 7.142 ns period). We allow useful skew there. The SRAM clocks may be early against the capture registers and against the address and write registers, which also helps hold at the SRAM inputs. The skew is taken from the capture-to-select margin.
-- Clock gates sit beside their registers. They gate the staging banks per bank and group, the capture registers per macro, the downlink data flops on their incoming valid, and the configuration registers.
+- Clock gates sit beside their registers. They gate the staging fill and read registers per group, the capture registers per macro, the downlink data flops on their incoming valid, and the configuration registers.
 - Every clock net keeps the fanout limit of eight, and the spine leaves keep two free slots for the ECOs.
 - The port registers of each interface are balanced among themselves, because the port budgets count from their mean clock arrival.
 
