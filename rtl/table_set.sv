@@ -36,7 +36,7 @@ module table_set #(
   logic [4:0]      capture_enable_q;
   logic [4:0][63:0] data_out;
   logic [4:0]      capture_clk;
-  logic [63:0]     readback_word;
+  logic [4:0][7:0] macro_byte;
 
   vote3 #(
     .WIDTH (1)
@@ -151,16 +151,20 @@ module table_set #(
   end
 
   // READ-BACK BYTE
-  always_comb begin
-    case (readback_macro)
-      3'd0: readback_word = capture[0];
-      3'd1: readback_word = capture[1];
-      3'd2: readback_word = capture[2];
-      3'd3: readback_word = capture[3];
-      default: readback_word = capture[4];
-    endcase
+  // The byte is picked inside each channel first, so a channel sends 8 bits to the spine and
+  // not its whole capture word.
+  for (genvar m = 0; m < 5; m++) begin : g_readback
+    assign macro_byte[m] = capture[m][8*readback_byte +: 8];
   end
 
-  assign readback = readback_word[8*readback_byte +: 8];
+  always_comb begin
+    case (readback_macro)
+      3'd0: readback = macro_byte[0];
+      3'd1: readback = macro_byte[1];
+      3'd2: readback = macro_byte[2];
+      3'd3: readback = macro_byte[3];
+      default: readback = macro_byte[4];
+    endcase
+  end
 
 endmodule
