@@ -1,0 +1,94 @@
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM        := RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export DESIGN_NAME     = foix_elx
+export DESIGN_NICKNAME = foix_elx
+export PLATFORM        = ihp-sg13g2
+
+# SOURCES
+# The sources are design.json's list, or every file in rtl/ while that list is empty. ORFS reads
+# this file in every sub-make, so each value is computed once (:=).
+VERILOG_FILES := $(shell python3 -S -c "import json; print(' '.join('$(PROJECT_DIR)/' + name for name in json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+ifeq ($(strip $(VERILOG_FILES)),)
+VERILOG_FILES := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+endif
+export VERILOG_FILES
+export SDC_FILE   = $(PROJECT_DIR)/constraints/func.sdc
+export FUNC_SDC   = $(SDC_FILE)
+export FLOW_DIR
+
+# LIBRARIES
+# Both corners carry the SRAM's own view, so repair sees its arcs at each. The SRAM Liberty is the
+# run-time copy that the top Makefile writes with a usable A_DOUT load limit.
+SRAM_VIEWS = $(PROJECT_DIR)/build/flow/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export CORNERS         = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# RUN
+export NUM_CORES = 4
+export OR_SEED   = 1
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_HIERARCHICAL    = 0
+export ABC_AREA              = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export REMOVE_ABC_BUFFERS    = 1
+
+# FLOORPLAN
+# Core from 45% starting utilization (cells and macros over the core):
+#   scan-inserted cells (floorplan, after scan_replace)   384,735 um2
+#   ten SRAMs, 10 x 784.48 x 64.36                         504,891 um2
+#   core area (384,735 + 504,891) / 0.45                 1,976,947 um2
+#   at 1.6:1: 1,778.5 x 1,111.6 um
+# The macro arrangement needs 2 x 784.48 + 150 = 1,718.96 um of width, which 1.6:1 already gives,
+# so the ratio stays. Width and height are rounded down to the site (0.48 um) and row (3.78 um)
+# grid: 1,775.52 x 1,107.54 um (1.603:1, 45.2%), which leaves a 206.56 um spine. The margins
+# (21 sites, 3 rows) keep the pins clear of the core: die 1,795.68 x 1,130.22 um.
+export CORE_WIDTH  = 1775.52
+export CORE_HEIGHT = 1107.54
+export CORE_MARGIN_X = 10.08
+export CORE_MARGIN_Y = 11.34
+DIE_AREA  := 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
+CORE_AREA := $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
+export DIE_AREA CORE_AREA
+export MACRO_CHANNEL   = 80
+export MACRO_GAP       = 10
+export SPINE_MIN_WIDTH = 150
+export COPY_MIN_SPACING = 50
+export UTILIZATION_BAND = 40 50
+
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/route.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/capture.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# PLACEMENT
+# The routability mode inflated the cells by 120% (GPL-1012) for congestion over the macro column
+# that no cell move relieves, and then diverged (GPL-0305), so placement is by wire length alone.
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+

@@ -1,0 +1,11 @@
+# SETUP REPAIR
+# The stock placement step repairs only slew and load. Setup is repaired here too, at the slow
+# corner with placement parasitics, so the placed database is judged as the tree will find it.
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,74 @@
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value pitch {origin 0.0}} {
+    return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+}
+
+# Table SRAMs by master and name, as a dict from {set index} (set a or b, index 0 to 4) to instance.
+proc table_macros {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "BLOCK"} continue
+        if {![regexp {u_table_([ab])[./]u_mem([0-4])[./]u_macro$} [$inst getName] -> set index]} {
+            error "macro [$inst getName] ([$master getName]) is not a table SRAM"
+        }
+        dict set found [list $set $index] $inst
+    }
+    if {[dict size $found] != 10} {
+        error "found [dict size $found] table SRAMs, expected 10"
+    }
+    return $found
+}
+
+# Leaf instances below a hierarchical path (u_ctrl.u_copy0), whichever separator and escaping the
+# netlist kept.
+proc instances_under {path} {
+    set prefix "$path."
+    set length [string length $prefix]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ "" / .} [$inst getName]]
+        if {[string equal -length $length $name $prefix]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# A net by its netlist name (u_ecc.word[70]), with the brackets escaped as the database keeps them.
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq "NULL"} {
+        error "net $name not found"
+    }
+    return $net
+}
+
+# Floorplan sizes in microns, from the core and the SRAM master.
+proc floorplan_geometry {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set master [[lindex [dict values [table_macros]] 0] getMaster]
+    set geometry [dict create \
+        core_x0 [microns [$core xMin]] core_y0 [microns [$core yMin]] \
+        core_x1 [microns [$core xMax]] core_y1 [microns [$core yMax]] \
+        macro_width [microns [$master getWidth]] macro_height [microns [$master getHeight]] \
+        channel $::env(MACRO_CHANNEL) gap $::env(MACRO_GAP)]
+    dict with geometry {
+        set pair_height [expr {2 * $macro_height + $channel}]
+        set column_bottom [expr {$core_y1 - 4 * $pair_height - 3 * $gap}]
+        set spine_x0 [expr {$core_x0 + $macro_width}]
+        set spine_x1 [expr {$core_x1 - $macro_width}]
+    }
+    dict set geometry pair_height $pair_height
+    dict set geometry column_bottom $column_bottom
+    dict set geometry spine_x0 $spine_x0
+    dict set geometry spine_x1 $spine_x1
+    return $geometry
+}

@@ -1,0 +1,15 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
+001_pdn_channels,floorplan (grid),,,,,,,,PDN-0179: Metal5 straps over rails left 29 rails unconnected
+002_fence_divergence,global placement,,,,,,,,GPL-0304/0305/0307: blockages counted against fences
+003_first_trial_route,trial global route,-13.16,-2701.19,-0.57,13810,,935013,47.5,capture registers spread out of their channels
+004_capture_rows,trial global route,-18.06,-3063.09,-0.58,17905,,935013,47.5,capture rows fixed; read-back gates and decoders over the column
+005_spine_fence,placement,-14.48,-2163.44,-0.60,,,935799,47.6,decoders and read-back gates fenced in the spine
+005_spine_fence,trial global route,-14.43,-2400.48,-0.59,19679,,935799,47.6,80 um channels
+005_wide_channels,placement,-13.26,-1741.10,-0.60,,,935991,47.6,100 um channels
+005_wide_channels,trial global route,-13.10,-2188.36,-0.59,22855,,935991,47.6,100 um channels; no overflow gained
+006_repair_trial,placement + repair_timing,-9.22,-1453.02,-0.60,,,,,three setup passes outside the flow; crossbar path stays worst
+007_rtl_update,placement,-10.20,-1188.68,-0.64,,,912638,46.4,bank multiplexer out of the crossbar cycle; byte read-back per channel
+007_rtl_update,trial global route,-16.85,-1748.14,-0.61,3669,,912638,46.4,routability mode off
+007_rtl_update,placement + repair_timing,-3.17,-118.93,-0.64,,,,,three setup passes outside the flow; u_cfg answer path worst
+008_setup_repair,placement + repair_timing,-0.84,-164.70,-0.64,,,912638,46.5,setup repair in the placement step
+008_setup_repair,trial global route,-5.21,-682.63,-0.61,3804,,912638,46.5,worst u_cfg answer path over long nets

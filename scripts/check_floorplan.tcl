@@ -1,0 +1,310 @@
+# Usage: [DATABASE=placed.odb] openroad -no_init -exit scripts/check_floorplan.tcl
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set database $root/build/flow/results/ihp-sg13g2/foix_elx/base/3_place.odb
+if {[info exists ::env(DATABASE)]} {
+    set database $::env(DATABASE)
+}
+
+set failures 0
+proc result {name ok detail} {
+    global failures
+    puts [format "%-4s %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr failures
+    }
+}
+
+# FLOW SETTINGS
+set settings {}
+set config [open $root/flow/config.mk]
+foreach line [split [read $config] \n] {
+    if {[regexp {^export\s+(\w+)\s*=\s*([^$]*)$} $line -> name value]} {
+        dict set settings $name [string trim $value]
+    }
+}
+close $config
+foreach name {MACRO_CHANNEL MACRO_GAP SPINE_MIN_WIDTH COPY_MIN_SPACING UTILIZATION_BAND MAX_ROUTING_LAYER} {
+    if {![dict exists $settings $name]} {
+        puts "FAIL settings         $name is not set in flow/config.mk"
+        exit 1
+    }
+    set ::env($name) [dict get $settings $name]
+}
+
+if {![file exists $database]} {
+    puts "FAIL database         $database does not exist"
+    exit 1
+}
+read_db $database
+source $root/flow/setup.tcl
+set block [ord::get_db_block]
+set geometry [floorplan_geometry]
+dict with geometry {}
+set tolerance 0.01
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getType] eq "BLOCK"} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+lassign $::env(UTILIZATION_BAND) low high
+result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.1f%% of the core (band %s to %s%%)" $utilization $low $high]
+
+# MACROS
+set macros [table_macros]
+set orientation_faults {}
+dict for {key inst} $macros {
+    lassign $key set index
+    set expected [expr {$set eq "a" ? "R0" : "MX"}]
+    if {[$inst getOrient] ne $expected} {
+        lappend orientation_faults "[$inst getName] [$inst getOrient]"
+    }
+}
+result orientation [expr {![llength $orientation_faults]}] \
+    [expr {[llength $orientation_faults] ? [join $orientation_faults ", "] : "set A in R0, set B in MX"}]
+
+set pairing_faults {}
+for {set index 0} {$index < 5} {incr index} {
+    set upper [[dict get $macros [list a $index]] getBBox]
+    set lower [[dict get $macros [list b $index]] getBBox]
+    set opening [microns [expr {[$upper yMin] - [$lower yMax]}]]
+    if {[$upper xMin] != [$lower xMin]} {
+        lappend pairing_faults "pair $index not aligned in x"
+    }
+    if {$opening < $::env(MACRO_CHANNEL) - $tolerance} {
+        lappend pairing_faults [format "pair %d channel %.2f um" $index $opening]
+    }
+    set expected_x [expr {$index < 4 ? $core_x0 : $core_x1 - $macro_width}]
+    set expected_top [expr {$index < 4 ? $core_y1 - $index * ($pair_height + $gap) : $core_y1}]
+    if {abs([microns [$upper xMin]] - $expected_x) > $tolerance
+            || abs([microns [$upper yMax]] - $expected_top) > $tolerance} {
+        lappend pairing_faults [format "pair %d at (%.2f %.2f), expected (%.2f %.2f)" $index \
+            [microns [$upper xMin]] [microns [$upper yMax]] $expected_x $expected_top]
+    }
+}
+result pairs [expr {![llength $pairing_faults]}] \
+    [expr {[llength $pairing_faults] ? [join $pairing_faults ", "] : "four data pairs in the west column, check pair north-east"}]
+
+set spine [expr {$spine_x1 - $spine_x0}]
+result spine [expr {$spine >= $::env(SPINE_MIN_WIDTH)}] \
+    [format "%.2f um wide (at least %s)" $spine $::env(SPINE_MIN_WIDTH)]
+
+# KEEP-OUTS
+# The gaps between back-to-back macros hold no row.
+set gap_rows 0
+for {set index 0} {$index < 3} {incr index} {
+    set upper [[dict get $macros [list b $index]] getBBox]
+    set lower [[dict get $macros [list a [expr {$index + 1}]]] getBBox]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < [$upper yMin] && [$box yMax] > [$lower yMax]
+                && [$box xMin] < [$upper xMax] && [$box xMax] > [$upper xMin]} {
+            incr gap_rows
+        }
+    }
+}
+result gaps [expr {$gap_rows == 0}] "$gap_rows rows inside the gaps between back-to-back macros"
+
+# CAPTURE REGISTERS
+# Every A_DOUT pin drives one capture register, which lies within 30 um of the pin.
+set capture_faults {}
+set farthest 0.0
+dict for {key inst} $macros {
+    for {set bit 0} {$bit < 64} {incr bit} {
+        set pin [$inst findITerm "A_DOUT\[$bit\]"]
+        set loads {}
+        foreach load [[$pin getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1} {
+            lappend capture_faults "[$inst getName]/A_DOUT\[$bit\] has [llength $loads] loads"
+            continue
+        }
+        set register [[[lindex $loads 0] getInst] getBBox]
+        set x [expr {([$register xMin] + [$register xMax]) / 2}]
+        set y [expr {([$register yMin] + [$register yMax]) / 2}]
+        set box [$pin getBBox]
+        set distance [microns [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > 30.0} {
+            lappend capture_faults [format "%s/A_DOUT\[%d\] %.1f um from its register" [$inst getName] $bit $distance]
+        }
+    }
+}
+result capture [expr {![llength $capture_faults]}] \
+    [expr {[llength $capture_faults] ? [join [lrange $capture_faults 0 4] "; "] : [format "640 capture registers, farthest %.1f um from its pin" $farthest]}]
+
+# CONTROLLER COPIES
+set boxes {}
+for {set copy 0} {$copy < 3} {incr copy} {
+    set x0 1e9
+    set y0 1e9
+    set x1 -1e9
+    set y1 -1e9
+    foreach inst [instances_under u_ctrl.u_copy$copy] {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [microns [$box xMin]])}]
+        set y0 [expr {min($y0, [microns [$box yMin]])}]
+        set x1 [expr {max($x1, [microns [$box xMax]])}]
+        set y1 [expr {max($y1, [microns [$box yMax]])}]
+    }
+    lappend boxes [list $x0 $y0 $x1 $y1]
+}
+set closest 1e9
+for {set first 0} {$first < 3} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < 3} {incr second} {
+        lassign [lindex $boxes $first] ax0 ay0 ax1 ay1
+        lassign [lindex $boxes $second] bx0 by0 bx1 by1
+        set dx [expr {max(0.0, max($bx0 - $ax1, $ax0 - $bx1))}]
+        set dy [expr {max(0.0, max($by0 - $ay1, $ay0 - $by1))}]
+        set closest [expr {min($closest, hypot($dx, $dy))}]
+    }
+}
+result copies [expr {$closest >= $::env(COPY_MIN_SPACING)}] \
+    [format "closest controller copies %.1f um apart (at least %s)" $closest $::env(COPY_MIN_SPACING)]
+
+# PINS
+# Each port must lie on its edge and inside its stretch of it.
+set die [$block getDieArea]
+set die_x1 [microns [$die xMax]]
+set die_y1 [microns [$die yMax]]
+set corridor_top $column_bottom
+set east_top [expr {$core_y1 - $pair_height}]
+set rules [list \
+    {ingress_*}      south $spine_x1 $core_x1 \
+    {clk_core}       south $spine_x0 $spine_x1 \
+    {rst_core_n}     south $spine_x0 $spine_x1 \
+    {egress_*}       east  [expr {$core_y0 + 150}] $east_top \
+    {downlink_out_*} east  $core_y0 [expr {$core_y0 + 200}] \
+    {downlink_in_*}  west  $core_y0 $corridor_top \
+    {cfg_*}          west  $core_y0 $corridor_top \
+    {clk_sc}         west  $core_y0 $corridor_top \
+    {rst_sc_n}       west  $core_y0 $corridor_top \
+    {scan_*}         north $spine_x0 $spine_x1 \
+    {test_mode}      north $spine_x0 $spine_x1]
+set pin_faults {}
+set pin_layers {}
+set ingress_order {}
+set supply_layers {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                dict set supply_layers [[$box getTechLayer] getName] 1
+            }
+        }
+        continue
+    }
+    set rule ""
+    foreach {pattern side from to} $rules {
+        if {[string match $pattern $name]} {
+            set rule [list $side $from $to]
+            break
+        }
+    }
+    if {$rule eq ""} {
+        lappend pin_faults "$name has no side"
+        continue
+    }
+    lassign $rule side from to
+    set pins [$port getBPins]
+    if {![llength $pins]} {
+        lappend pin_faults "$name is not placed"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    dict set pin_layers [[$box getTechLayer] getName] 1
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    switch $side {
+        south { set ok [expr {$y < 1.0 && $x >= $from && $x <= $to}] }
+        north { set ok [expr {$y > $die_y1 - 1.0 && $x >= $from && $x <= $to}] }
+        west  { set ok [expr {$x < 1.0 && $y >= $from && $y <= $to}] }
+        east  { set ok [expr {$x > $die_x1 - 1.0 && $y >= $from && $y <= $to}] }
+    }
+    if {!$ok} {
+        lappend pin_faults [format "%s at (%.2f %.2f), expected %s between %.1f and %.1f" $name $x $y $side $from $to]
+    }
+    if {[regexp {^ingress_(data|valid)\[(\d+)\]$} $name -> kind bit]} {
+        set ingress_port [expr {$kind eq "data" ? $bit / 4 : $bit}]
+        lappend ingress_order [list $x $ingress_port]
+    }
+}
+set previous -1
+foreach entry [lsort -real -index 0 $ingress_order] {
+    set ingress_port [lindex $entry 1]
+    if {$ingress_port < $previous} {
+        lappend pin_faults "ingress port $ingress_port lies east of port $previous"
+        break
+    }
+    set previous $ingress_port
+}
+result pins [expr {![llength $pin_faults]}] \
+    [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 4] "; "] : "signal ports on their edges, ingress in port order"}]
+
+# ROUTING LAYERS
+set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
+set layer_faults {}
+if {$::env(MAX_ROUTING_LAYER) ne "Metal5"} {
+    lappend layer_faults "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER)"
+}
+foreach layer [dict keys $pin_layers] {
+    if {$layer ni $allowed} {
+        lappend layer_faults "signal pins on $layer"
+    }
+}
+if {[dict keys $supply_layers] ne "TopMetal1"} {
+    lappend layer_faults "supply pins on [dict keys $supply_layers], not TopMetal1 alone"
+}
+# Global-route guides are read where the database has them. Detailed wires are not read here,
+# so a routed database fails rather than pass unread.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        lappend layer_faults "net [$net getName] is routed, which this check does not read"
+        break
+    }
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        if {$layer ni $allowed} {
+            lappend layer_faults "net [$net getName] guided on $layer"
+            break
+        }
+    }
+}
+result layers [expr {![llength $layer_faults]}] \
+    [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] "; "] : "signals on Metal1 to Metal5 only, supply pins on TopMetal1"}]
+
+# SCAN FLOPS
+set scan 0
+set plain {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+        incr scan
+    } elseif {[string match sg13g2_df* $master]} {
+        lappend plain [$inst getName]
+    }
+}
+result scan [expr {$scan > 0 && ![llength $plain]}] \
+    "$scan scan flops, [llength $plain] flops without scan [lrange $plain 0 2]"
+
+if {$failures} {
+    puts "floorplan check: $failures failed"
+    exit 1
+}
+puts "floorplan check: all passed"
