@@ -55,3 +55,5 @@ early: place
 
 clean_flow:
 	rm -rf $(FLOW_WORK)
+
+include ci.mk

@@ -5,6 +5,10 @@ estimate_parasitics -placement
 repair_timing_helper -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 check_placement -verbose
+
+# SUPPLIES
+# Repair and scan buffers are added after the grid was connected.
+global_connect
 estimate_parasitics -placement
 report_tns
 report_worst_slack -max

@@ -1,0 +1,18 @@
+# CI
+# What every landing must pass: the function checks with coverage and mutants, the four-state
+# simulation, the flow through placement with its own checks, and early sign-off of the placed
+# design in both modes.
+CI_OUT := $(CURDIR)/build/ci
+
+.PHONY: ci ci_function ci_flow
+
+ci: ci_function ci_flow
+
+ci_function:
+	signoff run signoff/foix_elx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 8
+	scripts/xcheck.sh
+
+ci_flow: place
+	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_placed.tcl
+	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+	signoff run signoff/foix_elx.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early -j 8
