@@ -15,4 +15,5 @@ ci_function:
 ci_flow: place
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_placed.tcl
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_netlist.tcl
 	signoff run signoff/foix_elx.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early -j 8
