@@ -43,20 +43,20 @@ Units
      - fill register of ``28*SLOTS`` bits and read register of ``32*SLOTS`` bits, the read register loaded once a frame
      - 480
    * - ``xbar``
-     - 32 output selectors as a two-level multiplexer tree, egress register
-     - 36
+     - select register, 32 output selectors as a two-level multiplexer tree, egress register
+     - 292
    * - ``table_set`` (two)
-     - five ``sram_64x64`` wrappers, address and enable registers, read capture registers, byte read-back multiplexer
-     - 350 each
+     - five ``sram_64x64`` wrappers, an address stage per macro (address, enable, write and read registers), read capture registers, byte read-back multiplexer
+     - 382 each
    * - ``table_ecc``
-     - set multiplexer, eight (40,32) decoders, select registers
-     - 256
+     - per channel three set select flops, a voter and the set multiplexer, eight (40,32) decoders, corrected select register
+     - 271
    * - ``frame_ctrl``
-     - three controller copies, voters, triplicated delay flops for the set select and mapping
-     - 110
+     - three controller copies with registered last-slot and take flags, voters, triplicated delay flops for the set select and mapping
+     - 116
    * - ``cfg``
-     - two 8-entry asynchronous FIFOs of a byte and a last flag, parser, registers, table write with check byte encoder, read-back, answer serializer
-     - 350
+     - two 8-entry asynchronous FIFOs of a byte and a last flag, parser with the opcode decoded at the header, registers, write and byte mask registers per pair with check byte encoder, read-back, answer register and serializer
+     - 585
    * - ``downlink_pipe``
      - three stages of 80 data bits and a valid
      - 243
@@ -64,7 +64,7 @@ Units
      - ``sram_64x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
      -
 
-That is about 2,370 flops, about 100 of them on ``clk_sc`` (the write side of the inbound FIFO and the read side of the outbound FIFO).
+That is about 2,950 flops, about 100 of them on ``clk_sc`` (the write side of the inbound FIFO and the read side of the outbound FIFO).
 
 Pipeline
 --------
@@ -81,26 +81,37 @@ The pipeline is the same for every mapping. Edges are counted from edge 0, the e
    * - ``1-SLOTS``
      - slot 0 of F sampled, a pending commit is taken
      -
+   * - -4
+     -
+     - the controller's table select and mapping follow the new set
+   * - -3
+     -
+     - address ``{mapping, 0}`` and set select registered in each channel
    * - -2
      -
-     - address ``{mapping, 0}`` and set select registered
+     - the macros of the set sample the address
    * - -1
      -
-     - the macros of the set sample the address
+     - capture registers take ``A_DOUT``, the set select flops of each channel follow the new set
    * - 0
      - last slot of F sampled
-     - capture registers take ``A_DOUT``
+     - corrected selects of word 0 in the corrected select register in the spine
    * - 1
      - read register loads frame F (fill register and last nibble)
-     - corrected selects of word 0 in the select register
+     - select register beside the crossbar holds word 0
    * - 2
      - egress register holds word 0 of F
      -
    * - ``2+w``
      - egress register holds word ``w`` of F
-     - (word ``w`` was addressed at ``w-2``)
+     - (word ``w`` was addressed at ``w-3``)
 
 The first egress word of F therefore leaves two cycles after its last ingress cycle, against the specification's bound of five cycles. The table read runs ahead of the frame path and reads one new word in every cycle. The crossbar path, from the staging and select registers to the egress register, is one cycle and stays so.
+
+- The corrected selects are registered twice. The corrected select register sits with the decoders in the spine, and the select register sits beside the crossbar, so the wires from the spine to the east region get a cycle of their own.
+- The table read starts a cycle earlier to make room for that stage, with the address stage at edge -3.
+- Each channel's set multiplexer reads its own three set select flops, which load what the controller copies load into their ECC set select.
+- The earliest take is at edge -5 with ``SLOTS`` = 6, still one edge before the table select moves, so no frame is split at any ``SLOTS`` from 6 to 8.
 
 The crossbar is written as two levels so that placement can follow it. The first level picks one bit from a block of 16 staging bits with select bits 3:0 and is placed with its block. The second level picks one of the 16 block results with select bits 7:4 and sits next to the egress register. Each staging bit then drives 32 loads inside its own block, and each low select bit drives one input in each of the 16 blocks. The split is a starting point and trial placement decides it.
 

@@ -21,10 +21,8 @@ module cfg #(
   output logic            table_write,
   output logic [4:0]      table_macro,
   output logic [5:0]      table_address,
-  output logic [63:0]     write_data,
-  output logic [7:0]      data_byte_mask,
-  output logic [63:0]     check_data,
-  output logic [7:0]      check_byte_mask,
+  output logic [4:0][63:0] pair_data,      // write registers of each pair, check pair on 4
+  output logic [4:0][7:0] pair_byte_mask,
   output logic [2:0]      readback_macro,
   output logic [2:0]      readback_byte,
   input  logic [7:0]      readback_a,
@@ -78,9 +76,12 @@ module cfg #(
   logic [3:0]  opcode;
   logic [3:0]  argument;
   logic [3:0]  byte_count;
-  logic [79:0] packet;                      // bytes after the header, last byte on top
+  logic        known;
+  logic [3:0]  needed;
+  logic        in_range;
+  logic [7:0]  first_byte;                  // word or register address
+  logic [71:0] packet;                      // last nine bytes of the body, last byte on top
   logic        packet_clk;
-  logic        write_clk;
   logic [1:0]  wait_count;
   logic [3:0]  answer_opcode;
   logic [3:0]  answer_code;
@@ -88,6 +89,8 @@ module cfg #(
   logic [3:0]  answer_index;
   logic [7:0]  answer_value;
   logic        answer_readback;
+  logic [8:0]  answer_q;                    // {last, byte} on its way to the outbound FIFO
+  logic        answer_valid;
 
   logic [8:0]  in_entry;
   logic        in_available;
@@ -96,20 +99,22 @@ module cfg #(
   logic        out_push;
   logic [8:0]  out_entry;
   logic        answer_last;
+  logic        answer_load;
   logic        table_set;
   logic [7:0]  readback_standby;
 
-  logic [3:0]  needed;
-  logic        known;
-  logic        in_range;
+  logic [3:0]  header_needed;
+  logic        header_known;
+  logic        body_in_range;
   logic [3:0]  code;
   logic        carry_out;
-  logic [7:0]  word_address;
-  logic [7:0]  register_address;
   logic [7:0]  register_value;
-  logic        load_write;
   logic [7:0]  check_low;
   logic [7:0]  check_high;
+  logic [4:0]  pair_write;
+  logic [4:0]  pair_clk;
+  logic [63:0] check_data_q;
+  logic [7:0]  check_mask_q;
 
   // INBOUND FIFO
   cfg_fifo_in u_fifo_in (
@@ -126,10 +131,11 @@ module cfg #(
   );
 
   // A new packet waits for a commit in the controller, so no access reaches a set that is
-  // still being read by the egress path.
+  // still being read by the egress path. It also waits for the last answer byte to enter the
+  // outbound FIFO.
   always_comb begin
     case (state)
-      IDLE: take_byte = in_available & ~commit_busy;
+      IDLE: take_byte = in_available & ~commit_busy & ~answer_valid;
       BODY: take_byte = in_available;
       DROP: take_byte = in_available;
       default: take_byte = 1'b0;
@@ -145,42 +151,33 @@ module cfg #(
   );
 
   always_ff @(posedge packet_clk) begin
-    packet <= {in_entry[7:0], packet[79:8]};
+    packet <= {in_entry[7:0], packet[71:8]};
   end
 
   // JUDGEMENT
+  // The opcode is decoded as the header is taken and the range as the first body byte is
+  // taken, so the judgement at the last byte reads only flops. A correct length puts the word
+  // or register address in the first body byte for every opcode, and a commit has no body.
   always_comb begin
-    case (opcode)
-      OP_TABLE_WRITE: needed = 4'd9;
-      OP_RAW_WRITE: needed = 4'd10;
-      OP_READBACK: needed = 4'd1;
-      OP_COMMIT: needed = 4'd0;
-      OP_REG_WRITE: needed = 4'd2;
-      default: needed = 4'd1;
+    case (in_entry[7:4])
+      OP_TABLE_WRITE: header_needed = 4'd9;
+      OP_RAW_WRITE: header_needed = 4'd10;
+      OP_READBACK: header_needed = 4'd1;
+      OP_COMMIT: header_needed = 4'd0;
+      OP_REG_WRITE: header_needed = 4'd2;
+      default: header_needed = 4'd1;
     endcase
   end
 
-  assign known = (opcode >= OP_TABLE_WRITE) & (opcode <= OP_REG_READ);
-
-  // Field positions follow from the byte count, since the last byte is always on top.
-  always_comb begin
-    case (opcode)
-      OP_TABLE_WRITE: word_address = packet[15:8];
-      OP_RAW_WRITE: word_address = packet[7:0];
-      default: word_address = packet[79:72];
-    endcase
-  end
-
-  assign register_address = (opcode == OP_REG_WRITE) ? packet[71:64] : packet[79:72];
+  assign header_known = (in_entry[7:4] >= OP_TABLE_WRITE) & (in_entry[7:4] <= OP_REG_READ);
 
   always_comb begin
     case (opcode)
-      OP_TABLE_WRITE: in_range = (argument <= 4'd3) & (word_address[7:6] == 2'b00);
-      OP_RAW_WRITE: in_range = (argument <= 4'd4) & (word_address[7:6] == 2'b00);
-      OP_READBACK: in_range = (argument <= 4'd4) & (word_address[7:6] == 2'b00);
-      OP_COMMIT: in_range = (argument <= 4'd7);
-      OP_REG_WRITE: in_range = (register_address == REG_MODE_NEXT_LO) | (register_address == REG_MODE_NEXT_HI);
-      default: in_range = (register_address <= REG_SLOTS);
+      OP_TABLE_WRITE: body_in_range = (argument <= 4'd3) & (in_entry[7:6] == 2'b00);
+      OP_RAW_WRITE: body_in_range = (argument <= 4'd4) & (in_entry[7:6] == 2'b00);
+      OP_READBACK: body_in_range = (argument <= 4'd4) & (in_entry[7:6] == 2'b00);
+      OP_REG_WRITE: body_in_range = (in_entry[7:0] == REG_MODE_NEXT_LO) | (in_entry[7:0] == REG_MODE_NEXT_HI);
+      default: body_in_range = (in_entry[7:0] <= REG_SLOTS);
     endcase
   end
 
@@ -200,7 +197,7 @@ module cfg #(
 
   // REGISTERS
   always_comb begin
-    case (register_address)
+    case (first_byte)
       REG_STATUS: register_value = {running, pending, active_mapping, active_set, disagreement, reset_seen};
       REG_MODE_NEXT_LO: register_value = mode_next[7:0];
       REG_MODE_NEXT_HI: register_value = mode_next[15:8];
@@ -210,16 +207,16 @@ module cfg #(
     endcase
   end
 
-  assign status_read = carry_out & (opcode == OP_REG_READ) & (register_address == REG_STATUS);
+  assign status_read = carry_out & (opcode == OP_REG_READ) & (first_byte == REG_STATUS);
 
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
       mode_next <= 16'd0;
     end else if (carry_out & (opcode == OP_REG_WRITE)) begin
-      if (register_address == REG_MODE_NEXT_LO) begin
-        mode_next[7:0] <= packet[79:72];
+      if (first_byte == REG_MODE_NEXT_LO) begin
+        mode_next[7:0] <= packet[71:64];
       end else begin
-        mode_next[15:8] <= packet[79:72];
+        mode_next[15:8] <= packet[71:64];
       end
     end
   end
@@ -235,39 +232,58 @@ module cfg #(
 
   // CHECK BYTES
   ecc_encoder u_encoder_low (
-    .data  (packet[47:16]),
+    .data  (packet[39:8]),
     .check (check_low)
   );
 
   ecc_encoder u_encoder_high (
-    .data  (packet[79:48]),
+    .data  (packet[71:40]),
     .check (check_high)
   );
 
-  // TABLE WRITE REGISTERS
-  // These drive the macro pins directly, so they have no reset. A table write loads the
-  // check pair into every byte pair of the check word and lets the byte mask pick its own.
-  assign load_write = carry_out & ((opcode == OP_TABLE_WRITE) | (opcode == OP_RAW_WRITE));
+  // PAIR WRITE REGISTERS
+  // Each pair has its own write registers, loaded with the address stage on a write to that pair
+  // and without reset, since they drive the macro pins. They load from the packet register a
+  // cycle after the judgement, which is safe because the next packet is taken only after this
+  // answer has left.
+  assign pair_write = table_macro & {5{table_request & table_write}};
 
-  clock_gate u_cg_write (
-    .clk     (clk_core),
-    .enable  (load_write),
-    .scan_en (scan_en),
-    .gclk    (write_clk)
-  );
+  for (genvar m = 0; m < 5; m++) begin : g_cg_pair
+    clock_gate u_cg (
+      .clk     (clk_core),
+      .enable  (pair_write[m]),
+      .scan_en (scan_en),
+      .gclk    (pair_clk[m])
+    );
+  end
 
-  always_ff @(posedge write_clk) begin
-    write_data <= packet[79:16];
+  for (genvar m = 0; m < 4; m++) begin : g_pair
+    logic [63:0] write_data_q;
+    logic [7:0]  byte_mask_q;
+
+    always_ff @(posedge pair_clk[m]) begin
+      write_data_q <= packet[71:8];
+      byte_mask_q <= (opcode == OP_TABLE_WRITE) ? 8'hff : packet[7:0];
+    end
+
+    assign pair_data[m] = write_data_q;
+    assign pair_byte_mask[m] = byte_mask_q;
+  end
+
+  // A table write loads the check pair into every byte pair of the check word and lets the
+  // byte mask pick its own.
+  always_ff @(posedge pair_clk[4]) begin
     if (opcode == OP_TABLE_WRITE) begin
-      data_byte_mask <= 8'hff;
-      check_data <= {4{check_high, check_low}};
-      check_byte_mask <= 8'b0000_0011 << {argument[1:0], 1'b0};
+      check_data_q <= {4{check_high, check_low}};
+      check_mask_q <= 8'b0000_0011 << {argument[1:0], 1'b0};
     end else begin
-      data_byte_mask <= packet[15:8];
-      check_data <= packet[79:16];
-      check_byte_mask <= packet[15:8];
+      check_data_q <= packet[71:8];
+      check_mask_q <= packet[7:0];
     end
   end
+
+  assign pair_data[4] = check_data_q;
+  assign pair_byte_mask[4] = check_mask_q;
 
   // TABLE REQUEST
   always_ff @(posedge clk_core) begin
@@ -281,7 +297,7 @@ module cfg #(
       if (carry_out) begin
         table_write <= (opcode != OP_READBACK);
         table_macro <= (5'b00001 << argument[2:0]) | ((opcode == OP_TABLE_WRITE) ? 5'b10000 : 5'b00000);
-        table_address <= word_address[5:0];
+        table_address <= first_byte[5:0];
       end
     end
   end
@@ -307,6 +323,10 @@ module cfg #(
       opcode <= 4'd0;
       argument <= 4'd0;
       byte_count <= 4'd0;
+      known <= 1'b0;
+      needed <= 4'd0;
+      in_range <= 1'b0;
+      first_byte <= 8'd0;
       wait_count <= 2'd0;
       answer_opcode <= 4'd0;
       answer_code <= 4'd0;
@@ -314,14 +334,18 @@ module cfg #(
       answer_index <= 4'd0;
       answer_value <= 8'd0;
       answer_readback <= 1'b0;
+      readback_byte <= 3'd0;
     end else begin
       case (state)
         IDLE: begin
           answer_index <= 4'd0;
+          in_range <= ~in_entry[3];         // commit argument, replaced by a first body byte
           if (take_byte) begin
             opcode <= in_entry[7:4];
             argument <= in_entry[3:0];
             byte_count <= 4'd0;
+            known <= header_known;
+            needed <= header_needed;
             if (discard) begin
               if (in_entry[8]) begin
                 state <= ANSWER;
@@ -343,6 +367,10 @@ module cfg #(
 
         BODY: begin
           if (take_byte) begin
+            if (byte_count == 4'd0) begin
+              first_byte <= in_entry[7:0];
+              in_range <= body_in_range;
+            end
             if (byte_count != 4'd15) begin
               byte_count <= byte_count + 4'd1;
             end
@@ -395,8 +423,9 @@ module cfg #(
         end
 
         ANSWER: begin
-          if (out_push) begin
+          if (answer_load) begin
             answer_index <= answer_index + 4'd1;
+            readback_byte <= answer_index[2:0];
             if (answer_last) begin
               state <= IDLE;
             end
@@ -422,12 +451,10 @@ module cfg #(
   );
 
   assign readback_macro = argument[2:0];
-  assign readback_byte = answer_index[2:0] - 3'd1;
   assign readback_standby = table_set ? readback_a : readback_b;
 
   // ANSWER
   assign answer_last = (answer_index == answer_length);
-  assign out_push = (state == ANSWER) & ~out_full;
 
   always_comb begin
     if (answer_index == 4'd0) begin
@@ -439,11 +466,33 @@ module cfg #(
     end
   end
 
+  // ANSWER REGISTER
+  // The byte is registered before the FIFO write, so the read-back path from the channels ends
+  // on nine flops and not on every FIFO entry.
+  assign out_push = answer_valid & ~out_full;
+  assign answer_load = (state == ANSWER) & (~answer_valid | ~out_full);
+
+  always_ff @(posedge clk_core) begin
+    if (cfg_clear) begin
+      answer_valid <= 1'b0;
+    end else if (answer_load) begin
+      answer_valid <= 1'b1;
+    end else if (out_push) begin
+      answer_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (answer_load) begin
+      answer_q <= out_entry;
+    end
+  end
+
   // OUTBOUND FIFO
   cfg_fifo_out u_fifo_out (
     .clk_core   (clk_core),
     .core_clear (cfg_clear),
-    .write_data (out_entry),
+    .write_data (answer_q),
     .write_push (out_push),
     .write_full (out_full),
     .clk_sc     (clk_sc),

@@ -45,7 +45,8 @@ module foix_elx #(
   logic [2:0]           table_word;
   logic [2:0]           table_set_copy;
   logic [2:0][2:0]      table_mapping_copy;
-  logic [2:0]           ecc_set_copy;
+  logic [2:0]           ecc_set_next_copy;
+  logic                 set_differ;
   logic [2:0][1:0]      read_frame_copy;
   logic [2:0]           read_valid_copy;
   logic [15:0]          mode_active;
@@ -62,7 +63,7 @@ module foix_elx #(
 
   logic [31:0]          nibble;
   logic [32*SLOTS-1:0]  read_bits;
-  logic [255:0]         select;
+  logic [255:0]         corrected_select;
   logic [4:0][63:0]     capture_a;
   logic [4:0][63:0]     capture_b;
   logic [7:0]           readback_a;
@@ -71,10 +72,8 @@ module foix_elx #(
   logic                 table_write;
   logic [4:0]           table_macro;
   logic [5:0]           table_address;
-  logic [63:0]          write_data;
-  logic [7:0]           data_byte_mask;
-  logic [63:0]          check_data;
-  logic [7:0]           check_byte_mask;
+  logic [4:0][63:0]     pair_data;
+  logic [4:0][7:0]      pair_byte_mask;
   logic [2:0]           readback_macro;
   logic [2:0]           readback_byte;
 
@@ -131,12 +130,13 @@ module foix_elx #(
     .commit_mapping     (commit_mapping),
     .mode_next          (mode_next),
     .status_read        (status_read),
+    .set_differ         (set_differ),
     .slot               (slot),
     .first_word         (first_word),
     .table_word         (table_word),
     .table_set_copy     (table_set_copy),
     .table_mapping_copy (table_mapping_copy),
-    .ecc_set_copy       (ecc_set_copy),
+    .ecc_set_next_copy  (ecc_set_next_copy),
     .read_frame_copy    (read_frame_copy),
     .read_valid_copy    (read_valid_copy),
     .mode_active        (mode_active),
@@ -184,10 +184,8 @@ module foix_elx #(
     .write           (table_write),
     .macro_enable    (table_macro),
     .address         (table_address),
-    .write_data      (write_data),
-    .data_byte_mask  (data_byte_mask),
-    .check_data      (check_data),
-    .check_byte_mask (check_byte_mask),
+    .write_data      (pair_data),
+    .byte_mask       (pair_byte_mask),
     .readback_macro  (readback_macro),
     .readback_byte   (readback_byte),
     .capture         (capture_a),
@@ -208,10 +206,8 @@ module foix_elx #(
     .write           (table_write),
     .macro_enable    (table_macro),
     .address         (table_address),
-    .write_data      (write_data),
-    .data_byte_mask  (data_byte_mask),
-    .check_data      (check_data),
-    .check_byte_mask (check_byte_mask),
+    .write_data      (pair_data),
+    .byte_mask       (pair_byte_mask),
     .readback_macro  (readback_macro),
     .readback_byte   (readback_byte),
     .capture         (capture_b),
@@ -219,28 +215,29 @@ module foix_elx #(
   );
 
   table_ecc u_ecc (
-    .clk       (clk_core),
-    .set_copy  (ecc_set_copy),
-    .capture_a (capture_a),
-    .capture_b (capture_b),
-    .select    (select)
+    .clk              (clk_core),
+    .set_next_copy    (ecc_set_next_copy),
+    .capture_a        (capture_a),
+    .capture_b        (capture_b),
+    .corrected_select (corrected_select),
+    .set_differ       (set_differ)
   );
 
   // CROSSBAR AND EGRESS
   xbar #(
     .SLOTS (SLOTS)
   ) u_xbar (
-    .clk             (clk_core),
-    .rst_n           (core_rst_n),
-    .read_bits       (read_bits),
-    .select          (select),
-    .first_word      (first_word),
-    .read_valid_copy (read_valid_copy),
-    .read_frame_copy (read_frame_copy),
-    .egress_data     (egress_data),
-    .egress_valid    (egress_valid),
-    .egress_sof      (egress_sof),
-    .egress_frame    (egress_frame)
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .read_bits        (read_bits),
+    .corrected_select (corrected_select),
+    .first_word       (first_word),
+    .read_valid_copy  (read_valid_copy),
+    .read_frame_copy  (read_frame_copy),
+    .egress_data      (egress_data),
+    .egress_valid     (egress_valid),
+    .egress_sof       (egress_sof),
+    .egress_frame     (egress_frame)
   );
 
   // CONFIGURATION
@@ -266,10 +263,8 @@ module foix_elx #(
     .table_write     (table_write),
     .table_macro     (table_macro),
     .table_address   (table_address),
-    .write_data      (write_data),
-    .data_byte_mask  (data_byte_mask),
-    .check_data      (check_data),
-    .check_byte_mask (check_byte_mask),
+    .pair_data       (pair_data),
+    .pair_byte_mask  (pair_byte_mask),
     .readback_macro  (readback_macro),
     .readback_byte   (readback_byte),
     .readback_a      (readback_a),

@@ -8,12 +8,13 @@ module frame_ctrl #(
   input  logic [2:0]      commit_mapping,
   input  logic [15:0]     mode_next,
   input  logic            status_read,
+  input  logic            set_differ,       // a channel's set select flops disagree
   output logic [2:0]      slot,
   output logic            first_word,
   output logic [2:0]      table_word,
   output logic [2:0]      table_set_copy,
   output logic [2:0][2:0] table_mapping_copy,
-  output logic [2:0]      ecc_set_copy,
+  output logic [2:0]      ecc_set_next_copy,
   output logic [2:0][1:0] read_frame_copy,
   output logic [2:0]      read_valid_copy,
   output logic [15:0]     mode_active,
@@ -25,15 +26,16 @@ module frame_ctrl #(
   output logic            disagreement
 );
 
-  localparam int STATE_BITS = 22;
-  localparam logic [2:0] LAST_SLOT = 3'(SLOTS - 1);
-  localparam logic [2:0] FIRST_TABLE_SLOT = 3'(SLOTS - 4);
+  localparam int STATE_BITS = 24;
+  localparam logic [2:0] FIRST_TABLE_SLOT = 3'(SLOTS - 5);
 
   // state of each copy, in the order of the copy's outputs
   logic [2:0][STATE_BITS-1:0] copy_state;
   logic [STATE_BITS-1:0]      voted;
 
   logic [2:0] voted_slot;
+  logic       voted_last_slot;
+  logic       voted_take;
   logic [1:0] voted_frame;
   logic       voted_active_set;
   logic [2:0] voted_active_mapping;
@@ -45,7 +47,6 @@ module frame_ctrl #(
   logic       voted_table_set;
   logic [2:0] voted_table_mapping;
   logic       voted_ecc_set;
-  logic       take;
   logic       differ;
 
   // COPIES
@@ -57,6 +58,8 @@ module frame_ctrl #(
     .commit_request        (commit_request),
     .commit_mapping        (commit_mapping),
     .voted_slot            (voted_slot),
+    .voted_last_slot       (voted_last_slot),
+    .voted_take            (voted_take),
     .voted_frame           (voted_frame),
     .voted_active_set      (voted_active_set),
     .voted_active_mapping  (voted_active_mapping),
@@ -68,7 +71,9 @@ module frame_ctrl #(
     .voted_table_set       (voted_table_set),
     .voted_table_mapping   (voted_table_mapping),
     .voted_ecc_set         (voted_ecc_set),
-    .slot                  (copy_state[0][21:19]),
+    .slot                  (copy_state[0][23:21]),
+    .last_slot             (copy_state[0][20]),
+    .take                  (copy_state[0][19]),
     .frame                 (copy_state[0][18:17]),
     .active_set            (copy_state[0][16]),
     .active_mapping        (copy_state[0][15:13]),
@@ -79,7 +84,8 @@ module frame_ctrl #(
     .read_valid            (copy_state[0][5]),
     .table_set             (copy_state[0][4]),
     .table_mapping         (copy_state[0][3:1]),
-    .ecc_set               (copy_state[0][0])
+    .ecc_set               (copy_state[0][0]),
+    .ecc_set_next          (ecc_set_next_copy[0])
   );
 
   frame_ctrl_copy #(
@@ -90,6 +96,8 @@ module frame_ctrl #(
     .commit_request        (commit_request),
     .commit_mapping        (commit_mapping),
     .voted_slot            (voted_slot),
+    .voted_last_slot       (voted_last_slot),
+    .voted_take            (voted_take),
     .voted_frame           (voted_frame),
     .voted_active_set      (voted_active_set),
     .voted_active_mapping  (voted_active_mapping),
@@ -101,7 +109,9 @@ module frame_ctrl #(
     .voted_table_set       (voted_table_set),
     .voted_table_mapping   (voted_table_mapping),
     .voted_ecc_set         (voted_ecc_set),
-    .slot                  (copy_state[1][21:19]),
+    .slot                  (copy_state[1][23:21]),
+    .last_slot             (copy_state[1][20]),
+    .take                  (copy_state[1][19]),
     .frame                 (copy_state[1][18:17]),
     .active_set            (copy_state[1][16]),
     .active_mapping        (copy_state[1][15:13]),
@@ -112,7 +122,8 @@ module frame_ctrl #(
     .read_valid            (copy_state[1][5]),
     .table_set             (copy_state[1][4]),
     .table_mapping         (copy_state[1][3:1]),
-    .ecc_set               (copy_state[1][0])
+    .ecc_set               (copy_state[1][0]),
+    .ecc_set_next          (ecc_set_next_copy[1])
   );
 
   frame_ctrl_copy #(
@@ -123,6 +134,8 @@ module frame_ctrl #(
     .commit_request        (commit_request),
     .commit_mapping        (commit_mapping),
     .voted_slot            (voted_slot),
+    .voted_last_slot       (voted_last_slot),
+    .voted_take            (voted_take),
     .voted_frame           (voted_frame),
     .voted_active_set      (voted_active_set),
     .voted_active_mapping  (voted_active_mapping),
@@ -134,7 +147,9 @@ module frame_ctrl #(
     .voted_table_set       (voted_table_set),
     .voted_table_mapping   (voted_table_mapping),
     .voted_ecc_set         (voted_ecc_set),
-    .slot                  (copy_state[2][21:19]),
+    .slot                  (copy_state[2][23:21]),
+    .last_slot             (copy_state[2][20]),
+    .take                  (copy_state[2][19]),
     .frame                 (copy_state[2][18:17]),
     .active_set            (copy_state[2][16]),
     .active_mapping        (copy_state[2][15:13]),
@@ -145,7 +160,8 @@ module frame_ctrl #(
     .read_valid            (copy_state[2][5]),
     .table_set             (copy_state[2][4]),
     .table_mapping         (copy_state[2][3:1]),
-    .ecc_set               (copy_state[2][0])
+    .ecc_set               (copy_state[2][0]),
+    .ecc_set_next          (ecc_set_next_copy[2])
   );
 
   // VOTE
@@ -158,7 +174,9 @@ module frame_ctrl #(
     .y (voted)
   );
 
-  assign voted_slot = voted[21:19];
+  assign voted_slot = voted[23:21];
+  assign voted_last_slot = voted[20];
+  assign voted_take = voted[19];
   assign voted_frame = voted[18:17];
   assign voted_active_set = voted[16];
   assign voted_active_mapping = voted[15:13];
@@ -172,7 +190,7 @@ module frame_ctrl #(
   assign voted_ecc_set = voted[0];
 
   // DISAGREEMENT FLAG
-  assign differ = (copy_state[0] != copy_state[1]) | (copy_state[0] != copy_state[2]);
+  assign differ = (copy_state[0] != copy_state[1]) | (copy_state[0] != copy_state[2]) | set_differ;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -184,12 +202,10 @@ module frame_ctrl #(
 
   // ACTIVE MODES
   // Loaded at the take, the edge that samples slot 0 of the first frame of the new set.
-  assign take = (voted_slot == LAST_SLOT) & voted_pending;
-
   always_ff @(posedge clk) begin
     if (clear) begin
       mode_active <= 16'd0;
-    end else if (take) begin
+    end else if (voted_take) begin
       mode_active <= mode_next;
     end
   end
@@ -198,7 +214,6 @@ module frame_ctrl #(
   for (genvar i = 0; i < 3; i++) begin : g_copy_out
     assign table_set_copy[i] = copy_state[i][4];
     assign table_mapping_copy[i] = copy_state[i][3:1];
-    assign ecc_set_copy[i] = copy_state[i][0];
     assign read_frame_copy[i] = copy_state[i][7:6];
     assign read_valid_copy[i] = copy_state[i][5];
   end
@@ -207,7 +222,7 @@ module frame_ctrl #(
   assign first_word = (voted_slot == 3'd0);
 
   // Word whose table address is loaded at the next edge.
-  assign table_word = (voted_slot >= FIRST_TABLE_SLOT) ? voted_slot - FIRST_TABLE_SLOT : voted_slot + 3'd4;
+  assign table_word = (voted_slot >= FIRST_TABLE_SLOT) ? voted_slot - FIRST_TABLE_SLOT : voted_slot + 3'd5;
 
   assign active_set = voted_active_set;
   assign active_mapping = voted_active_mapping;

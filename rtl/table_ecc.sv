@@ -1,32 +1,50 @@
-// Set multiplexer, select correction and select register of the table read.
+// Set multiplexers, select correction and the corrected select register of the table read.
 module table_ecc (
   input  logic            clk,
-  input  logic [2:0]      set_copy,
+  input  logic [2:0]      set_next_copy,    // next ECC set select of each controller copy
   input  logic [4:0][63:0] capture_a,
   input  logic [4:0][63:0] capture_b,
-  output logic [255:0]    select
+  output logic [255:0]    corrected_select,
+  output logic            set_differ
 );
 
-  logic            set;
   logic [4:0][63:0] word;
+  logic [4:0]      channel_differ;
   logic [255:0]    corrected;
+  logic [255:0]    corrected_q;
 
   // The syndromes stay on the decoder ports for the table error flags of the second revision.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0][7:0] syndrome;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  vote3 #(
-    .WIDTH (1)
-  ) u_vote_set (
-    .a (set_copy[0]),
-    .b (set_copy[1]),
-    .c (set_copy[2]),
-    .y (set)
-  );
+  // SET MULTIPLEXERS
+  // Each channel loads its own three set select flops with what the controller copies load
+  // into theirs and votes them itself, so no set select net spans two channels. The flops are
+  // kept, or synthesis would merge those of the five channels.
+  for (genvar m = 0; m < 5; m++) begin : g_channel
+    logic [2:0] set_q;
+    logic       set;
 
-  // SET MULTIPLEXER
-  assign word = set ? capture_b : capture_a;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      set_q <= set_next_copy;
+    end
+
+    vote3 #(
+      .WIDTH (1)
+    ) u_vote_set (
+      .a (set_q[0]),
+      .b (set_q[1]),
+      .c (set_q[2]),
+      .y (set)
+    );
+
+    assign word[m] = set ? capture_b[m] : capture_a[m];
+    assign channel_differ[m] = (set_q[0] != set_q[1]) | (set_q[0] != set_q[2]);
+  end
+
+  assign set_differ = |channel_differ;
 
   // DECODERS
   ecc_decoder u_dec0 (
@@ -85,9 +103,11 @@ module table_ecc (
     .corrected (corrected[255:224])
   );
 
-  // SELECT REGISTER
+  // CORRECTED SELECT REGISTER
   always_ff @(posedge clk) begin
-    select <= corrected;
+    corrected_q <= corrected;
   end
+
+  assign corrected_select = corrected_q;
 
 endmodule

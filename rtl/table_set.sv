@@ -1,4 +1,4 @@
-// One table set: five SRAMs with their address stage, capture registers and read-back byte.
+// One table set: five SRAMs with their address stages, capture registers and read-back byte.
 module table_set #(
   parameter bit SET = 1'b0
 ) (
@@ -13,30 +13,27 @@ module table_set #(
   input  logic             write,
   input  logic [4:0]       macro_enable,
   input  logic [5:0]       address,
-  input  logic [63:0]      write_data,
-  input  logic [7:0]       data_byte_mask,
-  input  logic [63:0]      check_data,
-  input  logic [7:0]       check_byte_mask,
+  input  logic [4:0][63:0] write_data,        // write registers of each pair, check pair on 4
+  input  logic [4:0][7:0]  byte_mask,
   input  logic [2:0]       readback_macro,
   input  logic [2:0]       readback_byte,
   output logic [4:0][63:0] capture,
   output logic [7:0]       readback
 );
 
-  logic            read_set;
-  logic [2:0]      read_mapping;
-  logic            active;
-  logic            access;
-  logic [63:0]     data_bit_mask;
-  logic [63:0]     check_bit_mask;
-  logic [5:0]      address_q;
-  logic            write_q;
-  logic            read_q;
-  logic [4:0]      enable_q;
-  logic [4:0]      capture_enable_q;
+  logic             read_set;
+  logic [2:0]       read_mapping;
+  logic             active;
+  logic             access;
+  logic [4:0][5:0]  mem_address;
+  logic [4:0]       mem_enable;
+  logic [4:0]       mem_write;
+  logic [4:0]       mem_read;
+  logic [4:0]       capture_enable;
+  logic [4:0][63:0] bit_mask;
   logic [4:0][63:0] data_out;
-  logic [4:0]      capture_clk;
-  logic [4:0][7:0] macro_byte;
+  logic [4:0]       capture_clk;
+  logic [4:0][7:0]  macro_byte;
 
   vote3 #(
     .WIDTH (1)
@@ -59,75 +56,91 @@ module table_set #(
   assign active = (read_set == SET);
   assign access = request & ~cfg_clear & ~active;
 
-  // ADDRESS STAGE
-  // These registers drive the macro pins, so they have no asynchronous reset and a reset can
-  // never move a pin inside its setup or hold window. The enables are cleared synchronously.
-  always_ff @(posedge clk) begin
-    address_q <= active ? {read_mapping, word} : address;
-    write_q <= access & write;
-    read_q <= active | (access & ~write);
-    enable_q <= (active ? 5'b11111 : (macro_enable & {5{access}})) & {5{~core_clear}};
-    capture_enable_q <= enable_q & {5{read_q}};
-  end
+  // ADDRESS STAGES
+  // Each macro has its own address stage, placed in its channel. These registers drive the
+  // macro pins, so they have no asynchronous reset and a reset can never move a pin inside its
+  // setup or hold window. The enables are cleared synchronously. Synthesis would merge the five
+  // stages into one, since they load the same values, so they are kept.
+  for (genvar m = 0; m < 5; m++) begin : g_channel
+    logic [5:0] address_q;
+    logic       enable_q;
+    logic       write_q;
+    logic       read_q;
+    logic       capture_enable_q;
 
-  for (genvar k = 0; k < 8; k++) begin : g_mask
-    assign data_bit_mask[8*k +: 8] = {8{data_byte_mask[k]}};
-    assign check_bit_mask[8*k +: 8] = {8{check_byte_mask[k]}};
+    (* keep *)
+    always_ff @(posedge clk) begin
+      address_q <= active ? {read_mapping, word} : address;
+      write_q <= access & write;
+      read_q <= active | (access & ~write);
+      enable_q <= (active | (access & macro_enable[m])) & ~core_clear;
+      capture_enable_q <= enable_q & read_q;
+    end
+
+    assign mem_address[m] = address_q;
+    assign mem_enable[m] = enable_q;
+    assign mem_write[m] = write_q;
+    assign mem_read[m] = read_q;
+    assign capture_enable[m] = capture_enable_q;
+
+    for (genvar k = 0; k < 8; k++) begin : g_mask
+      assign bit_mask[m][8*k +: 8] = {8{byte_mask[m][k]}};
+    end
   end
 
   // MACROS
   sram_64x64 u_mem0 (
     .clk      (clk),
-    .enable   (enable_q[0]),
-    .write    (write_q),
-    .read     (read_q),
-    .address  (address_q),
-    .data_in  (write_data),
-    .bit_mask (data_bit_mask),
+    .enable   (mem_enable[0]),
+    .write    (mem_write[0]),
+    .read     (mem_read[0]),
+    .address  (mem_address[0]),
+    .data_in  (write_data[0]),
+    .bit_mask (bit_mask[0]),
     .data_out (data_out[0])
   );
 
   sram_64x64 u_mem1 (
     .clk      (clk),
-    .enable   (enable_q[1]),
-    .write    (write_q),
-    .read     (read_q),
-    .address  (address_q),
-    .data_in  (write_data),
-    .bit_mask (data_bit_mask),
+    .enable   (mem_enable[1]),
+    .write    (mem_write[1]),
+    .read     (mem_read[1]),
+    .address  (mem_address[1]),
+    .data_in  (write_data[1]),
+    .bit_mask (bit_mask[1]),
     .data_out (data_out[1])
   );
 
   sram_64x64 u_mem2 (
     .clk      (clk),
-    .enable   (enable_q[2]),
-    .write    (write_q),
-    .read     (read_q),
-    .address  (address_q),
-    .data_in  (write_data),
-    .bit_mask (data_bit_mask),
+    .enable   (mem_enable[2]),
+    .write    (mem_write[2]),
+    .read     (mem_read[2]),
+    .address  (mem_address[2]),
+    .data_in  (write_data[2]),
+    .bit_mask (bit_mask[2]),
     .data_out (data_out[2])
   );
 
   sram_64x64 u_mem3 (
     .clk      (clk),
-    .enable   (enable_q[3]),
-    .write    (write_q),
-    .read     (read_q),
-    .address  (address_q),
-    .data_in  (write_data),
-    .bit_mask (data_bit_mask),
+    .enable   (mem_enable[3]),
+    .write    (mem_write[3]),
+    .read     (mem_read[3]),
+    .address  (mem_address[3]),
+    .data_in  (write_data[3]),
+    .bit_mask (bit_mask[3]),
     .data_out (data_out[3])
   );
 
   sram_64x64 u_mem4 (
     .clk      (clk),
-    .enable   (enable_q[4]),
-    .write    (write_q),
-    .read     (read_q),
-    .address  (address_q),
-    .data_in  (check_data),
-    .bit_mask (check_bit_mask),
+    .enable   (mem_enable[4]),
+    .write    (mem_write[4]),
+    .read     (mem_read[4]),
+    .address  (mem_address[4]),
+    .data_in  (write_data[4]),
+    .bit_mask (bit_mask[4]),
     .data_out (data_out[4])
   );
 
@@ -138,7 +151,7 @@ module table_set #(
 
     clock_gate u_cg (
       .clk     (clk),
-      .enable  (capture_enable_q[m]),
+      .enable  (capture_enable[m]),
       .scan_en (scan_en),
       .gclk    (capture_clk[m])
     );

@@ -1,11 +1,11 @@
-// Egress crossbar over the staging read register, and the egress register.
+// Select register, egress crossbar over the staging read register, and the egress register.
 module xbar #(
   parameter int SLOTS = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic [32*SLOTS-1:0]   read_bits,
-  input  logic [255:0]          select,           // egress bit b on bits 8b+7:8b
+  input  logic [255:0]          corrected_select, // egress bit b on bits 8b+7:8b
   input  logic                  first_word,
   input  logic [2:0]            read_valid_copy,
   input  logic [2:0][1:0]       read_frame_copy,
@@ -17,6 +17,7 @@ module xbar #(
 
   localparam int BLOCKS = 2 * SLOTS;
 
+  logic [255:0]            select_q;
   logic [BLOCKS-1:0][15:0] block_bits;
   logic [31:0][15:0]       block_pick;
   logic [31:0]             mapped;
@@ -24,6 +25,11 @@ module xbar #(
   logic [1:0]              read_frame;
 
   assign block_bits = read_bits;
+
+  // SELECT REGISTER
+  always_ff @(posedge clk) begin
+    select_q <= corrected_select;
+  end
 
   // One of 16 as a tree of 2:1 multiplexers, least significant select bit first.
   function automatic logic pick16(input logic [15:0] bits, input logic [3:0] sel);
@@ -48,14 +54,14 @@ module xbar #(
   for (genvar b = 0; b < 32; b++) begin : g_egress_bit
     for (genvar k = 0; k < 16; k++) begin : g_block
       if (k < BLOCKS) begin : g_present
-        assign block_pick[b][k] = pick16(block_bits[k], select[8*b +: 4]);
+        assign block_pick[b][k] = pick16(block_bits[k], select_q[8*b +: 4]);
       end else begin : g_absent
         assign block_pick[b][k] = 1'b0;
       end
     end
 
     // LEVEL 2
-    assign mapped[b] = pick16(block_pick[b], select[8*b+4 +: 4]);
+    assign mapped[b] = pick16(block_pick[b], select_q[8*b+4 +: 4]);
   end
 
   // FRAME TAG VOTE
