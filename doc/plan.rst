@@ -145,7 +145,7 @@ Commit and swap
 
 A commit names a mapping. The voted controller takes a pending commit at the frame boundary, the edge that samples slot 0 of the frame being filled. Every consumer sees that one event after its own fixed delay, so the group modes, the table address and set select, the ECC set multiplexer and the egress framing all change on the same frame F. A commit that reaches the controller after a boundary waits for the next one.
 
-The old set is still read for the last words of frame F-1 after the take. The set select registered beside the table address changes at edge -2 together with the address of word 0 of F, and the macros of the new set sample that address at edge -1. The parser takes no packet from the commit until that select has changed and only then answers the commit, so no configuration access can reach the set that is becoming active or the set that is still being read.
+The old set is still read for the last words of frame F-1 after the take. The set select registered beside the table address changes at edge -3 together with the address of word 0 of F, and the macros of the new set sample that address at edge -2. The parser takes no packet from the commit until that select has changed and only then answers the commit, so no configuration access can reach the set that is becoming active or the set that is still being read.
 
 Group mode changes are written as standby values and are copied into the active modes by the commit. ``egress_valid`` stays low from reset until the first frame mapped after a commit, and the egress data is zero whenever it is low.
 
@@ -197,7 +197,7 @@ The minimum reset length is eight ``clk_sc`` cycles (200 ns) with both clocks ru
 Floorplan
 ---------
 
-We start from 45% utilization, counting standard cells and macros over the core. With the estimate above the cells take about 340,000 um² (about 2,400 scan flops at 65 to 70 um² and the rest at about 7.5 um² on average). The ten macros take 10 × 50,489 = 504,900 um². The core area is then (340,000 + 504,900) / 0.45 = 1.88 mm², which at 1.6:1 is about 1,733 by 1,083 um.
+We start from 45% utilization, counting standard cells and macros over the core. With the estimate above the cells take about 340,000 um² (about 2,400 scan flops at 65 to 70 um² and the rest at about 7.5 um² on average, before the pipeline registers of the first timing runs raised the flops to about 2,970). The ten macros take 10 × 50,489 = 504,900 um². The core area is then (340,000 + 504,900) / 0.45 = 1.88 mm², which at 1.6:1 is about 1,733 by 1,083 um.
 
 The macro arrangement below needs a core at least 784.48 + 150 + 784.48 = 1,719 um wide. The 45% outline at 1.6:1 reaches that width only with at least about 326,000 um² of cells, so the estimate clears it by little. If the scan-inserted netlist is smaller, the core keeps the 45% area, takes the 1,719 um width and moves toward 1.7:1. At the estimate we plan a core of 1,733 by 1,083 um, which leaves a spine of 164 um, and the die adds about 10 um on each side for the pins. The outline is fixed at RTL freeze from the area of the scan-inserted netlist.
 
@@ -310,7 +310,7 @@ Clock tree
 Scan and test
 -------------
 
-Full scan uses eight chains, seven on ``clk_core`` and one (chain 7) on ``clk_sc``, and no chain mixes clocks. The seven core chains hold about 325 flops each and the ``clk_sc`` chain about 100. Chains are balanced and stitched by placement, starting and ending at the test pins over the spine.
+Full scan uses eight chains, seven on ``clk_core`` and one (chain 7) on ``clk_sc``, and no chain mixes clocks. The seven core chains hold about 410 flops each and the ``clk_sc`` chain about 115. Chains are balanced and stitched by placement, starting and ending at the test pins over the spine.
 
 - ``scan_en`` enables every clock gate in shift.
 - ``test_mode`` bypasses the reset synchronizers and both synchronous clears, so that the reset pins act directly in test.
@@ -348,11 +348,16 @@ For a register-to-register path on ``clk_core`` the available time is the period
      - 5.67
      - 6.93
      - 1.26
-   * - capture to select register (set multiplexer, up to 1,430 um of wire for check bytes, ECC)
+   * - capture to corrected select register in the spine (set multiplexer, up to 1,430 um of wire for check bytes, ECC)
      - 5.0
      - 5.25
      - 6.93
      - 1.68
+   * - corrected select register to select register beside the crossbar (about 600 um)
+     - 1.2
+     - 1.26
+     - 6.93
+     - 5.67
    * - select and staging registers to egress register
      - 5.8
      - 6.09
