@@ -32,7 +32,8 @@ dict for {key inst} [table_macros] {
 # The decoders and the select registers sit in the west part of the spine, next to the channel
 # mouths. Left free, the placer puts a decoder at the middle of the bits it reads, which lies over
 # the data column, and its wires then cross the macros. The set multiplexers are left out: they
-# are placed in their channels once the rows are cut.
+# are placed in their channels once the rows are cut, and so are each channel's set select flops
+# and voter, which drive only that channel's multiplexers.
 set ecc_x0 [expr {$core_x0 + ceil(($spine_x0 - $core_x0) / 0.48) * 0.48}]
 set ecc_x1 [snap [expr {$spine_x0 + 120.0}] 0.48 $core_x0]
 set multiplexers {}
@@ -45,6 +46,7 @@ for {set bit 0} {$bit < 320} {incr bit} {
 }
 set members {}
 foreach inst [instances_under u_ecc] {
+    if {[string match "u_ecc.g_channel*" [$inst getName]]} continue
     if {![dict exists $multiplexers $inst]} {
         dict set members $inst 1
     }
