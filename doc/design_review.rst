@@ -18,7 +18,7 @@ The last column names what covers each case, either a testbench run by its ``+te
      - Read-back of the standby set had no way out of its channel. With set A active, a read-back of macro 1 of set B returned A's word, or flipped the set multiplexer and mapped a frame partly from each set.
      - high
      - A byte multiplexer on the standby capture registers of each channel and an 8-bit read-back bus to the parser.
-     - testbench run ``readback``, every standby macro read back during full traffic with egress checked in the same run
+     - testbench run ``ecc``, every standby macro read back during full traffic with egress checked in the same run
    * - R2
      - A configuration access could reach the old active set before its last table read. At ``SLOTS`` = 8, a read-back queued behind a commit taken at edge -7 addressed the old set at edge -3, where its single port must read word 6 of frame F-1.
      - high
@@ -43,7 +43,7 @@ The last column names what covers each case, either a testbench run by its ``+te
      - An asynchronous reset near a write edge could corrupt a stored word. ``rst_core_n`` falling 0.3 ns before a standby macro samples a write moves ``A_WEN``, ``A_ADDR`` and ``A_BM`` inside their setup and hold windows.
      - medium
      - The registers that drive SRAM inputs have no asynchronous reset. The write and memory enables are cleared synchronously.
-     - structure check that no SRAM input register has an asynchronous reset pin. Testbench runs ``reset_core``, ``reset_sc`` and ``reset_both`` read the tables back unchanged.
+     - netlist check in CI that every register driving an SRAM input has its reset pin tied off. Testbench runs ``reset_core``, ``reset_sc`` and ``reset_mix`` read the tables back unchanged.
    * - R7
      - ``egress_frame`` taken from the voted counter mislabelled frames. The counter steps at the ingress boundary of F+1 while words of F are still leaving, so F is labelled F+1 and the first ECO would swap at 1 mod 4.
      - medium
@@ -83,7 +83,7 @@ The last column names what covers each case, either a testbench run by its ``+te
      - An asynchronous reset in one domain could corrupt a table write or a commit. The parser flops cleared at different times while the SRAM input registers kept running, so a half-formed write or commit could be issued.
      - high
      - The assertion of either reset is synchronized into ``clk_core`` and used as a synchronous clear of the parser, table-write and commit registers.
-     - testbench runs ``reset_core``, ``reset_sc`` and ``reset_both``, a reset asserted in each cycle of a table write and of a commit, tables read back afterwards
+     - testbench runs ``reset_core``, ``reset_sc`` and ``reset_mix``, a reset asserted in each cycle of a table write and of a commit, tables read back afterwards
    * - C2
      - The plan contradicted itself on what ``rst_core_n`` alone does. One place kept the controller and the active modes, another cleared them.
      - medium
@@ -93,12 +93,12 @@ The last column names what covers each case, either a testbench run by its ``+te
      - The first complete packet after every reset was accepted and lost without an answer, so a host waiting for it would stall.
      - high
      - The discarded bytes are answered with one byte of ``0x0D``.
-     - testbench runs ``reset_core``, ``reset_sc`` and ``reset_both``, a packet in the first cycle after the reset answered ``0x0D`` and followed by a ``STATUS`` read
+     - testbench runs ``reset_core``, ``reset_sc`` and ``reset_mix``, a packet in the first cycle after the reset answered ``0x0D`` and followed by a ``STATUS`` read
    * - C4
      - A commit could overwrite a read-back word still being sent. With ``cfg_out_ready`` low the answer waited on the capture registers while a following commit swapped the sets.
      - medium
      - The parser starts a packet only after the last byte of the previous answer is in the outbound FIFO.
-     - testbench run ``protocol``, a read-back with ``cfg_out_ready`` held low followed by a commit
+     - testbench run ``commits``, a read-back with ``cfg_out_ready`` held low followed by a commit
    * - C5
      - The second ECO's double-error flag and corrected count were set by unwritten SRAM before the first commit.
      - medium

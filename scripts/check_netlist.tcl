@@ -106,8 +106,62 @@ if {!$failures} {
     puts "PASS cones        three disjoint next-state cones of [join [lmap c {0 1 2} {llength [dict get $cones $c]}] /] cells"
 }
 
+# SRAM INPUT REGISTERS
+# No register that drives a macro input may have a live asynchronous reset, so a reset can never
+# move a pin inside the macro's setup or hold window. Buffers and inverters are followed back to
+# the register, whose RESET_B must come from a tie cell.
+set checked 0
+set faults {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach term [$inst getITerms] {
+        set pin [[$term getMTerm] getName]
+        if {![$term isInputSignal] || ![regexp {^A_(ADDR|DIN|BM|WEN|MEN|REN)} $pin]} continue
+        set net [$term getNet]
+        set register ""
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq ""} break
+            set master [[$driver getMaster] getName]
+            if {[sequential $driver]} {
+                set register $driver
+                break
+            }
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} break
+            set net [[lindex [lmap input [$driver getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
+        }
+        if {$register eq ""} continue
+        incr checked
+        set reset [$register findITerm RESET_B]
+        if {$reset eq "NULL"} continue
+        set tied 0
+        foreach other [[$reset getNet] getITerms] {
+            if {[$other isOutputSignal] && [string match "sg13g2_tie*" [[[$other getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            lappend faults "[$register getName] -> [$inst getName]/$pin"
+        }
+    }
+}
+if {!$checked} {
+    puts "FAIL sram inputs  no register found behind any macro input"
+    incr failures
+} elseif {[llength $faults]} {
+    puts "FAIL sram inputs  [llength $faults] registers with a live reset, e.g. [lindex $faults 0]"
+    incr failures
+} else {
+    puts "PASS sram inputs  $checked macro input pins, each behind a register with its reset tied off"
+}
+
 if {$failures} {
     puts "netlist check: $failures failed"
     exit 1
 }
-puts "netlist check: syndromes kept, controller copies triplicated with disjoint cones"
+puts "netlist check: syndromes kept, controller copies triplicated with disjoint cones, SRAM input registers without reset"
