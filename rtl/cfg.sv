@@ -102,6 +102,8 @@ module cfg #(
   logic        answer_load;
   logic        table_set;
   logic [7:0]  readback_standby;
+  logic [7:0]  readback_q;                  // standby byte, one cycle after its select
+  logic        readback_settle;             // readback_q does not hold the new byte yet
 
   logic [3:0]  header_needed;
   logic        header_known;
@@ -453,6 +455,21 @@ module cfg #(
   assign readback_macro = argument[2:0];
   assign readback_standby = table_set ? readback_a : readback_b;
 
+  // READ-BACK REGISTER
+  // The byte select goes out to every channel and the byte comes back, so the byte is registered
+  // here and the answer waits one cycle after each change of the select.
+  always_ff @(posedge clk_core) begin
+    readback_q <= readback_standby;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (cfg_clear) begin
+      readback_settle <= 1'b0;
+    end else begin
+      readback_settle <= answer_load & answer_readback;
+    end
+  end
+
   // ANSWER
   assign answer_last = (answer_index == answer_length);
 
@@ -460,7 +477,7 @@ module cfg #(
     if (answer_index == 4'd0) begin
       out_entry = {answer_last, answer_opcode, answer_code};
     end else if (answer_readback) begin
-      out_entry = {answer_last, readback_standby};
+      out_entry = {answer_last, readback_q};
     end else begin
       out_entry = {answer_last, answer_value};
     end
@@ -470,7 +487,7 @@ module cfg #(
   // The byte is registered before the FIFO write, so the read-back path from the channels ends
   // on nine flops and not on every FIFO entry.
   assign out_push = answer_valid & ~out_full;
-  assign answer_load = (state == ANSWER) & (~answer_valid | ~out_full);
+  assign answer_load = (state == ANSWER) & (~answer_valid | ~out_full) & ~readback_settle;
 
   always_ff @(posedge clk_core) begin
     if (cfg_clear) begin
