@@ -13,3 +13,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 007_rtl_update,placement + repair_timing,-3.17,-118.93,-0.64,,,,,three setup passes outside the flow; u_cfg answer path worst
 008_setup_repair,placement + repair_timing,-0.84,-164.70,-0.64,,,912638,46.5,setup repair in the placement step
 008_setup_repair,trial global route,-5.21,-682.63,-0.61,3804,,912638,46.5,worst u_cfg answer path over long nets
+009_pipelined_table,placement + repair_timing,-1.25,-6.12,-0.57,,,913777,46.4,select pipeline and per-channel SRAM registers
+009_pipelined_table,trial global route,-3.73,-220.16,-0.56,4004,,913777,46.4,overflow at the east end of the data column
+010_readback_register,placement + repair_timing,-0.34,-0.34,-0.57,,,958751,48.8,read-back byte registered; CI placement of dd76e15
+010_readback_register,trial global route,-3.95,-125.00,-0.57,915,,958751,48.8,vertical overflow over pairs 1 and 2
