@@ -122,7 +122,7 @@ Each table set has five ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macros. Data macro ``
 
 - The active set is read in every cycle and corrected on read. Only its 64 set-multiplexer outputs leave each channel.
 - The standby set serves configuration only. A table write writes the data word whole and its two check bytes (through the byte mask of the check macro) in the same cycle, so no read-modify-write exists. A raw write skips the check update and lets the testbench inject single and double errors.
-- Read-back has its own path because the set multiplexer must carry the active set in every cycle. A byte multiplexer on the standby capture registers of each channel feeds an 8-bit read-back bus to ``cfg``.
+- Read-back has its own path because the set multiplexer must carry the active set in every cycle. A byte multiplexer on the standby capture registers of each channel feeds a byte register in that channel, and the registered bytes of the five channels meet in the spine on an 8-bit read-back bus to ``cfg``, where the byte is registered again. An answer byte therefore waits two cycles after its byte select changes, and no read-back logic joins two channels ahead of a register.
 - The standby capture registers load only on a configuration read, behind their own clock gate, so a read-back word stays in place until its answer has been sent.
 - Each decoder is its own module under ``keep_hierarchy``, with its syndrome as an output port, so that the second ECO can reach the eight syndromes.
 - ``A_DLY`` is tied high, the BIST pins are tied off and ``A_BIST_EN`` is low.

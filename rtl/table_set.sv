@@ -34,6 +34,7 @@ module table_set #(
   logic [4:0][63:0] data_out;
   logic [4:0]       capture_clk;
   logic [4:0][7:0]  macro_byte;
+  logic             readback_clk;
 
   vote3 #(
     .WIDTH (1)
@@ -164,10 +165,23 @@ module table_set #(
   end
 
   // READ-BACK BYTE
-  // The byte is picked inside each channel first, so a channel sends 8 bits to the spine and
-  // not its whole capture word.
+  // The byte is picked and registered inside each channel, so a channel sends 8 bits to the spine
+  // and no read-back logic joins two channels before a register.
+  clock_gate u_cg_readback (
+    .clk     (clk),
+    .enable  (~active),
+    .scan_en (scan_en),
+    .gclk    (readback_clk)
+  );
+
   for (genvar m = 0; m < 5; m++) begin : g_readback
-    assign macro_byte[m] = capture[m][8*readback_byte +: 8];
+    logic [7:0] byte_q;
+
+    always_ff @(posedge readback_clk) begin
+      byte_q <= capture[m][8*readback_byte +: 8];
+    end
+
+    assign macro_byte[m] = byte_q;
   end
 
   always_comb begin
