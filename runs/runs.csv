@@ -17,3 +17,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 009_pipelined_table,trial global route,-3.73,-220.16,-0.56,4004,,913777,46.4,overflow at the east end of the data column
 010_readback_register,placement + repair_timing,-0.34,-0.34,-0.57,,,958751,48.8,read-back byte registered; CI placement of dd76e15
 010_readback_register,trial global route,-3.95,-125.00,-0.57,915,,958751,48.8,vertical overflow over pairs 1 and 2
+011_channel_mouths,placement + repair_timing,-0.04,-0.29,-0.57,,,963261,49.0,read-back byte registered per channel; CI placement
+011_channel_mouths,trial global route,,,-0.56,1425,,963261,49.0,run 010 floorplan with the new RTL
+011_channel_mouths_fenced,placement + repair_timing,-0.54,-0.96,-0.53,,,,49.1,trial: decoders and pair registers fenced at channel mouths
+011_channel_mouths_fenced,trial global route,,,-0.53,375,,,49.1,trial: overflow at the mouths only
