@@ -8,20 +8,20 @@ The design is one flat level, `foix_elx`, so its sign-off timing is already flat
 
 ## Targets and results
 
-Figures are from commit dd76e15 unless the row says otherwise. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3% setup uncertainty, from placement parasitics, with scan flops and clock gates in.
+Figures are from commit 0bfe7d6 unless the row says otherwise. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3% setup uncertainty, from placement parasitics, with scan flops and clock gates in.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core` at placement | 7.142 ns, WNS no worse than -0.36 ns (5%) | WNS -0.34 ns, TNS -0.34 ns, one endpoint | CI placement of dd76e15 (run 010) |
-| `clk_sc` at placement | 25 ns | no violating endpoint | run 010 |
-| cells | about 30,000 | 30,119 at the first synthesis (26,630 logic, 3,474 buffers, 5 ties, 10 macros); 29,038 now (25,735 logic, 3,288 buffers) | runs 000 and 010 |
+| `clk_core` at placement | 7.142 ns, WNS no worse than -0.36 ns (5%) | WNS -0.04 ns, TNS -0.29 ns | CI placement of 0bfe7d6 (run 011) |
+| `clk_sc` at placement | 25 ns | no violating endpoint | run 011 |
+| cells | about 30,000 | 30,119 at the first synthesis (26,630 logic, 3,474 buffers, 5 ties, 10 macros); 28,807 now (25,520 logic, 3,279 buffers, 3,063 flops) | runs 000 and 011 |
 | SRAMs | ten 64x64 | ten `RM_IHPSG13_1P_64x64_c2_bm_bist` | |
 | payload rate | 32 bits per cycle | 32 | bench run `workload` |
 | latency, last ingress cycle to first egress word | at most 5 cycles, every mapping | 2 cycles, checked on every word | bench, every run |
 | outline | about 1.6:1 from 45% | die 1,795.68 x 1,130.22 um (1.59:1), core 1,775.52 x 1,107.54 um | flow settings, run 008 |
-| utilization at placement | 45% at the start | 48.8% | run 010 |
-| global route overflow | none | 915 units, all over the data column | trial global route, run 010 |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5 (floorplan check) | run 010 |
+| utilization at placement | 45% at the start | 49.0% | run 011 |
+| global route overflow | none | 1,425 units, all over the data column (375 with the channel-mouth fences of the trial in run 011) | trial global route, run 011 |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5 (floorplan check) | run 011 |
 | coverage | 90% lines and branches | 99.5% lines, 97.9% branches | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` |
 | static IR drop | 3% per rail | not run | |
@@ -39,7 +39,7 @@ Closed:
 
 Open:
 
-- Global route still overflows over the data column (915 units, run 010). The decoders and the pair write registers are to be fenced at their own channel's mouth.
+- Global route still overflows over the data column (1,425 units, run 011). Fences at the channel mouths cut it to 375 in a trial but cost 0.5 ns on the crossbar's select registers, which the placer then kept in the spine. Both have to be solved together before detailed routing.
 - Clock tree, routing, GDS and the whole sign-off run in both modes are in progress and have not landed. No `signoff/pending` list exists yet, because no whole run has been made.
 - Scan chains are stitched by `flow/scan_chains.tcl` and flushed by `scripts/scan_shift.sh` (both seen to fail on a broken chain), but the flow does not call the stitching yet.
 - One mutant of each draw survives. `sync_2ff` stage 1 without reset is cleared by the clock during every reset, and a capture enable stuck at 1 reloads an unchanged `A_DOUT`. Neither changes a port in any test we could write.
