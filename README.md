@@ -14,7 +14,7 @@ Figures are from commit 0bfe7d6 unless the row says otherwise. Timing is at the 
 |---|---|---|---|
 | `clk_core` at placement | 7.142 ns, WNS no worse than -0.36 ns (5%) | WNS -0.04 ns, TNS -0.29 ns | CI placement of 0bfe7d6 (run 011) |
 | `clk_sc` at placement | 25 ns | no violating endpoint | run 011 |
-| cells | about 30,000 | 30,119 at the first synthesis (26,630 logic, 3,474 buffers, 5 ties, 10 macros); 28,807 now (25,520 logic, 3,279 buffers, 3,063 flops) | runs 000 and 011 |
+| cells | about 30,000 | 30,119 at the first synthesis (26,630 logic, 3,474 buffers, 5 ties, 10 macros); 28,807 now (25,513 logic, 3,279 buffers, 3,063 flops) | runs 000 and 011 |
 | SRAMs | ten 64x64 | ten `RM_IHPSG13_1P_64x64_c2_bm_bist` | |
 | payload rate | 32 bits per cycle | 32 | bench run `workload` |
 | latency, last ingress cycle to first egress word | at most 5 cycles, every mapping | 2 cycles, checked on every word | bench, every run |
