@@ -5,8 +5,10 @@ SRAM      := RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(FLOW_WORK)/views/$(SRAM)_$(corner).lib)
 ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place grt cts route final check_floorplan early picture clean_flow
+.PHONY: synth floorplan place grt cts route final check_floorplan early picture clean_flow \
+	scan_sim scan_sim_final check_no_topmetal2 check_final_floorplan power_sources layout_picture signoff
 
 # SRAM VIEWS
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a pF library, which stops
@@ -15,43 +17,106 @@ $(FLOW_WORK)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 
-# FLOW
-# ORFS tracks only some hook scripts, so any change to the flow scripts reruns the flow from the
-# floorplan.
-FLOW_SCRIPTS := $(wildcard flow/*.tcl flow/*.mk)
-$(FLOW_WORK)/scripts.stamp: $(FLOW_SCRIPTS)
-	rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+# STAGE SCRIPTS
+# ORFS tracks only some hook scripts. A change to a stage's scripts removes that stage's results
+# and all later ones, and config.mk counts for every stage. The flow takes its constraints from
+# the copy that synthesis makes, so they go back to synthesis.
+FLOORPLAN_SCRIPTS := flow/config.mk flow/setup.tcl flow/tracks.tcl flow/pins.tcl flow/scan.tcl \
+                     flow/floorplan.tcl flow/rows.tcl flow/capture.tcl flow/pdn.tcl
+PLACE_SCRIPTS     := flow/scan_chains.tcl flow/place.tcl
+CTS_SCRIPTS       := flow/clock_branches.tcl flow/clock.tcl
+ROUTE_SCRIPTS     := flow/route.tcl flow/global_route.tcl flow/antennas.tcl
+
+$(FLOW_WORK)/constraints.stamp: constraints/flow.sdc constraints/func.sdc
+	rm -f $(RESULTS)/1_2_yosys.sdc $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* \
+		$(RESULTS)/5_* $(RESULTS)/6_*
 	mkdir -p $(@D)
 	touch $@
+$(FLOW_WORK)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(FLOW_WORK)/constraints.stamp
+	rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+$(FLOW_WORK)/place.stamp: $(PLACE_SCRIPTS) $(FLOW_WORK)/floorplan.stamp
+	rm -f $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+$(FLOW_WORK)/cts.stamp: $(CTS_SCRIPTS) $(FLOW_WORK)/place.stamp
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+$(FLOW_WORK)/route.stamp: $(ROUTE_SCRIPTS) $(FLOW_WORK)/cts.stamp
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
 
-synth: $(SRAM_LIBS)
+# FLOW
+synth: $(SRAM_LIBS) $(FLOW_WORK)/constraints.stamp
 	$(ORFS) $@
 
-floorplan place cts route: $(SRAM_LIBS) $(FLOW_WORK)/scripts.stamp
+floorplan: $(SRAM_LIBS) $(FLOW_WORK)/floorplan.stamp
 	$(ORFS) $@
 
-final: $(SRAM_LIBS) $(FLOW_WORK)/scripts.stamp
+place: $(SRAM_LIBS) $(FLOW_WORK)/place.stamp
+	$(ORFS) $@
+
+cts: $(SRAM_LIBS) $(FLOW_WORK)/cts.stamp
+	$(ORFS) $@
+
+# Global route at 4 threads, detailed route at 8.
+route: $(SRAM_LIBS) $(FLOW_WORK)/route.stamp
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=8 route
+
+final: route
 	$(ORFS) finish
 
 # Trial global route of the placed design, with congestion and slow-corner timing reports.
 grt: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trial_route.tcl RUN_LOG_NAME_STEM=3_6_trial_route
 
-# Placement picture for the run records, drawn by KLayout from a DEF of the placed design.
+# PICTURES
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef,$(PLATFORM_LEF)/sg13g2_stdcell.lef,$(PLATFORM_LEF)/$(SRAM).lef
+
 picture: place
 	echo 'read_db $(RESULTS)/3_place.odb; write_def $(FLOW_WORK)/3_place.def' > $(FLOW_WORK)/write_def.tcl
 	openroad -no_init -exit $(FLOW_WORK)/write_def.tcl
-	klayout -zz -r flow/picture.py -rd design=$(FLOW_WORK)/3_place.def \
-		-rd lefs=$(PLATFORM_LEF)/sg13g2_tech.lef,$(PLATFORM_LEF)/sg13g2_stdcell.lef,$(PLATFORM_LEF)/$(SRAM).lef \
+	klayout -zz -r flow/picture.py -rd design=$(FLOW_WORK)/3_place.def -rd lefs=$(LEFS) \
 		-rd out=$(CURDIR)/runs/placement.png
+
+layout_picture: final
+	klayout -zz -r flow/layout_picture.py -rd design=$(RESULTS)/6_final.gds -rd out=$(CURDIR)/runs/layout.png
 
 # CHECKS
 check_floorplan: place
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
+check_final_floorplan: final
+	DATABASE=$(RESULTS)/6_final.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+
+scan_sim: place
+	echo 'read_db $(RESULTS)/3_place.odb; write_verilog $(FLOW_WORK)/3_place.v' > $(FLOW_WORK)/write_placed.tcl
+	openroad -no_init -exit $(FLOW_WORK)/write_placed.tcl
+	SCAN_SHIFT_DIR=build/scan/placed scripts/scan_shift.sh $(FLOW_WORK)/3_place.v $(RESULTS)/scan_chains.txt
+
+scan_sim_final: final
+	SCAN_SHIFT_DIR=build/scan/final scripts/scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt
+
+check_no_topmetal2: final
+	$(PYTHON_EXE) scripts/check_no_topmetal2.py $(RESULTS)/6_final.gds
+
+# Feed points of the power grid in the sign-off configuration, from the final database.
+power_sources: final
+	DATABASE=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/power_sources.tcl
+
 early: place
 	signoff run signoff/foix_elx.toml --early $(RESULTS)/3_place.odb --out $(FLOW_WORK)/early -j 4
+
+# SIGN-OFF
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory scan_sim_final || status=1; \
+	$(MAKE) --no-print-directory check_no_topmetal2 || status=1; \
+	$(MAKE) --no-print-directory check_final_floorplan || status=1; \
+	signoff run signoff/foix_elx.toml --out build/signoff_full -j 8 || status=1; \
+	exit $$status
 
 clean_flow:
 	rm -rf $(FLOW_WORK)

@@ -14,8 +14,8 @@ ifeq ($(strip $(VERILOG_FILES)),)
 VERILOG_FILES := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 endif
 export VERILOG_FILES
-export SDC_FILE   = $(PROJECT_DIR)/constraints/func.sdc
-export FUNC_SDC   = $(SDC_FILE)
+export SDC_FILE   = $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC   = $(SDC_FILE)
 export FLOW_DIR
 
 # LIBRARIES
@@ -82,13 +82,31 @@ export MAX_ROUTING_LAYER   = Metal5
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
 # CLOCK TREE
+# Leaves stay within the kit's fanout limit of 8 on clock nets too.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_branches.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
+
+# ROUTING
+# Setup and hold are repaired after the tree and not again at global route, whose estimate reads
+# about 0.6 ns worse than the extracted layout. Global routing goes on with the overflow left over
+# the data column, which it reports, so that detailed routing and sign-off judge the layout.
+# Antennas are repaired by our own step, with a margin.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/antennas.tcl
+
+# FINISHING
+# Plain fill only: the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -1,8 +1,11 @@
+source $::env(FLOW_DIR)/setup.tcl
+
 # SETUP REPAIR
 # The stock placement step repairs only slew and load. Setup is repaired here too, at the slow
 # corner with placement parasitics, so the placed database is judged as the tree will find it.
 estimate_parasitics -placement
-repair_timing_helper -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,buffer"
+join_copy_fences
 detailed_placement
 check_placement -verbose
 

@@ -72,3 +72,46 @@ proc floorplan_geometry {} {
     dict set geometry spine_x1 $spine_x1
     return $geometry
 }
+
+# Enclosed areas of the floorplan, as {name x0 y0 x1 y1}: the channel of each pair and the corridor
+# below the data column. Each opens only onto the spine.
+proc enclosed_areas {} {
+    set geometry [floorplan_geometry]
+    dict with geometry {}
+    set areas {}
+    dict for {key inst} [table_macros] {
+        lassign $key set index
+        if {$set ne "a"} continue
+        set upper [$inst getBBox]
+        set lower [[dict get [table_macros] [list b $index]] getBBox]
+        lappend areas [list channel$index [microns [$upper xMin]] [microns [$lower yMax]] \
+            [microns [$upper xMax]] [microns [$upper yMin]]]
+    }
+    lappend areas [list corridor $core_x0 $core_y0 $spine_x0 $column_bottom]
+    return $areas
+}
+
+proc area_of {areas x y} {
+    foreach area $areas {
+        lassign $area name x0 y0 x1 y1
+        if {$x >= $x0 - 0.5 && $x <= $x1 + 0.5 && $y >= $y0 - 0.5 && $y <= $y1 + 0.5} {
+            return $name
+        }
+    }
+    return open
+}
+
+# Puts each cell that repair added under a controller copy's hierarchy into that copy's fence,
+# before the cells are legalised. Left out, its buffers sit outside the fence and bring the
+# copies closer than their spacing.
+proc join_copy_fences {} {
+    set block [ord::get_db_block]
+    for {set copy 0} {$copy < 3} {incr copy} {
+        set group [$block findGroup copy$copy]
+        foreach inst [instances_under u_ctrl.u_copy$copy] {
+            if {[$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+            }
+        }
+    }
+}

@@ -21,3 +21,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 011_channel_mouths,trial global route,,,-0.56,1425,,963261,49.0,run 010 floorplan with the new RTL
 011_channel_mouths_fenced,placement + repair_timing,-0.54,-0.96,-0.53,,,,49.1,trial: decoders and pair registers fenced at channel mouths
 011_channel_mouths_fenced,trial global route,,,-0.53,375,,,49.1,trial: overflow at the mouths only
+012_scan_in_flow,placement + repair_timing,-0.39,-9.10,-0.52,,,,,chains stitched after global placement; scan and test inputs free in the flow
+013_channel_nets,global route after the tree,-0.29,-2.02,0.10,7435,,,,cells moved out of the channels and nets split at the mouths; overflow at iteration 5
+013_channel_nets,global route after the tree,,,,4395,,,,the same with Metal3 at 0.3
+013_channel_nets,global route after the tree,0.00,0.00,0.10,1329,,,,nothing moved or split; Metal3 at 0.3
+014_clock_branches,clock tree + repair,0.00,0.00,0.10,,,,52.2,branches per area; SRAM clocks at the branch roots; commit 0bfe7d6
+015_global_route,global route after the tree,0.00,0.00,0.10,3058,,,52.2,final report with the clock rules taken off; 2078 units on Metal4 over the macros

@@ -270,13 +270,32 @@ foreach layer [dict keys $pin_layers] {
 if {[dict keys $supply_layers] ne "TopMetal1"} {
     lappend layer_faults "supply pins on [dict keys $supply_layers], not TopMetal1 alone"
 }
-# Global-route guides are read where the database has them. Detailed wires are not read here,
-# so a routed database fails rather than pass unread.
+# Detailed wires, where the database has them, and global-route guides. A via counts by both of
+# the layers that it joins.
+set allowed_cuts {Cont Via1 Via2 Via3 Via4}
+set routed 0
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        lappend layer_faults "net [$net getName] is routed, which this check does not read"
-        break
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        incr routed
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        set fault ""
+        while {$fault eq "" && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set layer [[odb::dbWirePathShape_layer_get $shape] getName]
+                if {$layer ni $allowed && $layer ni $allowed_cuts} {
+                    set fault "net [$net getName] routed on $layer"
+                    break
+                }
+            }
+        }
+        if {$fault ne ""} {
+            lappend layer_faults $fault
+        }
     }
     foreach guide [$net getGuides] {
         set layer [[$guide getLayer] getName]
@@ -287,7 +306,7 @@ foreach net [$block getNets] {
     }
 }
 result layers [expr {![llength $layer_faults]}] \
-    [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] "; "] : "signals on Metal1 to Metal5 only, supply pins on TopMetal1"}]
+    [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] "; "] : "signals on Metal1 to Metal5 only ($routed nets routed), supply pins on TopMetal1"}]
 
 # SCAN FLOPS
 set scan 0
