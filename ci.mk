@@ -1,7 +1,7 @@
 # CI
 # What every landing must pass: the function checks with coverage and mutants, the four-state
-# simulation, the flow through placement with its own checks, and early sign-off of the placed
-# design in both modes.
+# simulation, the flow through placement with its own checks and a shift through every scan chain,
+# and early sign-off of the placed design in both modes.
 CI_OUT := $(CURDIR)/build/ci
 
 .PHONY: ci ci_function ci_flow
@@ -16,4 +16,5 @@ ci_flow: place
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_placed.tcl
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_netlist.tcl
+	$(MAKE) --no-print-directory scan_sim
 	signoff run signoff/foix_elx.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early -j 8
