@@ -27,3 +27,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 013_channel_nets,global route after the tree,0.00,0.00,0.10,1329,,,,nothing moved or split; Metal3 at 0.3
 014_clock_branches,clock tree + repair,0.00,0.00,0.10,,,,52.2,branches per area; SRAM clocks at the branch roots; commit 0bfe7d6
 015_global_route,global route after the tree,0.00,0.00,0.10,3058,,,52.2,final report with the clock rules taken off; 2078 units on Metal4 over the macros
+016_last_gasp,placement + repair_timing,-0.29,-0.30,-0.65,,,,49.3,chains stitched; last-gasp repair pass added
