@@ -8,7 +8,7 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
 PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place grt cts route final check_floorplan early picture clean_flow \
-	scan_sim scan_sim_final check_no_topmetal2 check_final_floorplan power_sources layout_picture signoff
+	scan_sim scan_sim_final check_no_topmetal2 check_final_floorplan check_clocks power_sources layout_picture signoff
 
 # SRAM VIEWS
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a pF library, which stops
@@ -86,6 +86,10 @@ layout_picture: final
 # CHECKS
 check_floorplan: place
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+
+# Skew and insertion delay of each clock at both corners, once the tree is built.
+check_clocks: cts
+	DATABASE=$(RESULTS)/4_cts.odb openroad -no_init -threads 4 -exit scripts/check_clocks.tcl
 
 check_final_floorplan: final
 	DATABASE=$(RESULTS)/6_final.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl

@@ -64,6 +64,7 @@ export MACRO_GAP       = 10
 export SPINE_MIN_WIDTH = 150
 export COPY_MIN_SPACING = 50
 export UTILIZATION_BAND = 40 50
+export OUTLINE_RATIO_BAND = 1.55 1.70
 
 export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/route.tcl

@@ -24,7 +24,8 @@ foreach line [split [read $config] \n] {
     }
 }
 close $config
-foreach name {MACRO_CHANNEL MACRO_GAP SPINE_MIN_WIDTH COPY_MIN_SPACING UTILIZATION_BAND MAX_ROUTING_LAYER} {
+foreach name {MACRO_CHANNEL MACRO_GAP SPINE_MIN_WIDTH COPY_MIN_SPACING UTILIZATION_BAND MAX_ROUTING_LAYER
+        OUTLINE_RATIO_BAND} {
     if {![dict exists $settings $name]} {
         puts "FAIL settings         $name is not set in flow/config.mk"
         exit 1
@@ -42,6 +43,17 @@ set block [ord::get_db_block]
 set geometry [floorplan_geometry]
 dict with geometry {}
 set tolerance 0.01
+
+# OUTLINE
+# The die is a rectangle with its long side west to east, at about 1.6:1.
+set die [$block getDieArea]
+set die_width [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+set ratio [expr {$die_width / $die_height}]
+lassign $::env(OUTLINE_RATIO_BAND) low high
+result outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && $ratio >= $low && $ratio <= $high}] \
+    [format "die %.2f x %.2f um, %.4f mm2, %.3f:1 (band %s to %s)" $die_width $die_height \
+        [expr {$die_width * $die_height * 1e-6}] $ratio $low $high]
 
 # UTILIZATION
 set cell_area 0.0

@@ -213,6 +213,214 @@ module foix_elx_tb;
   int         answers_received = 0;
   int         out_stalls = 0;
 
+  // ACTIVE MAPPING FROM THE PORTS
+  // A reset can drop the answer of a commit that still completes, so the active mapping is
+  // taken as unknown until a STATUS read shows no commit pending.
+  typedef struct {
+    logic [7:0] header;
+    logic [7:0] address;
+    int         length;
+    bit         discarded;
+  } packet_record_t;
+
+  packet_record_t packets_open [$];
+  packet_record_t packet_in;
+  bit             packet_started = 0;
+  bit             discard_next = 0;
+  int             answer_length = 0;
+  logic [7:0]     answer_head, answer_value;
+
+  bit      active_known = 1;
+  bit      active_set_seen = 0;
+  int      active_mapping_seen = 0;
+  int      commits_open = 0;
+  int      commits_done = 0;
+  realtime commit_answer_time = 0.0;
+  bit      tracking_lost = 0;
+
+  function automatic bit is_commit(input packet_record_t packet);
+    return !packet.discarded && packet.header[7:4] == OP_COMMIT && packet.length == 1;
+  endfunction
+
+  function automatic bit is_status_read(input packet_record_t packet);
+    return !packet.discarded && packet.header[7:4] == OP_REG_READ && packet.length == 2 &&
+           packet.address == REG_STATUS;
+  endfunction
+
+  function automatic void answer_done();
+    packet_record_t packet;
+    if (tracking_lost) return;
+    if (packets_open.size() == 0) begin
+      tracking_lost = 1;
+      bench_fail($sformatf("latency check lost the packet of answer %02x", answer_head));
+      return;
+    end
+    packet = packets_open.pop_front();
+    if (packet.discarded ? answer_head != ANSWER_DISCARDED : answer_head[7:4] != packet.header[7:4]) begin
+      tracking_lost = 1;
+      bench_fail($sformatf("latency check paired answer %02x with packet %02x", answer_head, packet.header));
+      return;
+    end
+
+    if (is_commit(packet)) begin
+      commits_open--;
+      if (answer_head[3:0] == CODE_DONE) begin
+        active_set_seen = !active_set_seen;
+        active_mapping_seen = packet.header[3:0];
+        commit_answer_time = $realtime;
+        commits_done++;
+      end
+    end
+
+    if (is_status_read(packet) && answer_head == {OP_REG_READ, CODE_DONE} && !answer_value[6]) begin
+      if (active_known && (answer_value[2] != active_set_seen || answer_value[5:3] != active_mapping_seen))
+        bench_fail($sformatf("STATUS shows set %0d mapping %0d, commits answered give set %0d mapping %0d",
+                             answer_value[2], answer_value[5:3], active_set_seen, active_mapping_seen));
+      active_known = 1;
+      active_set_seen = answer_value[2];
+      active_mapping_seen = answer_value[5:3];
+    end
+  endfunction
+
+  function automatic void track_commits();
+    if (!rst_sc_n || !rst_core_n) begin
+      if (commits_open > 0) active_known = 0;
+      if (!rst_core_n) begin
+        active_known = 1;
+        active_set_seen = 0;
+        active_mapping_seen = 0;
+      end
+      packets_open.delete();
+      packet_started = 0;
+      discard_next = 1;
+      answer_length = 0;
+      commits_open = 0;
+      return;
+    end
+
+    // answer bytes
+    if (cfg_out_valid && cfg_out_ready) begin
+      if (answer_length == 0) answer_head = cfg_out_data;
+      if (answer_length == 1) answer_value = cfg_out_data;
+      answer_length++;
+      if (cfg_out_last) begin
+        answer_done();
+        answer_length = 0;
+      end
+    end
+
+    // packet bytes
+    if (cfg_in_valid && cfg_in_ready) begin
+      if (!packet_started) begin
+        packet_in = '{header: cfg_in_data, address: 8'd0, length: 0, discarded: discard_next};
+        packet_started = 1;
+        discard_next = 0;
+      end
+      if (packet_in.length == 1) packet_in.address = cfg_in_data;
+      packet_in.length++;
+      if (cfg_in_last) begin
+        packets_open.push_back(packet_in);
+        if (is_commit(packet_in)) commits_open++;
+        packet_started = 0;
+      end
+    end
+  endfunction
+
+  // LATENCY CHECK
+`ifdef LATENCY_BOUND_CYCLES
+  localparam int LATENCY_BOUND = `LATENCY_BOUND_CYCLES;
+`else
+  localparam int LATENCY_BOUND = 5;
+`endif
+  // Slot 0 of frame 0 is sampled two edges after the first edge that sees rst_core_n high,
+  // because the slot counter is held by the clear that the reset reaches through two flops.
+  localparam int CLEAR_EDGES = 2;
+
+  longint  core_edges = 0;
+  realtime previous_core_edge = 0.0;
+  int      ingress_slot = -CLEAR_EDGES - 1;   // slot sampled at this edge, negative before frame 0
+  longint  ingress_frame = 0;
+  longint  last_slot_edge [4];                 // by the two low bits of the frame number
+  bit      last_slot_seen [4] = '{default: 0};
+
+  int         latency_frames = 0;
+  int         latency_worst = 0;
+  int         frames_unassigned = 0;
+  logic [7:0] mappings_checked [2] = '{default: '0};   // by set
+
+  function automatic void check_latency();
+    core_edges++;
+
+    // word 0 sampled now left at the previous edge
+    if (egress_valid && egress_sof) begin
+      int frame, gap;
+      frame = egress_frame;
+      if (!last_slot_seen[frame]) begin
+        bench_fail($sformatf("egress_sof of frame number %0d with no such frame filled since reset", frame));
+      end else begin
+        gap = int'(core_edges - 1 - last_slot_edge[frame]);
+        latency_frames++;
+        if (gap > latency_worst) latency_worst = gap;
+        if (gap > LATENCY_BOUND)
+          bench_fail($sformatf("latency of %0d cycles from the last slot of frame number %0d to egress_sof, bound %0d",
+                               gap, frame, LATENCY_BOUND));
+        if (active_known && !tracking_lost && commits_open == 0 && previous_core_edge > commit_answer_time &&
+            !(cfg_in_valid && cfg_in_last && cfg_in_data[7:4] == OP_COMMIT))
+          mappings_checked[active_set_seen][active_mapping_seen] = 1'b1;
+        else
+          frames_unassigned++;
+      end
+    end
+
+    // slot counter from the reset release
+    if (!rst_core_n) begin
+      ingress_slot = -CLEAR_EDGES - 1;
+      ingress_frame = 0;
+      last_slot_seen = '{default: 0};
+    end else begin
+      ingress_slot++;
+      if (ingress_slot == slots) begin
+        ingress_slot = 0;
+        ingress_frame++;
+      end
+      if (ingress_slot == slots - 1) begin
+        last_slot_edge[ingress_frame % 4] = core_edges;
+        last_slot_seen[ingress_frame % 4] = 1;
+      end
+    end
+    previous_core_edge = $realtime;
+  endfunction
+
+  function automatic string mapping_list(input logic [7:0] mask);
+    string text;
+    text = "";
+    for (int n = 0; n < 8; n++)
+      if (mask[n] && (n == 0 || !mask[n-1])) begin
+        int last;
+        last = n;
+        while (last < 7 && mask[last+1]) last++;
+        if (text != "") text = {text, ","};
+        text = {text, last == n ? $sformatf("%0d", n) : $sformatf("%0d-%0d", n, last)};
+      end
+    return text == "" ? "none" : text;
+  endfunction
+
+  // These runs commit every mapping and keep each one for whole frames.
+  function automatic logic [7:0] mappings_required();
+    return (test_name == "mappings" || test_name == "sweep") ? 8'hff : 8'h00;
+  endfunction
+
+  function automatic void finish_latency();
+    logic [7:0] checked, missing;
+    checked = mappings_checked[0] | mappings_checked[1];
+    missing = mappings_required() & ~checked;
+    $display("latency: %0d frames checked, worst %0d cycles against %0d, mappings checked %s (set A %s, set B %s), %0d frames beside a commit",
+             latency_frames, latency_worst, LATENCY_BOUND, mapping_list(checked),
+             mapping_list(mappings_checked[0]), mapping_list(mappings_checked[1]), frames_unassigned);
+    if (missing != 0) bench_fail($sformatf("latency not checked for mappings %s", mapping_list(missing)));
+    if (commits_done > 0 && latency_frames == 0) bench_fail("latency checked on no frame after a commit");
+  endfunction
+
   // SAMPLING
   // One process per clock samples the ports just before the edge, feeds the model and
   // then wakes the drivers and the test sequence, so their order within the edge is fixed.
@@ -246,6 +454,8 @@ module foix_elx_tb;
       tx_taken++;
     end
 
+    track_commits();
+
     model.now = $realtime;
     model.rst_core_n = rst_core_n;
     model.rst_sc_n = rst_sc_n;
@@ -265,6 +475,7 @@ module foix_elx_tb;
     @(posedge clk_core);
     sampled_sof = egress_valid && egress_sof;
     sampled_valid = egress_valid;
+    check_latency();
     model.now = $realtime;
     model.rst_core_n = rst_core_n;
     model.ingress_data = ingress_data;
@@ -1211,6 +1422,7 @@ module foix_elx_tb;
     $display("summary: %0d frames explained by one configuration, %0d by either side of a commit, commit slots %08b",
              model.frames_single, model.frames_either, model.commit_phases);
     $display("summary: smallest time from an old frame's first word to the commit answer %0.1f ns", model.answer_margin);
+    finish_latency();
     if (model.errors != 0 || bench_errors != 0)
       $display("BENCH FAIL: %0d model and %0d testbench errors", model.errors, bench_errors);
     else
