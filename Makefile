@@ -7,8 +7,13 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 PYTHON_EXE ?= python3
 
+# INPUT DATES
+ifeq ($(MAKELEVEL),0)
+KEEP_DATES := $(shell python3 scripts/keep_dates.py $(FLOW_WORK)/input_dates.json rtl constraints flow design.json >&2)
+endif
+
 .PHONY: synth floorplan place grt cts route final check_floorplan early picture clean_flow \
-	scan_sim scan_sim_final check_no_topmetal2 check_final_floorplan check_clocks power_sources layout_picture signoff
+	scan_sim scan_sim_final check_no_topmetal2 check_final_floorplan check_clocks check_clocks_final power_sources layout_picture signoff
 
 # SRAM VIEWS
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a pF library, which stops
@@ -91,6 +96,11 @@ check_floorplan: place
 check_clocks: cts
 	DATABASE=$(RESULTS)/4_cts.odb openroad -no_init -threads 4 -exit scripts/check_clocks.tcl
 
+# The flow extracts the routed layout once, with the kit's single RC model, for both corners.
+check_clocks_final: final
+	DATABASE=$(RESULTS)/6_final.odb SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef \
+		openroad -no_init -threads 4 -exit scripts/check_clocks.tcl
+
 check_final_floorplan: final
 	DATABASE=$(RESULTS)/6_final.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
@@ -119,6 +129,7 @@ signoff: final
 	$(MAKE) --no-print-directory scan_sim_final || status=1; \
 	$(MAKE) --no-print-directory check_no_topmetal2 || status=1; \
 	$(MAKE) --no-print-directory check_final_floorplan || status=1; \
+	$(MAKE) --no-print-directory check_clocks_final || status=1; \
 	signoff run signoff/foix_elx.toml --out build/signoff_full -j 8 || status=1; \
 	exit $$status
 
