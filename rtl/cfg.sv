@@ -103,7 +103,7 @@ module cfg #(
   logic        table_set;
   logic [7:0]  readback_standby;
   logic [7:0]  readback_q;                  // standby byte, one cycle after its select
-  logic [1:0]  readback_settle;             // readback_q does not hold the new byte yet
+  logic [2:0]  readback_settle;             // readback_q does not hold the new byte yet
 
   logic [3:0]  header_needed;
   logic        header_known;
@@ -456,17 +456,18 @@ module cfg #(
   assign readback_standby = table_set ? readback_a : readback_b;
 
   // READ-BACK REGISTER
-  // The byte select goes out to every channel, where the byte is registered, and the byte comes
-  // back to be registered here, so the answer waits two cycles after each change of the select.
+  // The byte select is registered again in every channel, where the byte is picked and
+  // registered, and the byte comes back to be registered here, so the answer waits three cycles
+  // after each change of the select.
   always_ff @(posedge clk_core) begin
     readback_q <= readback_standby;
   end
 
   always_ff @(posedge clk_core) begin
     if (cfg_clear) begin
-      readback_settle <= 2'b00;
+      readback_settle <= 3'b000;
     end else begin
-      readback_settle <= {readback_settle[0], answer_load & answer_readback};
+      readback_settle <= {readback_settle[1:0], answer_load & answer_readback};
     end
   end
 

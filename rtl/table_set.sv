@@ -165,8 +165,9 @@ module table_set #(
   end
 
   // READ-BACK BYTE
-  // The byte is picked and registered inside each channel, so a channel sends 8 bits to the spine
-  // and no read-back logic joins two channels before a register.
+  // Each channel registers its own copy of the byte select at its mouth, picks the byte and
+  // registers it there, so a channel sends 8 bits to the spine and no read-back logic joins two
+  // channels before a register. The select copies are kept, since synthesis would merge them.
   clock_gate u_cg_readback (
     .clk     (clk),
     .enable  (~active),
@@ -175,10 +176,16 @@ module table_set #(
   );
 
   for (genvar m = 0; m < 5; m++) begin : g_readback
+    logic [2:0] select_q;
     logic [7:0] byte_q;
 
+    (* keep *)
     always_ff @(posedge readback_clk) begin
-      byte_q <= capture[m][8*readback_byte +: 8];
+      select_q <= readback_byte;
+    end
+
+    always_ff @(posedge readback_clk) begin
+      byte_q <= capture[m][8*select_q +: 8];
     end
 
     assign macro_byte[m] = byte_q;
