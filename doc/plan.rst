@@ -122,7 +122,7 @@ Each table set has five ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macros. Data macro ``
 
 - The active set is read in every cycle and corrected on read. Only its 64 set-multiplexer outputs leave each channel.
 - The standby set serves configuration only. A table write writes the data word whole and its two check bytes (through the byte mask of the check macro) in the same cycle, so no read-modify-write exists. A raw write skips the check update and lets the testbench inject single and double errors.
-- Read-back has its own path because the set multiplexer must carry the active set in every cycle. A byte multiplexer on the standby capture registers of each channel feeds a byte register in that channel, and the registered bytes of the five channels meet in the spine on an 8-bit read-back bus to ``cfg``, where the byte is registered again. An answer byte therefore waits two cycles after its byte select changes, and no read-back logic joins two channels ahead of a register.
+- Read-back has its own path because the set multiplexer must carry the active set in every cycle. Each channel registers its own copy of the byte select at its mouth, and a byte multiplexer on the standby capture registers feeds a byte register there. The registered bytes of the five channels meet in the spine on an 8-bit read-back bus to ``cfg``, where the byte is registered again. An answer byte therefore waits three cycles after its byte select changes, and no read-back logic joins two channels ahead of a register. The select copy keeps the select's trip from ``cfg`` to every mouth out of the cycle that runs along the channel and back, which global route showed 1.1 ns short after repair.
 - The standby capture registers load only on a configuration read, behind their own clock gate, so a read-back word stays in place until its answer has been sent.
 - Each decoder is its own module under ``keep_hierarchy``, with its syndrome as an output port, so that the second ECO can reach the eight syndromes.
 - ``A_DLY`` is tied high, the BIST pins are tied off and ``A_BIST_EN`` is low.
@@ -239,6 +239,13 @@ The macros are 784.48 um wide and 64.36 um tall, with every signal pin on one lo
 - The spine runs the full height between the data column and the check pair, and every channel opens onto it. The corrected selects of data pair 0 and the check bytes run down the spine. At the cut beside pair 0 about 258 wires cross vertically, against about 375 usable tracks on Metal2 and Metal4 at the minimum width of 150 um.
 - The crossbar and staging registers fill the middle of the east region, with the egress register against the east edge. The ingress registers form a row along the south edge of the east region, in port order from west to east.
 - The downlink bus runs in a band along the south. Stage 1 sits in the south corridor near its pins, stage 2 at the foot of the spine and stage 3 near the east edge. It crosses the ingress paths at right angles and stays out of the crossbar. Only its 80 data flops per stage are gated on the incoming valid, and the valid flops are clocked in every cycle.
+
+Inside the spine and the channels we place by fences and rows:
+
+- A channel holds only its capture registers, set multiplexers, address stages, clock gates and their buffers. Its rows end 60 um short of the mouth, except the capture and multiplexer rows, because every bus into and out of the channel passes the mouth.
+- A fence at each channel's mouth, in the west 120 um of the spine and reaching 40 um above and below the channel, holds that pair's decoders, corrected select registers, write registers and read-back byte and select registers. The check pair's registers sit in a fence at the mouth of the check channel.
+- The crossbar select registers have a fence in the east region, 70 um east of the spine, at the height of the egress pins.
+- The three controller copies have fences in the east part of the spine, at least 50 um apart.
 
 Over the core the utilization is 45%. Outside the macros and blockages the cells fill about 25% on average, about 30% in the east region, and the spine is held at or below 50% for the ECOs.
 

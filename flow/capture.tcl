@@ -88,6 +88,42 @@ for {set index 0} {$index < 5} {incr index} {
     dict for {row cells} $rows {
         place_in_row $cells $row [dict get $orients $row] $x0 $x1
     }
+    # MOUTH
+    # Every bus into and out of the channel passes its mouth, so the rows there keep only the
+    # capture registers and multiplexers. The other rows end short of it.
+    set keep [concat $low_rows $high_rows [list $middle_row]]
+    if {$index < 4} {
+        set clear_x0 [expr {$x1 - $::env(MOUTH_CLEARANCE)}]
+        set clear_x1 $x1
+    } else {
+        set clear_x0 $x0
+        set clear_x1 [expr {$x0 + $::env(MOUTH_CLEARANCE)}]
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [microns [$box yMin]]
+        if {[$box yMin] < [[$lower getBBox] yMax] || [$box yMax] > [[$upper getBBox] yMin]} continue
+        if {[lsearch -real $keep $row_y] >= 0} continue
+        if {[microns [$box xMax]] <= $clear_x0 || [microns [$box xMin]] >= $clear_x1} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        set cut_x0 [expr {$row_x0 + int(floor(double([dbu $clear_x0] - $row_x0) / $site_width)) * $site_width}]
+        set cut_x1 [expr {$row_x0 + int(ceil(double([dbu $clear_x1] - $row_x0) / $site_width)) * $site_width}]
+        odb::dbRow_destroy $row
+        if {$cut_x0 - $row_x0 >= $site_width} {
+            odb::dbRow_create $block ${name}_west $site $row_x0 [$box yMin] $orient HORIZONTAL \
+                [expr {($cut_x0 - $row_x0) / $site_width}] $site_width
+        }
+        if {$row_x1 - $cut_x1 >= $site_width} {
+            odb::dbRow_create $block ${name}_east $site $cut_x1 [$box yMin] $orient HORIZONTAL \
+                [expr {($row_x1 - $cut_x1) / $site_width}] $site_width
+        }
+    }
+
     puts [format "channel%d: capture rows %.2f and %.2f, multiplexers at %.2f" \
         $index [lindex $low_rows 0] [lindex $high_rows 0] $middle_row]
 }

@@ -75,7 +75,8 @@ foreach gate [$block getInsts] {
 # Every sink of clk_core moves to the branch of its area: one for each channel, the corridor, the
 # spine and the east region. Each branch starts at a buffer in the spine, so the tree builder's
 # trunk (over these buffers alone) stays in the spine, and no clock wire has to cross a macro.
-# The SRAM clock pins join their channel's branch later, at its root (see clock.tcl).
+# The SRAM clock pins join their channel's branch later, at its root (see clock.tcl). A root
+# buffer inside a fence joins that fence's group, so legalization leaves it in place.
 set root [[$block findBTerm clk_core] getNet]
 set branches {}
 foreach iterm [$root getITerms] {
@@ -91,7 +92,6 @@ foreach iterm [$root getITerms] {
 }
 
 set master [[ord::get_db] findMaster sg13g2_buf_8]
-set spine [$block findGroup spine]
 set east_middle [expr {($core_y0 + $core_y1 - $pair_height) / 2}]
 dict for {area pins} $branches {
     if {$area eq "east"} {
@@ -121,8 +121,12 @@ dict for {area pins} $branches {
     }
     $buffer setLocation [dbu $x] [dbu $y]
     $buffer setPlacementStatus PLACED
-    if {$spine ne "NULL" && $x < $spine_x0 + 10.0} {
-        $spine addInst $buffer
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {[$box xMin] <= [dbu $x] && [dbu $x] < [$box xMax] && [$box yMin] <= [dbu $y] && [dbu $y] < [$box yMax]} {
+                [$block findGroup [$region getName]] addInst $buffer
+            }
+        }
     }
     puts [format "clock branch %-9s %4d sinks, %d SRAM clock pins held back, root at (%.1f %.1f)" \
         $area [expr {[llength $pins] - $macros}] $macros $x $y]

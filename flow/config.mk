@@ -44,14 +44,16 @@ export REMOVE_ABC_BUFFERS    = 1
 
 # FLOORPLAN
 # Core from 45% starting utilization (cells and macros over the core):
-#   scan-inserted cells (floorplan, after scan_replace)   384,735 um2
-#   ten SRAMs, 10 x 784.48 x 64.36                         504,891 um2
-#   core area (384,735 + 504,891) / 0.45                 1,976,947 um2
-#   at 1.6:1: 1,778.5 x 1,111.6 um
+#   scan-inserted cells at RTL freeze (floorplan, after scan_replace)   376,300 um2
+#   ten SRAMs, 10 x 784.48 x 64.36                                       504,891 um2
+#   core area (376,300 + 504,891) / 0.45                               1,958,202 um2
+#   at 1.6:1: 1,770.0 x 1,106.3 um
 # The macro arrangement needs 2 x 784.48 + 150 = 1,718.96 um of width, which 1.6:1 already gives,
-# so the ratio stays. Width and height are rounded down to the site (0.48 um) and row (3.78 um)
-# grid: 1,775.52 x 1,107.54 um (1.603:1, 45.2%), which leaves a 206.56 um spine. The margins
-# (21 sites, 3 rows) keep the pins clear of the core: die 1,795.68 x 1,130.22 um.
+# so the ratio stays. The core was sized on an earlier netlist with 384,735 um2 of cells, rounded
+# down to the site (0.48 um) and row (3.78 um) grid: 1,775.52 x 1,107.54 um (1.603:1), which
+# leaves a 206.56 um spine. The frozen netlist starts at 44.8% on it, 0.4% of area more than 45%
+# gives, which is within one row and a dozen sites, so the outline is kept. The margins (21 sites,
+# 3 rows) keep the pins clear of the core: die 1,795.68 x 1,130.22 um (2.0295 mm2).
 export CORE_WIDTH  = 1775.52
 export CORE_HEIGHT = 1107.54
 export CORE_MARGIN_X = 10.08
@@ -61,6 +63,7 @@ CORE_AREA := $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(C
 export DIE_AREA CORE_AREA
 export MACRO_CHANNEL   = 80
 export MACRO_GAP       = 10
+export MOUTH_CLEARANCE = 60
 export SPINE_MIN_WIDTH = 150
 export COPY_MIN_SPACING = 50
 export UTILIZATION_BAND = 40 50
@@ -97,13 +100,12 @@ export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
 
 # ROUTING
-# Setup and hold are repaired after the tree and not again at global route, whose estimate reads
-# about 0.6 ns worse than the extracted layout. Global routing goes on with the overflow left over
-# the data column, which it reports, so that detailed routing and sign-off judge the layout.
+# Setup and hold are repaired after the tree and again at global route, whose parasitics are the
+# first to see the detours of control nets around the macros (up to 6 ns short before repair).
 # Antennas are repaired by our own step, with a margin.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR     = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/antennas.tcl
 

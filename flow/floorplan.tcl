@@ -28,37 +28,79 @@ dict for {key inst} [table_macros] {
     $inst setPlacementStatus LOCKED
 }
 
-# SPINE
-# The decoders and the select registers sit in the west part of the spine, next to the channel
-# mouths. Left free, the placer puts a decoder at the middle of the bits it reads, which lies over
-# the data column, and its wires then cross the macros. The set multiplexers are left out: they
-# are placed in their channels once the rows are cut, and so are each channel's set select flops
-# and voter, which drive only that channel's multiplexers.
+# CHANNEL MOUTHS
+# Each data pair's decoders, corrected select registers, write-data registers and read-back byte
+# registers sit in the west part of the spine around the mouth of that pair's channel, and the
+# check pair's registers at the mouth of its own channel. Left free, the placer puts a decoder at
+# the middle of the bits it reads, over the data column, and the write data of all pairs at the
+# same x in every channel, and their wires then cross the macros, which have no vertical tracks.
 set ecc_x0 [expr {$core_x0 + ceil(($spine_x0 - $core_x0) / 0.48) * 0.48}]
 set ecc_x1 [snap [expr {$spine_x0 + 120.0}] 0.48 $core_x0]
-set multiplexers {}
-for {set bit 0} {$bit < 320} {incr bit} {
-    foreach pin [[find_net "u_ecc.word\[$bit\]"] getITerms] {
-        if {[$pin isOutputSignal]} {
-            dict set multiplexers [$pin getInst] 1
+set macros [table_macros]
+for {set pair 0} {$pair < 5} {incr pair} {
+    set members {}
+    if {$pair < 4} {
+        foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+            foreach inst [instances_under u_ecc.u_dec$index] {
+                lappend members $inst
+            }
         }
     }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^u_cfg\.g_(cg_)?pair\\\[(\d)\\\]} $name -> - index] && $index == $pair} {
+            lappend members $inst
+        } elseif {[regexp {^u_table_[ab]\.g_readback\\\[(\d)\\\]} $name -> index] && $index == $pair} {
+            lappend members $inst
+        } elseif {$pair == 4 && [regexp {^u_cfg\.(check_data_q|check_mask_q|g_cg_check)} $name]} {
+            lappend members $inst
+        } elseif {[regexp {^u_ecc\.corrected_select\\?\[(\d+)\\?\]} $name -> bit] && $bit / 64 == $pair} {
+            lappend members $inst
+        }
+    }
+    set upper [[dict get $macros [list a $pair]] getBBox]
+    set lower [[dict get $macros [list b $pair]] getBBox]
+    set y0 [snap [expr {[microns [$lower yMax]] - 40.0}] 3.78 $core_y0]
+    set y1 [snap [expr {min([microns [$upper yMin]] + 40.0, $core_y1)}] 3.78 $core_y0]
+    if {$pair < 4} {
+        set x0 $ecc_x0
+        set x1 $ecc_x1
+    } else {
+        set x1 [snap $spine_x1 0.48 $core_x0]
+        set x0 [snap [expr {$spine_x1 - 60.0}] 0.48 $core_x0]
+    }
+    set region [odb::dbRegion_create $block mouth$pair]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region mouth$pair]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "mouth %d: %d cells in (%.2f %.2f) to (%.2f %.2f)" $pair [llength $members] $x0 $y0 $x1 $y1]
 }
+
+# CROSSBAR SELECT REGISTERS
+# The select registers drive the crossbar's multiplexers, which the placer spreads over the east
+# region. With the decoders at the channel mouths, it left them in the spine, 600 um from their
+# loads. They get a fence east of the spine at the height of the egress pins.
 set members {}
-foreach inst [instances_under u_ecc] {
-    if {[string match "u_ecc.g_channel*" [$inst getName]]} continue
-    if {![dict exists $multiplexers $inst]} {
-        dict set members $inst 1
+foreach inst [$block getInsts] {
+    if {[string match {u_xbar.select_q*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend members $inst
     }
 }
-set region [odb::dbRegion_create $block spine]
+set middle [expr {($core_y0 + $core_y1 - $pair_height) / 2}]
+set x0 [snap [expr {$spine_x1 + 70.0}] 0.48 $core_x0]
+set y0 [snap [expr {$middle - 83.16}] 3.78 $core_y0]
+set region [odb::dbRegion_create $block select]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [dbu $ecc_x0] [dbu $core_y0] [dbu $ecc_x1] [dbu $core_y1]
-set group [odb::dbGroup_create $region spine]
-foreach inst [dict keys $members] {
+odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu [expr {$x0 + 160.32}]] [dbu [expr {$y0 + 166.32}]]
+set group [odb::dbGroup_create $region select]
+foreach inst $members {
     $group addInst $inst
 }
-puts [format "spine: %d cells in (%.2f %.2f) to (%.2f %.2f)" [dict size $members] $ecc_x0 $core_y0 $ecc_x1 $core_y1]
+puts [format "select: %d cells in (%.2f %.2f) to (%.2f %.2f)" [llength $members] $x0 $y0 \
+    [expr {$x0 + 160.32}] [expr {$y0 + 166.32}]]
 
 # CONTROLLER COPIES
 # Each voted copy gets its own fence in the east part of the spine, stacked at the height of the

@@ -28,3 +28,14 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 014_clock_branches,clock tree + repair,0.00,0.00,0.10,,,,52.2,branches per area; SRAM clocks at the branch roots; commit 0bfe7d6
 015_global_route,global route after the tree,0.00,0.00,0.10,3058,,,52.2,final report with the clock rules taken off; 2078 units on Metal4 over the macros
 016_last_gasp,placement + repair_timing,-0.29,-0.30,-0.65,,,,49.3,chains stitched; last-gasp repair pass added
+017_channel_mouths_A,trial global route,-0.05,-0.06,-0.53,224,,,49,mouth fences of run 011 on commit 874cada
+017_channel_mouths_B,trial global route,-0.05,-0.07,-0.50,151,,,49,crossbar select registers fenced east of the spine
+017_channel_mouths_C,trial global route,-0.03,-0.10,-0.52,76,,,49,channel rows end 40 um short of the mouth
+017_channel_mouths_D,trial global route,-0.36,-0.61,-0.52,145,,,49,C with 100 um channels
+017_channel_mouths_C3,trial global route,-0.01,-0.02,-0.52,48,,,49,corrected select registers in the mouth fences
+017_channel_mouths_C2,trial global route,-0.22,-2.01,-0.56,14,,,49,rows end 60 um short of the mouth
+017_channel_mouths_C2,global route after the tree,-1.12,-399.6,,28,,,52,repair at global route left the read-back byte registers short
+017_channel_mouths_E,trial global route,-0.12,-0.22,-0.55,1053,,,47,u_cfg fenced at the foot of the spine; dropped
+017_channel_mouths_F,trial global route,-0.02,-0.03,-0.51,10,,,49,C2 with the select copies of commit 7c32cde
+017_channel_mouths_F,global route after the tree,0.015,0.00,-0.005,6,,,52,repair at global route; antenna repair stopped on GRT-0232
+017_channel_mouths_G,trial global route,-0.16,,,12,,,49,F with rows cleared 80 um; dropped
