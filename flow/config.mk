@@ -102,12 +102,14 @@ export SETUP_SLACK_MARGIN     = 0.0
 # ROUTING
 # Setup and hold are repaired after the tree and again at global route, whose parasitics are the
 # first to see the detours of control nets around the macros (up to 6 ns short before repair).
-# Antennas are repaired by our own step, with a margin.
+# Before detailed routing, a net that reaches two channels gets a buffer at the mouth of each
+# channel other than its driver's. Antennas are repaired after detailed routing, on the wires.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR     = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/mouth_buffers.tcl
 
 # FINISHING
 # Plain fill only: the kit's decap cells break M1.b.
