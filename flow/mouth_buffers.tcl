@@ -4,7 +4,9 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set geometry [floorplan_geometry]
 dict with geometry {}
-set areas [enclosed_areas]
+set ::areas [enclosed_areas]
+set ::spine_x0 $spine_x0
+set ::spine_x1 $spine_x1
 set master [[ord::get_db] findMaster sg13g2_buf_4]
 
 # NETS ACROSS AREAS
@@ -14,7 +16,6 @@ set master [[ord::get_db] findMaster sg13g2_buf_4]
 # with the SRAM grid. Each area other than the driver's gets a buffer at its mouth for its loads,
 # so every net reaches an enclosed area only through its mouth.
 proc area_of_pin {iterm} {
-    global areas
     set inst [$iterm getInst]
     if {[[$inst getMaster] getType] eq "BLOCK"} {
         lassign [$iterm getAvgXY] ok x y
@@ -23,17 +24,16 @@ proc area_of_pin {iterm} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    return [area_of $areas [microns $x] [microns $y]]
+    return [area_of $::areas [microns $x] [microns $y]]
 }
 
 proc mouth_of {area} {
-    global areas spine_x0 spine_x1
-    lassign [lsearch -inline -index 0 $areas $area] name x0 y0 x1 y1
+    lassign [lsearch -inline -index 0 $::areas $area] name x0 y0 x1 y1
     set y [expr {($y0 + $y1) / 2}]
     if {$area eq "channel4"} {
-        return [list [expr {$spine_x1 - 4.0}] $y]
+        return [list [expr {$::spine_x1 - 4.0}] $y]
     }
-    return [list [expr {$spine_x0 + 1.0}] $y]
+    return [list [expr {$::spine_x0 + 1.0}] $y]
 }
 
 global_route -start_incremental
