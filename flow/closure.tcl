@@ -37,7 +37,9 @@ check_placement -verbose
 
 # ROUTING AGAIN
 # Wires that only some nets lost left others ending off their moved pins (DRT-1010), so every
-# signal and clock net is routed again in detail on the new global routes.
+# signal and clock net is routed again in detail on the new global routes. The diodes of the
+# antenna rounds stay. Another round here stopped the router on the congested guides that its
+# incremental route left (DRT-0352).
 global_connect
 global_route -allow_congestion
 foreach net [$block getNets] {
@@ -48,8 +50,5 @@ foreach net [$block getNets] {
     }
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_closure_drc.rpt -or_seed 1 -verbose 1
-if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_closure_drc.rpt -or_seed 1 -verbose 1
-}
 
 routed_timing
