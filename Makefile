@@ -125,14 +125,17 @@ early: place
 	signoff run signoff/foix_elx.toml --early $(RESULTS)/3_place.odb --out $(FLOW_WORK)/early -j 4
 
 # SIGN-OFF
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv, which later runs are compared against.
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory scan_sim_final || status=1; \
 	$(MAKE) --no-print-directory check_no_topmetal2 || status=1; \
 	$(MAKE) --no-print-directory check_final_floorplan || status=1; \
 	$(MAKE) --no-print-directory check_clocks_final || status=1; \
-	signoff run signoff/foix_elx.toml --out build/signoff_full -j 8 || status=1; \
+	signoff run signoff/foix_elx.toml --out build/signoff_full -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean_flow:

@@ -8,7 +8,7 @@ We deliver two revisions, the base and a second revision with two ECOs. Both hav
 Outline and pins
 ----------------
 
-The block is a rectangle of about 1.6:1 with its long side west to east. The outline is fixed at RTL freeze. Its size and the pin coordinates come from the floorplan run and are given in the LEF view. Pins are on Metal2 on the north and south edges and on Metal3 on the west and east edges.
+The block is a rectangle of 1,795.68 by 1,130.22 um (2.0295 mm², 1.589:1) with its long side west to east, fixed at RTL freeze. The pin coordinates come from the floorplan run and are given in the LEF view. Pins are on Metal2 on the north and south edges and on Metal3 on the west and east edges.
 
 .. list-table::
    :header-rows: 1

@@ -39,3 +39,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 017_channel_mouths_F,trial global route,-0.02,-0.03,-0.51,10,,,49,C2 with the select copies of commit 7c32cde
 017_channel_mouths_F,global route after the tree,0.015,0.00,-0.005,6,,,52,repair at global route; antenna repair stopped on GRT-0232
 017_channel_mouths_G,trial global route,-0.16,,,12,,,49,F with rows cleared 80 um; dropped
+019_mouth_buffers,detailed route,,,,6,6,,52,F routed without mouth buffers: six shorts on Metal5 over pair 2
+019_mouth_buffers,detailed route,,,,6,0,,52,F with 123 nets split at the mouths; no violation
+020_first_full_pass,placement + repair_timing,-0.02,-0.03,,,,,49.5,make signoff on a clean checkout of 050a60e with cd56a63's route stage
+020_first_full_pass,global route after the tree,0.015,0.00,-0.005,6,,,52,repair at global route
+020_first_full_pass,sign-off,-2.351,-233.8,,6,0,1030097,52.4,setup in func at the slow corner; hold met; 201 slew and 79 load misses
