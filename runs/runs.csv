@@ -44,3 +44,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 020_first_full_pass,placement + repair_timing,-0.02,-0.03,,,,,49.5,make signoff on a clean checkout of 050a60e with cd56a63's route stage
 020_first_full_pass,global route after the tree,0.015,0.00,-0.005,6,,,52,repair at global route
 020_first_full_pass,sign-off,-2.351,-233.8,,6,0,1030097,52.4,setup in func at the slow corner; hold met; 201 slew and 79 load misses
+021_closure,final report after the closure repair,-0.57,-6.90,0.03,6,0,1032655,52.5,flow extraction and flow constraints; no sign-off run of this layout

@@ -46,7 +46,7 @@ Closed:
 
 Open:
 
-- Setup on `clk_core` in `func` (-2.351 ns) and the slew, load and fanout limits. The global-route estimate read the long channel and crossbar nets up to 1.7 ns better than their extraction, and no repair had run on the routed wires. Commit 91c82bf adds that repair (`flow/closure.tcl`); its run is recorded in run 021 when made.
+- Setup on `clk_core` in `func` (-2.351 ns at sign-off, run 020) and the slew, load and fanout limits. The global-route estimate read the long channel and crossbar nets up to 1.7 ns better than their extraction. The repair on the routed wires that the flow now makes (`flow/closure.tcl`, run 021) took the flow's own figure from -1.68 to -0.57 ns and the slew, load and fanout misses from 75, 46 and 27 pins to 22, 12 and 7, but that layout has not been through sign-off, so the table keeps run 020's figures. The seven fanout misses are root buffers of the `u_cfg.g_cg_pair` gated clocks, which the repair does not touch.
 - Our clock check: `clk_core` insertion 3.018 ns and skew 0.795 ns at the slow corner, over our limits of 3.0 and 0.45 ns, at the gated write registers of the pairs.
 - Utilization after routing is 52.4%, over the floorplan band of 40 to 50% that we set ourselves.
 - Global routing still ends with 6 overflow units before the mouth buffers.
