@@ -63,7 +63,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the four-state simulation in Icarus, the flow through placement with our checks of the placed design (macros, supplies, floorplan and scan targets, kept syndromes and controller copies, SRAM input registers without reset), a shift through every scan chain of the placed netlist, and `signoff run --early` on the placed database in both modes.
 
-`make signoff` rebuilds the design from synthesis to GDS and runs the whole sign-off with our own scripts (scan shift on the final netlist, the TopMetal2 check, the floorplan check and the clock check on the final database). It fails while any of them fails. On 8 cores it took about an hour to the GDS and 45 minutes of sign-off, most of it DRC (run 020).
+`make signoff` rebuilds the design from synthesis to GDS and runs the whole sign-off with our own scripts (scan shift on the final netlist, the TopMetal2 check, the floorplan check and the clock check on the final database). It fails while any of them fails. On 8 cores the sign-off run took 1 h 3 min, 58 min of it DRC (run 020).
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
