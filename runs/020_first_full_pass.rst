@@ -59,12 +59,13 @@ Our own checks on the final database:
    * - clocks (``check_clocks.tcl``, flow extraction)
      - fail: ``clk_core`` insertion 3.018 ns at the slow corner (at most 3.0), skew 0.795 ns slow and 0.365 ns fast (at most 0.45 and 0.25), both between the downlink stage 1 and the write registers of pair 1 behind their clock gate. ``clk_sc`` and the SRAM clocks pass.
 
-The setup misses come from three families of paths::
+The setup misses at sign-off (its slack table for ``func`` at the slow corner) are all between registers, and come mostly from four families of paths::
 
-    179  u_ecc.g_channel[*].set_q -> u_ecc.corrected_select[*]
-     26  u_staging.g_group[*].read_q -> u_xbar.egress_data[*]
-     11  u_cfg.packet -> u_cfg.check_data_q
+    242  u_ecc.g_channel[*].set_q -> u_ecc.corrected_select[*]
+     27  u_staging.g_group[*].read_q -> u_xbar.egress_data[*]
+     20  u_cfg.packet -> u_cfg.check_data_q
+     17  u_ctrl.u_copy0/table_set -> u_table_a.g_channel[*].address_q
 
-(flow extraction, constraints of mode ``func``). The first runs from each channel's set select through its voter (an ``a21oi_2`` driving 0.213 pF with a 1.39 ns slew) and the set multiplexer (``mux2_1`` driving 0.2 pF to the mouth) into the decoder. The global-route estimate had seen these nets about 1.7 ns better than their extraction, and the repair at global route stopped there. The slew and load misses are on the same kind of long net.
+The first runs from each channel's set select through its voter (an ``a21oi_2`` driving 0.213 pF with a 1.39 ns slew) and the set multiplexer (``mux2_1`` driving 0.2 pF to the mouth) into the decoder (figures of the flow's extraction). The global-route estimate had seen these nets about 1.7 ns better than their extraction, and the repair at global route stopped there. The slew and load misses are on the same kind of long net.
 
 Not done in this pass: no repair on the extracted wires, which commit 91c82bf adds (run 021).

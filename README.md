@@ -4,11 +4,9 @@ Foix-ELX is the uplink e-link port group crossbar of a radiation-tolerant link c
 
 ![layout of run 020: data column of four SRAM pairs to the west, spine, check pair to the north-east, crossbar in the east region, downlink band along the south](runs/layout.png)
 
-The design is one flat level, `foix_elx`, so its sign-off timing is already flat timing.
-
 ## Targets and results
 
-The RTL is frozen at commit 7c32cde (run 018). Figures name their run in `runs/`. Those of the routed design come from `make signoff` on a clean checkout, run 020 (commit cd56a63). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3% setup uncertainty, extracted by the sign-off command, with scan flops and clock gates in. The design is one flat level, `foix_elx`, so its sign-off timing is already flat timing.
+The RTL is frozen at commit 7c32cde (run 018). Figures name their run in `runs/`. Those of the routed design come from `make signoff` on a clean checkout, run 020 (commit cd56a63). The flow has since gained a repair on the routed wires (run 021), whose layout has not been through sign-off. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3% setup uncertainty, extracted by the sign-off command, with scan flops and clock gates in. The design is one flat level, `foix_elx`, so its sign-off timing is already flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -16,7 +14,7 @@ The RTL is frozen at commit 7c32cde (run 018). Figures name their run in `runs/`
 | `clk_sc` | 25 ns (40 MHz) | met | 020 |
 | scan shift | 40 ns (25 MHz) | met, setup and hold | 020 |
 | port budgets | 3.6 ns ingress, 2.9 ns egress, 3.2 ns downlink, 10 ns configuration | met (no port path among the misses) | 020 |
-| cells | about 30,000 | 25,554 at sign-off; 30,119 at the first synthesis | 020, 000 |
+| cells | about 30,000 | 25,554 at sign-off (28,825 in the synthesized netlist); 30,119 at the first synthesis | 020, 000 |
 | SRAMs | ten 64x64 | ten `RM_IHPSG13_1P_64x64_c2_bm_bist` | |
 | payload rate | 32 bits per cycle | 32 | bench run `workload` |
 | latency, last ingress cycle to first egress word | at most 5 cycles, every mapping | 2 cycles for every frame, mappings 0 to 7 in both sets (bench assertion) | bench runs `mappings`, `sweep` |
@@ -53,6 +51,7 @@ Open:
 - One mutant of each draw survives. `sync_2ff` stage 1 without reset is cleared by the clock during every reset, and a capture enable stuck at 1 reloads an unchanged `A_DOUT`. Neither changes a port in any test we could write.
 - The locked limits give `cells = 60000`, twice the specification's 30,000, so the sign-off size check is looser than the specification. The table above compares against the specification.
 - The clock-path slew is not limited by the constraints, so no slew script of ours is needed.
+- The sign-off command's figure record (`runs/signoff.csv`) has not been written, since that needs a whole run with `--record`.
 - The design is not signed off.
 
 ## Building and testing
