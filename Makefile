@@ -30,8 +30,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/setup.tcl flow/tracks.tcl flow/pins.tcl
                      flow/floorplan.tcl flow/rows.tcl flow/capture.tcl flow/pdn.tcl
 PLACE_SCRIPTS     := flow/scan_chains.tcl flow/place.tcl
 CTS_SCRIPTS       := flow/clock_branches.tcl flow/clock.tcl
-ROUTE_SCRIPTS     := flow/route.tcl flow/global_route.tcl flow/antennas.tcl flow/mouth_buffers.tcl \
-                     flow/closure.tcl
+ROUTE_SCRIPTS     := flow/route.tcl flow/global_route.tcl flow/antennas.tcl flow/mouth_buffers.tcl
 
 $(FLOW_WORK)/constraints.stamp: constraints/flow.sdc constraints/func.sdc
 	rm -f $(RESULTS)/1_2_yosys.sdc $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* \
@@ -64,11 +63,10 @@ place: $(SRAM_LIBS) $(FLOW_WORK)/place.stamp
 cts: $(SRAM_LIBS) $(FLOW_WORK)/cts.stamp
 	$(ORFS) $@
 
-# Global route at 4 threads, detailed route at 8. After detailed routing, flow/closure.tcl repairs
-# what the extracted wires show and routes again.
+# Global route at 4 threads, detailed route at 8.
 route: $(SRAM_LIBS) $(FLOW_WORK)/route.stamp
 	$(ORFS) $(RESULTS)/5_1_grt.odb
-	$(ORFS) NUM_CORES=8 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/closure.tcl route
+	$(ORFS) NUM_CORES=8 route
 
 final: route
 	$(ORFS) finish

@@ -45,3 +45,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 020_first_full_pass,global route after the tree,0.015,0.00,-0.005,6,,,52,repair at global route
 020_first_full_pass,sign-off,-2.351,-233.8,,6,0,1030097,52.4,setup in func at the slow corner; hold met; 201 slew and 79 load misses
 021_closure,final report after the closure repair,-0.57,-6.90,0.03,6,0,1032655,52.5,flow extraction and flow constraints; no sign-off run of this layout
+021_closure,sign-off without DRC,-1.104,-68.9,,6,9499,1032655,52.5,closure repair hook; routing (min area) and antenna fail; step taken out of the flow

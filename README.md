@@ -6,7 +6,7 @@ Foix-ELX is the uplink e-link port group crossbar of a radiation-tolerant link c
 
 ## Targets and results
 
-The RTL is frozen at commit 7c32cde (run 018). Figures name their run in `runs/`. Those of the routed design come from `make signoff` on a clean checkout, run 020 (commit cd56a63). The flow has since gained a repair on the routed wires (run 021), whose layout has not been through sign-off. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3% setup uncertainty, extracted by the sign-off command, with scan flops and clock gates in. The design is one flat level, `foix_elx`, so its sign-off timing is already flat timing.
+The RTL is frozen at commit 7c32cde (run 018). Figures name their run in `runs/`. Those of the routed design come from `make signoff` on a clean checkout, run 020 (commit cd56a63). A trial repair on the routed wires (run 021) is recorded but not in the flow. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3% setup uncertainty, extracted by the sign-off command, with scan flops and clock gates in. The design is one flat level, `foix_elx`, so its sign-off timing is already flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ Closed:
 
 Open:
 
-- Setup on `clk_core` in `func` (-2.351 ns at sign-off, run 020) and the slew, load and fanout limits. The global-route estimate read the long channel and crossbar nets up to 1.7 ns better than their extraction. The repair on the routed wires that the flow now makes (`flow/closure.tcl`, run 021) took the flow's own figure from -1.68 to -0.57 ns and the slew, load and fanout misses from 75, 46 and 27 pins to 22, 12 and 7, but that layout has not been through sign-off, so the table keeps run 020's figures. The seven fanout misses are root buffers of the `u_cfg.g_cg_pair` gated clocks, which the repair does not touch.
+- Setup on `clk_core` in `func` (-2.351 ns at sign-off, run 020) and the slew, load and fanout limits. The global-route estimate read the long channel and crossbar nets up to 1.7 ns better than their extraction. A repair on the extracted wires after detailed routing (run 021) took the sign-off figures to -1.104 ns and 37 slew and 32 load misses, but its second detailed route left 9,487 minimum-area violations and 49 antenna misses, so it is not in the flow yet. The seven fanout misses are root buffers of the `u_cfg.g_cg_pair` gated clocks, which the tree builder leaves at 16.
 - Our clock check: `clk_core` insertion 3.018 ns and skew 0.795 ns at the slow corner, over our limits of 3.0 and 0.45 ns, at the gated write registers of the pairs.
 - Utilization after routing is 52.4%, over the floorplan band of 40 to 50% that we set ourselves.
 - Global routing still ends with 6 overflow units before the mouth buffers.
