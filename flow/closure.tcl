@@ -165,6 +165,35 @@ report_worst_slack -min
 # CLOSURE_ROUTE = full removes every signal wire and hands the database to the flow's own route
 # stage. On the same layout global routing then overflowed by 757 to 1,179 units in the channel
 # mouths against 17 with no repair (run 029), and detailed routing did not converge.
+# MOUTH FENCES
+# The mouth fences steer global placement. On the routed base they are 90 to 96% full, and the
+# cells that repair adds or sizes up there found no room, even with every neighbour freed (run
+# 031). The closure dissolves them: their cells stay where they are, and the legalizer places the
+# changed cells at the nearest free sites, inside or next to the former fence.
+foreach region [$block getRegions] {
+    set name [$region getName]
+    if {![string match mouth* $name]} continue
+    set group [$block findGroup $name]
+    if {$group ne "NULL"} {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    puts "closure: fence $name dissolved"
+}
+
+# VIOLATIONS OF THE START
+# Nets with a routing violation left in the start database are routed again.
+if {$::env(CLOSURE_START) eq "base"} {
+    set start_drc $::env(REPORTS_DIR)/../base/5_route_drc.rpt
+} else {
+    set start_drc $::env(REPORTS_DIR)/../$::env(CLOSURE_START)/closure_[expr {$::env(CLOSURE_ROUND) - 1}]_drc.rpt
+}
+set ::eco_extra_nets [drc_nets $start_drc]
+puts "closure: [llength $::eco_extra_nets] nets with violations in the start database: $::eco_extra_nets"
+
 if {$::env(CLOSURE_ROUTE) eq "incremental"} {
     eco_finish closure_$::env(CLOSURE_ROUND) 1
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -139,6 +139,20 @@ proc eco_finish {report_name {outward 0}} {
             dict set touched $name $net
         }
     }
+    # Nets that the caller names (such as those with a routing violation left in the start
+    # database) are routed again as well.
+    if {[info exists ::eco_extra_nets]} {
+        foreach name $::eco_extra_nets {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "eco: net $name to route again not found"
+            }
+            dict set touched [$net getName] $net
+        }
+    }
     puts "eco: [llength [eco_changed_cells]] cells added, resized or moved, [dict size $touched] nets to route again"
     set listing [open $::env(REPORTS_DIR)/${report_name}_nets.txt w]
     puts $listing [join [dict keys $touched] \n]
@@ -174,6 +188,7 @@ proc eco_route {touched report_name} {
     # The router knows only the nets that had a route when it started, so a net without one is
     # made again under its own name while it listens.
     global_connect
+    sram_metal5_adjustment
     global_route -start_incremental
     dict for {name net} $touched {
         set wire [$net getWire]
@@ -253,6 +268,21 @@ proc eco_route {touched report_name} {
     }
     check_antennas -report_file $::env(REPORTS_DIR)/${report_name}_antennas.log
 
+    # CLEAN-UP
+    # An antenna round can end with a few violations that the router's last iterations did not
+    # clear (five Metal5 shorts over SRAM A3 in the base of run 030). The router runs again up to
+    # twice, and the stage stops if any violation is left.
+    set drc $::env(REPORTS_DIR)/${report_name}_drc.rpt
+    for {set pass 1} {[drc_violations $drc] > 0 && $pass <= 2} {incr pass} {
+        puts "eco: [drc_violations $drc] routing violations left, clean-up pass $pass"
+        eco_detailed_route $arguments
+    }
+    set left [drc_violations $drc]
+    if {$left > 0} {
+        error "eco: $left routing violations left after the clean-up passes (see $drc)"
+    }
+    puts "eco: no routing violation left"
+
     # FILL
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -296,4 +326,43 @@ proc eco_detailed_route {arguments} {
         }
     }
     error "detailed route still failing after $attempt attempts"
+}
+
+# Number of violations in a detailed router's DRC report. A missing report is an error, not zero.
+proc drc_violations {report} {
+    if {![file exists $report]} {
+        error "eco: no detailed route report $report"
+    }
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Nets named in a detailed router's DRC report, without the supplies.
+proc drc_nets {report} {
+    set handle [open $report]
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
+        }
+    }
+    close $handle
+    return $nets
+}
+
+# METAL5 OVER THE SRAMS
+# Over an SRAM, Metal4 belongs to the macro and Metal5 runs between the grid straps, so a net
+# that the global router sends across a macro on Metal5 can end in shorts with the straps that
+# the detailed router does not clear (run 025, 031 and the base of run 030). The routes of an ECO
+# get half the Metal5 capacity there, which sends them through the channel mouths instead.
+proc sram_metal5_adjustment {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment \
+            [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] \
+            -layer Metal5 -adjustment 0.5
+    }
 }
