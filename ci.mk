@@ -11,6 +11,7 @@ ci: ci_function ci_flow
 ci_function:
 	signoff run signoff/foix_elx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 8
 	scripts/xcheck.sh
+	openroad -no_init -exit tests/cases/route_violations.tcl
 
 ci_flow: place
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_placed.tcl
