@@ -97,12 +97,50 @@ proc eco_legalize {} {
         }
         puts "eco: legalization try $attempt failed ($message), neighbours within [microns $radius] um freed"
     }
-    foreach inst [dict values $locked] {
-        $inst setPlacementStatus PLACED
-    }
     if {!$placed} {
+        foreach inst [dict values $locked] {
+            $inst setPlacementStatus PLACED
+        }
+        set locked {}
         puts "eco: legalization with locked neighbours failed, legalizing all cells"
         detailed_placement
+    }
+
+    # A legalized cell can still overlap a locked one (DPL-0033 in run 031 and in the first
+    # closure round on the run 030 base). Both cells and the locked cells within 10 um are freed
+    # and legalized again.
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {check_placement -verbose} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set freed 0
+        foreach {match first second} [regexp -all -inline -line {^\s*(\S+) \(\S+\) overlaps (\S+) \(} $log] {
+            foreach name [list $first $second] {
+                set inst [[ord::get_db_block] findInst $name]
+                if {$inst eq "NULL"} {
+                    set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+                }
+                if {$inst eq "NULL"} {
+                    error "eco: instance $name of the placement check not found"
+                }
+                lassign [$inst getLocation] x0 y0
+                $inst setPlacementStatus PLACED
+                foreach {other cell} $locked {
+                    lassign [$cell getLocation] x y
+                    if {abs($x - $x0) <= [dbu 10.0] && abs($y - $y0) <= [dbu 10.0]} {
+                        $cell setPlacementStatus PLACED
+                        dict unset locked $other
+                        incr freed
+                    }
+                }
+            }
+        }
+        puts "eco: placement check failed ($message), overlapping cells and $freed neighbours freed"
+        detailed_placement
+    }
+    foreach inst [dict values $locked] {
+        $inst setPlacementStatus PLACED
     }
     check_placement -verbose
 }
