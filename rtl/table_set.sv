@@ -21,10 +21,7 @@ module table_set #(
   output logic [7:0]       readback
 );
 
-  logic             read_set;
-  logic [2:0]       read_mapping;
-  logic             active;
-  logic             access;
+  logic             readback_set;
   logic [4:0][5:0]  mem_address;
   logic [4:0]       mem_enable;
   logic [4:0]       mem_write;
@@ -36,38 +33,44 @@ module table_set #(
   logic [4:0][7:0]  macro_byte;
   logic             readback_clk;
 
-  vote3 #(
-    .WIDTH (1)
-  ) u_vote_set (
-    .a (set_copy[0]),
-    .b (set_copy[1]),
-    .c (set_copy[2]),
-    .y (read_set)
-  );
-
-  vote3 #(
-    .WIDTH (3)
-  ) u_vote_mapping (
-    .a (mapping_copy[0]),
-    .b (mapping_copy[1]),
-    .c (mapping_copy[2]),
-    .y (read_mapping)
-  );
-
-  assign active = (read_set == SET);
-  assign access = request & ~cfg_clear & ~active;
-
   // ADDRESS STAGES
   // Each macro has its own address stage, placed in its channel. These registers drive the
   // macro pins, so they have no asynchronous reset and a reset can never move a pin inside its
   // setup or hold window. The enables are cleared synchronously. Synthesis would merge the five
   // stages into one, since they load the same values, so they are kept.
+  // Each channel votes the set and mapping copies itself and decodes its own access, so no logic
+  // after the controller copies is shared between channels.
   for (genvar m = 0; m < 5; m++) begin : g_channel
+    logic       read_set;
+    logic [2:0] read_mapping;
+    logic       active;
+    logic       access;
     logic [5:0] address_q;
     logic       enable_q;
     logic       write_q;
     logic       read_q;
     logic       capture_enable_q;
+
+    vote3 #(
+      .WIDTH (1)
+    ) u_vote_set (
+      .a (set_copy[0]),
+      .b (set_copy[1]),
+      .c (set_copy[2]),
+      .y (read_set)
+    );
+
+    vote3 #(
+      .WIDTH (3)
+    ) u_vote_mapping (
+      .a (mapping_copy[0]),
+      .b (mapping_copy[1]),
+      .c (mapping_copy[2]),
+      .y (read_mapping)
+    );
+
+    assign active = (read_set == SET);
+    assign access = request & ~cfg_clear & ~active;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -168,9 +171,20 @@ module table_set #(
   // Each channel registers its own copy of the byte select at its mouth, picks the byte and
   // registers it there, so a channel sends 8 bits to the spine and no read-back logic joins two
   // channels before a register. The select copies are kept, since synthesis would merge them.
+  // The gate's enable has a set voter of its own, so no channel voter drives a net out of its
+  // channel.
+  vote3 #(
+    .WIDTH (1)
+  ) u_vote_readback (
+    .a (set_copy[0]),
+    .b (set_copy[1]),
+    .c (set_copy[2]),
+    .y (readback_set)
+  );
+
   clock_gate u_cg_readback (
     .clk     (clk),
-    .enable  (~active),
+    .enable  (readback_set != SET),
     .scan_en (scan_en),
     .gclk    (readback_clk)
   );
