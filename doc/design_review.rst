@@ -148,3 +148,53 @@ The swap rule held in every case we worked. We put a commit at each slot of fram
      - low
      - Not made. The 15 flops are spread so that the chains stay within one flop (for example 428, 428, 428, 427, 427, 428 and 428), with each new stitch wire checked for hold in ``shift``. Otherwise the plan states the limit for the second revision.
      - scan shift simulation of the patched netlist with its new chain file (to be run)
+
+Table voters per channel
+------------------------
+
+After the RTL freeze the table sets were changed so that each of their five channels votes the set and mapping of the three controller copies itself, and the read-back clock gate has a set voter of its own. Before, one voted set crossed four channels to reach the address stages, which was the worst sign-off path of run 030 (``u_ctrl.u_copy0/table_set`` to the address of table A channel 4, -2.684 ns). We read the change against the old ``table_set`` and against the second revision. Rows V1 to V7 are what we found. Rows of severity none record cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A single upset in the set or mapping flop of one controller copy. All eleven voters of a table read the same three copies, so every channel voter and the read-back voter give the same majority in every cycle and the upset is outvoted as before.
+     - none
+     - None needed.
+     - equivalence of the old and new ``table_set`` for ``SET`` = 0 and 1, and a simulation with random single upsets in the copies, which showed no disagreement
+   * - V2
+     - A transient inside one channel's voter now reaches that channel alone. With set A active, a transient in the voter of channel 4 at edge -3 of word w keeps the check macro from reading word w, so the decoders see the data of word w with the check bytes of word w-1. That is at most one wrong select bit per code word, or a double error that is flagged. Before, the shared voter kept all five channels on word w-1, which can be wrong in up to 32 bits and passes the check cleanly. A transient in the voter of channel 4 of the standby set during a table write stores the data but not its check bytes, and the word stays inconsistent until it is written again.
+     - minor
+     - No RTL change. The interface notes that the corrected-read count and the double-error flag of the second revision can also record a transient in the table address logic.
+     - no run. The note is in the Foix-ELX interface, section Table error flags.
+   * - V3
+     - The testbench cannot see how the voters are wired. With the input c of every channel voter tied to copy 1, the copies still agree in every run, so the testbench and the mutants pass.
+     - minor
+     - A netlist check that every set, mapping and read-back voter of both tables reads the three controller copies, one on each input. Each input is followed through buffers and inverters only to the Q of the matching ``table_set`` or ``table_mapping`` flop.
+     - netlist check in CI (table voters), seen to fail on the bad input ``rewire_voter_input``, which moves the copy 2 input of the set voter of table A channel 4 to copy 1, and to pass on the synthesized, floorplanned and placed design
+   * - V4
+     - The frozen except list of the second revision names anonymous synthesis gates of the old netlist (``_44316_`` and the rest). The rebuilt base is synthesized again, so these names point at other gates or at none.
+     - minor
+     - The list is generated again from the listing of removed gates that the second ECO writes on the rebuilt base.
+     - frozen-database check in the sign-off of the second revision on the rebuilt base (to be run)
+   * - V5
+     - The timing gain of the change is an estimate from placement. Routing and sign-off extraction can take part of it back.
+     - minor
+     - The gain is quoted as an estimate until the rebuilt base is routed and signed off.
+     - sign-off of the rebuilt base (to be run)
+   * - V6
+     - The copy nets carry more loads. Before repair a set copy bit goes from 6 to 16 or 17 loads and a mapping copy bit from 4 to 6 up to 12 to 14.
+     - none
+     - None needed. Repair buffers these nets, and no hold risk was seen. The electrical items of the pending list are checked again after the rebuild.
+     - electrical checks in the sign-off of the rebuilt base (to be run)
+   * - V7
+     - Resets, ``cfg_clear``, ``core_clear``, ``scan_en`` and ``test_mode`` with the new voters. None of them behaves differently.
+     - none
+     - None needed.
+     - equivalence of the old and new ``table_set``, which covers the clears and ``scan_en`` into both clock gates, testbench runs ``reset_core``, ``reset_sc`` and ``reset_mix``, and the four-state simulation

@@ -437,6 +437,8 @@ A read with a single error in at least one of its code words is a corrected read
 
 The classes follow the syndrome weight and not the decode outcome. A code word with three or more errors whose syndrome has an odd weight but matches no column is counted as a corrected read, although its data is used as read.
 
+A transient in the address logic of one table channel, which reads that channel's macro at another word than the other four, can also add to the count or set a double-error flag, although the stored words are intact.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 18 12 60
