@@ -226,7 +226,7 @@ proc eco_route {touched report_name} {
     # The router knows only the nets that had a route when it started, so a net without one is
     # made again under its own name while it listens.
     global_connect
-    sram_metal5_adjustment
+    sram_layer_adjustment
     global_route -start_incremental
     dict for {name net} $touched {
         set wire [$net getWire]
@@ -390,17 +390,20 @@ proc drc_nets {report} {
     return $nets
 }
 
-# METAL5 OVER THE SRAMS
-# Over an SRAM, Metal4 belongs to the macro and Metal5 runs between the grid straps, so a net
-# that the global router sends across a macro on Metal5 can end in shorts with the straps that
-# the detailed router does not clear (run 025, 031 and the base of run 030). The routes of an ECO
-# get half the Metal5 capacity there, which sends them through the channel mouths instead.
-proc sram_metal5_adjustment {} {
+# METAL4 AND METAL5 OVER THE SRAMS
+# Over an SRAM, Metal4 carries the macro's supply pins between its obstructions and Metal5 runs
+# between the grid straps. A net that the global router sends across a macro there ends in shorts
+# with those supplies that the detailed router does not clear (Metal5 in runs 025 and 031 and in
+# the base of run 030). With only Metal5 reduced, the first closure round moved the same nets to
+# Metal4 and left 867 Metal4 shorts. The routes of an ECO get no Metal4 and half the Metal5 over
+# each macro, 5 um in from its edge, so that the pins on its channel edge keep their access.
+proc sram_layer_adjustment {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK"} continue
         set box [$inst getBBox]
-        set_global_routing_region_adjustment \
-            [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] \
-            -layer Metal5 -adjustment 0.5
+        set area [list [expr {[microns [$box xMin]] + 5.0}] [expr {[microns [$box yMin]] + 5.0}] \
+            [expr {[microns [$box xMax]] - 5.0}] [expr {[microns [$box yMax]] - 5.0}]]
+        set_global_routing_region_adjustment $area -layer Metal4 -adjustment 1.0
+        set_global_routing_region_adjustment $area -layer Metal5 -adjustment 0.5
     }
 }
