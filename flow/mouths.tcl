@@ -43,6 +43,17 @@ proc split_at_mouths {prefix {outward 0}} {
     set splits {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL}} continue
+
+        # Nets that reach a dont-touch cell, such as the tied inputs of the spare gates, stay as
+        # they are, since such a pin cannot be moved to a buffer (ODB-0370).
+        set untouchable 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] isDoNotTouch]} {
+                set untouchable 1
+            }
+        }
+        if {$untouchable} continue
+
         set driver_area ""
         set loads {}
         foreach iterm [$net getITerms] {
