@@ -79,6 +79,10 @@ final: route
 # again, without their mouth buffer hook since the repair script splits those nets itself.
 CLOSURE_ROUNDS := 2
 CLOSURE_ROUTE  := incremental
+# CLOSURE_REPAIR = sizing buffers only the nets over the electrical limits and sizes cells. With
+# full, repair also removes old buffer chains on failing paths, rebuffers and clones (runs 029 to
+# 033).
+CLOSURE_REPAIR := sizing
 CLOSED := $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/closure
 
 # The signed-off database: the finished base while the closure rounds do not yet route clean
@@ -104,7 +108,7 @@ $(CLOSED)/6_final.gds: $(RESULTS)/6_final.odb flow/closure.tcl flow/eco.tcl flow
 		rm -rf $(FLOW_WORK)/*/ihp-sg13g2/foix_elx/$$variant; \
 		mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/$$variant; \
 		$(ORFS) FLOW_VARIANT=$$variant NUM_CORES=8 CLOSURE_ROUND=$$round CLOSURE_START=$$start \
-			CLOSURE_ROUTE=$(CLOSURE_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl \
+			CLOSURE_ROUTE=$(CLOSURE_ROUTE) CLOSURE_REPAIR=$(CLOSURE_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl \
 			RUN_LOG_NAME_STEM=4_2_closure || exit 1; \
 		if [ $(CLOSURE_ROUTE) = full ]; then \
 			$(ORFS) FLOW_VARIANT=$$variant PRE_DETAIL_ROUTE_TCL= do-5_1_grt || exit 1; \

@@ -114,7 +114,10 @@ proc buffer_tree {cell} {
     return $tree
 }
 
+# With CLOSURE_REPAIR = sizing the chains stay, and repair only buffers the nets over the
+# electrical limits and sizes cells (below).
 set chains {}
+if {$::env(CLOSURE_REPAIR) eq "full"} {
 foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
     foreach pin [[$path_end path] pins] {
         foreach cell [get_cells -quiet -of_objects $pin] {
@@ -122,6 +125,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
             set chains [dict merge $chains [buffer_tree $cell]]
         }
     }
+}
 }
 
 # remove_buffers stops on extracted parasitics (EST-0104), so each buffer is taken out in the
@@ -149,9 +153,18 @@ read_extracted [lsort -unique $edited]
 
 # REPAIR ON THE EXTRACTED WIRES
 # The kit's Liberty holds every net to a fanout of 8, which repair sees only from the SDC.
+# CLOSURE_REPAIR = full also rebuffers and clones on failing paths. On the rebuilt base of run
+# 033 that changed 1,280 cells and sent 360 nets through buffers stacked at the channel mouths,
+# and the detailed route stalled at about 2,300 violations. Sizing alone keeps the change small:
+# on the same base, repair_design took setup from -5.66 to -3.33 ns with 249 buffers, and sizing
+# then to -1.70 ns, with the extraction of the unchanged nets.
 set_max_fanout 8 [current_design]
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone"
+if {$::env(CLOSURE_REPAIR) eq "full"} {
+    repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone"
+} else {
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 join_copy_fences
 report_tns
