@@ -207,8 +207,12 @@ if {$::env(CLOSURE_START) eq "base"} {
 set ::eco_extra_nets [drc_nets $start_drc]
 puts "closure: [llength $::eco_extra_nets] nets with violations in the start database: $::eco_extra_nets"
 
+# Nets are split only where they enter an enclosed area. Sending every net driven inside an
+# area out through its mouth as well added 250 buffers stacked at the six mouths on the rebuilt
+# base, and the check-byte nets that it was written for now keep off the macros by the route's
+# layer adjustment over the SRAMs.
 if {$::env(CLOSURE_ROUTE) eq "incremental"} {
-    eco_finish closure_$::env(CLOSURE_ROUND) 1
+    eco_finish closure_$::env(CLOSURE_ROUND) 0
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     foreach name {6_1_fill.sdc 6_final.sdc} {
         file copy -force $start.sdc $::env(RESULTS_DIR)/$name
