@@ -77,7 +77,7 @@ final: route
 # ECOs read. With CLOSURE_ROUTE = incremental a round routes only the touched nets and then runs
 # the final report, with full the flow's own route and finish stages route the whole design
 # again, without their mouth buffer hook since the repair script splits those nets itself.
-CLOSURE_ROUNDS := 2
+CLOSURE_ROUNDS := 1
 CLOSURE_ROUTE  := incremental
 # CLOSURE_REPAIR = sizing buffers only the nets over the electrical limits and sizes cells. With
 # full, repair also removes old buffer chains on failing paths, rebuffers and clones (runs 029 to
