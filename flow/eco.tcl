@@ -181,13 +181,7 @@ proc eco_finish {report_name {outward 0}} {
     # database) are routed again as well.
     if {[info exists ::eco_extra_nets]} {
         foreach name $::eco_extra_nets {
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL"} {
-                set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
-            }
-            if {$net eq "NULL"} {
-                error "eco: net $name to route again not found"
-            }
+            set net [eco_find_net $name]
             dict set touched [$net getName] $net
         }
     }
@@ -217,8 +211,8 @@ proc eco_guides {} {
     return $guides
 }
 
-# Routes again the nets given by name, as a dict from name to net.
-proc eco_route {touched report_name} {
+# Global route of the nets given by name, as a dict from name to net.
+proc eco_global_route {touched report_name} {
     # GLOBAL ROUTE OF THE TOUCHED NETS
     # Repair with the incremental router listening stops on stale routes (GRT-0703), so it starts
     # only now and is handed every touched net, whose old wire goes. Every touched net must then
@@ -287,10 +281,18 @@ proc eco_route {touched report_name} {
         }
     }
     puts "eco: $moved untouched nets moved by the global router lose their wires"
+    return $touched
+}
+
+# Routes again the nets given by name, as a dict from name to net.
+proc eco_route {touched report_name} {
+    set touched [eco_global_route $touched $report_name]
 
     # DETAILED ROUTE
     # The router keeps the wires that stand and routes the rest, with the flow's own options.
-    set arguments [list -output_drc $::env(REPORTS_DIR)/${report_name}_drc.rpt -verbose 1]
+    # The router's iterations are capped at 25, since its last ones rarely clear a violation
+    # that a new global route would not (run 033).
+    set arguments [list -output_drc $::env(REPORTS_DIR)/${report_name}_drc.rpt -verbose 1 -droute_end_iter 25]
     if {[info exists ::env(OR_SEED)]} {
         lappend arguments -or_seed $::env(OR_SEED)
     }
@@ -307,12 +309,20 @@ proc eco_route {touched report_name} {
     check_antennas -report_file $::env(REPORTS_DIR)/${report_name}_antennas.log
 
     # CLEAN-UP
-    # An antenna round can end with a few violations that the router's last iterations did not
-    # clear (five Metal5 shorts over SRAM A3 in the base of run 030). The router runs again up to
-    # twice, and the stage stops if any violation is left.
+    # The router can end with violations that its last iterations do not clear (five Metal5
+    # shorts over SRAM A3 in the base of run 030, about a hundred after the closure repair of run
+    # 033). The nets of the violations lose their wires and get new global routes, up to twice,
+    # and the stage stops if any violation is left.
     set drc $::env(REPORTS_DIR)/${report_name}_drc.rpt
     for {set pass 1} {[drc_violations $drc] > 0 && $pass <= 2} {incr pass} {
-        puts "eco: [drc_violations $drc] routing violations left, clean-up pass $pass"
+        set again {}
+        foreach name [drc_nets $drc] {
+            set net [eco_find_net $name]
+            dict set again [$net getName] $net
+        }
+        puts "eco: [drc_violations $drc] routing violations left, clean-up pass $pass routes [dict size $again] nets again"
+        set ::eco_guides_before [eco_guides]
+        eco_global_route $again ${report_name}_cleanup$pass
         eco_detailed_route $arguments
     }
     set left [drc_violations $drc]
@@ -406,4 +416,16 @@ proc sram_layer_adjustment {} {
         set_global_routing_region_adjustment $area -layer Metal4 -adjustment 1.0
         set_global_routing_region_adjustment $area -layer Metal5 -adjustment 0.5
     }
+}
+
+# A net by the name that a report gives, with or without the escapes of its brackets.
+proc eco_find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "eco: net $name of a report not found"
+    }
+    return $net
 }
