@@ -160,9 +160,10 @@ read_extracted [lsort -unique $edited]
 # then to -1.70 ns, with the extraction of the unchanged nets.
 set_max_fanout 8 [current_design]
 repair_design -slew_margin 30 -cap_margin 30
+# CLOSURE_REPAIR = design stops after the electrical repair.
 if {$::env(CLOSURE_REPAIR) eq "full"} {
     repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone"
-} else {
+} elseif {$::env(CLOSURE_REPAIR) eq "sizing"} {
     repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
