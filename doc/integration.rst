@@ -203,6 +203,6 @@ Open items
 
 Neither revision is signed off. The misses below stand in the sign-off pending list with their figures, and the chip should plan for them until a later release closes them.
 
-- Setup on ``clk_core`` in functional mode: -2.684 ns in the base and -2.814 ns in the second revision (run 030), on paths inside the block. Port paths meet their budgets.
+- Setup on ``clk_core`` in functional mode: -2.684 ns in the base and -2.814 ns in the second revision (run 030), on paths inside the block. Port paths meet their budgets. The views were built from run 030, which is of the frozen RTL. The present RTL (per-channel table voters) gives a base with the same ports and pins, whose routed layout of run 033 reads -5.662 ns before its closure, and whose views and second revision have not been built yet.
 - Slew, load and fanout limits on about 140 long channel and decoder nets inside the block, and the scan ports ``scan_in[7]`` and five ``scan_out`` bits have no port buffer.
 - Hold and our clock limits are met in both revisions (run 030).

@@ -355,7 +355,9 @@ Timing closure
 
 Every stage times with layer and via RC fitted to the kit's extraction of a routed run (run 022), per corner. Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the fitted values include that scale. On the run 020 layout the fitted estimate reads -2.259 ns where sign-off reads -2.351 ns. Over the 422 endpoints within 0.5 ns of failing at sign-off, the estimate is optimistic by up to 0.15 ns at the 90th percentile and 0.23 ns at the 95th, because one capacitance per layer misses the crowded crossbar bundles. Repair before routing therefore carries a setup margin of 0.25 ns.
 
-After routing, a closure stage repairs against the extracted wires with sign-off's scale, so that its timing is sign-off's. The nets that it changes are timed on the placement estimate until they are routed again, and it carries 0.1 ns of setup margin for them. Repair buffers on the failing paths are first taken out with their whole buffer tree, since the trees that repair built before routing were placed for an older placement and double back across the block (run 023). Routing only the touched nets again left shorts where repaired nets cross an SRAM (run 025), so each closure round hands its database to the flow's own route stage, which routes the whole design again. Two rounds run, the second on the first round's wires, and sign-off reads the second.
+After routing, a closure stage repairs against the extracted wires with sign-off's scale, so that its timing is sign-off's. The nets that it changes are timed on the placement estimate until they are routed again, and it carries 0.1 ns of setup margin for them. The estimate at global route is no substitute, since it reads the design far worse than sign-off (-6.04 against -2.684 ns on the run 030 base, run 032).
+
+The closure keeps its change small, so that only the touched nets are routed again. It buffers the nets over the electrical limits and sizes cells on the failing paths (``CLOSURE_REPAIR = sizing``). The full repair, which also takes out old buffer chains on failing paths and rebuffers and clones, changed 1,280 cells on the run 033 base where sizing changed 692. The mouth fences are dissolved first, since they have no room for the cells that repair adds or sizes up (run 031). Nets are split at a channel's mouth only where they enter it. The touched nets are routed globally with no Metal4 and half the Metal5 over each SRAM, and detailed routing is capped at 25 iterations. The nets of any violation left are routed globally again, up to twice, and the stage stops if a violation remains. One round runs. On the run 033 base its route still ends with about 100 Metal4 shorts over SRAMs B0 and B4, so the signed-off database is the base.
 
 Budgets
 -------

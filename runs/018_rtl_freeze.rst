@@ -18,6 +18,18 @@ The last RTL changes and their reasons:
      - read-back byte registered in each channel
      - read-back logic joined the channels across the macros (run 011)
 
+Changes after the freeze, each with its sign-off path, review and checks in its run record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - f37405a
+     - each table channel votes the set and mapping copies itself, and the read-back clock gate has its own set voter
+     - the voted set crossed four channels to the address stages, -2.684 ns in run 030 (run 033)
+
 At the freeze the bench passes all twelve runs, coverage is 99.5% of lines and 97.9% of branches, and the mutant draws are caught 29 of 30 and 19 of 20 (``signoff run --only design,coverage,mutants``, both in CI).
 
 Outline

@@ -56,3 +56,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 029_closure_full_reroute,closure round 1 routed afresh,0.07,0.0,0.10,1179,1524,,,repair estimate before routing; global route overflow in the channels; detailed route stalled and stopped; no sign-off
 030_new_tree_and_ecos,sign-off of the base (commit 05a0383),-2.684,-157.8,0.050,50,5,535337,52.9,new clock tree; our clock check passes; one Metal5 short left by the antenna round fails routing and LVS; ECO 1 and second revision SIGNOFF OPEN (setup -2.684 and -2.814 ns)
 031_closure_incremental,closure round 1 routed incrementally (trials),,,,,32,,,run 024 layout: 32 Metal5 shorts of six check-byte nets over SRAM B4; run 030 base: legalization found no room in the mouth fences; no sign-off
+032_closure_on_run030_base,closure round 1 on the run 030 base (trials),,,,,943,,,fences dissolved; route stalled at about 940 violations (867 Metal4 shorts over SRAMs); no sign-off
+033_per_channel_voters,sign-off without DRC (rebuilt base of f37405a),-5.662,-654.4,0.067,71,0,,52.9,per-channel table voters; routing and LVS clean; 258 slew and 109 load misses; closure trials stalled at about 100 Metal4 shorts over SRAMs B0 and B4

@@ -31,7 +31,9 @@ gds = "$build/flow/results/ihp-sg13g2/foix_elx/eco2/6_final.gds"
 start = "$build/flow/results/ihp-sg13g2/foix_elx/eco1/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 # The gates removed with the old cones of the changed registers are those that flow/eco2.tcl lists
-# in 5_6_eco2_removed.txt on the base of run 024 (run 027).
+# in 5_6_eco2_removed.txt, written here by make eco2_except (scripts/write_eco2_except.py). This
+# list is from the synthesis of the frozen RTL (runs 027 and 030), and is written again once the
+# second revision is rebuilt on a base synthesized anew (run 033).
 except = ["u_errors.*", "u_ecc.group_*", "_44316_", "_44373_", "_44971_", "_44977_", "_44984_", "_44991_",
           "_44997_", "_45003_", "_45009_", "_44309_", "_44308_", "_44315_", "_44364_", "_44362_",
           "_44361_", "_44354_", "_44352_", "_44357_", "_44356_", "_44360_", "_44359_", "_44370_",

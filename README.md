@@ -8,7 +8,7 @@ The picture (`make unit_picture`, base of run 030) shows macros, fences and cell
 
 ## Targets and results
 
-The RTL is frozen at commit 7c32cde (run 018). Figures name their run in `runs/`. Those of the routed design come from run 030: `make signoff SIGNOFF_FLAGS=--record` at commit 05a0383, which signs off the base and both ECO revisions. Its base was built by `make final` at commit fbdac22 from the placement of commit 710b5ad (the commits between change no stage before the tree; later commits change the closure stage, which sign-off does not read, and the fallback of the ECO legalization, which the ECO runs of run 030 did not reach). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates, 3% setup uncertainty and sign-off's extraction, with scan flops and clock gates in. The design is one flat level, `foix_elx`, so its sign-off timing is already flat timing. A revision is signed off only where its run ends SIGNOFF PASS, and none has.
+The RTL was frozen at commit 7c32cde (run 018), and has one change after the freeze (commit f37405a, run 033): each table channel votes the controller copies itself. Figures name their run in `runs/`. Those of the routed design come from run 030: `make signoff SIGNOFF_FLAGS=--record` at commit 05a0383, which signs off the base and both ECO revisions. Its base was built by `make final` at commit fbdac22 from the placement of commit 710b5ad (the commits between change no stage before the tree; later commits change the closure stage, which sign-off does not read, and the fallback of the ECO legalization, which the ECO runs of run 030 did not reach). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates, 3% setup uncertainty and sign-off's extraction, with scan flops and clock gates in. The design is one flat level, `foix_elx`, so its sign-off timing is already flat timing. A revision is signed off only where its run ends SIGNOFF PASS, and none has.
 
 | target | specification | base (run 030) | second revision, ECO 1 and ECO 2 (run 030) |
 |---|---|---|---|
@@ -34,12 +34,14 @@ The RTL is frozen at commit 7c32cde (run 018). Figures name their run in `runs/`
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (CI) | |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing and LVS (the short), with slack and electrical open in the pending list; 24 groups pass | SIGNOFF OPEN: slack and electrical, every miss in the pending list; 27 groups pass (ECO 1: SIGNOFF OPEN, the same) |
 
+The table is the last whole sign-off, run 030, which is of the frozen RTL. The base with the per-channel voters was rebuilt in run 033 and signed off without DRC and the function checks (commit 857584e, whose base stages are those of f37405a). Its routing and LVS are clean, and hold, antennas, clocks, grid, IR drop and our clock, scan and TopMetal2 checks pass. Setup is worse than in run 030: -5.662 ns on 370 endpoints at the slow corner (TNS -654.4 ns) and -0.303 ns on 4 at the typical corner, with 258 slew, 109 load and 13 fanout misses. The change itself took the table address paths from -2.684 to -1.059 ns. The two worst families of run 033 start with one small gate driving a long routed wire (0.33 and 0.42 pF), which the repair on the extracted wires removes, but that repair does not yet route clean. The ECO revisions have not been rebuilt on this base.
+
 ## Status
 
 Closed:
 
 - Specification (including the second revision), design review table with rows E1 to E5 for the ECOs, ECO design and integration notes in `doc/`.
-- Full-size RTL at `SLOTS` = 8, frozen at commit 7c32cde, with the outline fixed (run 018).
+- Full-size RTL at `SLOTS` = 8, frozen at commit 7c32cde, with the outline fixed (run 018), and one change after the freeze for the table address (per-channel voters, run 033), reviewed (design review rows V1 to V7), proven equivalent to the frozen `table_set`, with the bench, coverage and mutants as before and a netlist check of the voters' wiring.
 - Reference model and self-checking testbench (twelve runs) with a latency assertion for every mapping, coverage and mutants above the bars, four-state simulation. All run in CI. The two surviving mutants are shown unobservable at the ports in the plan (section Mutants without a test).
 - Constraints by mode, and the flow from synthesis to GDS on a floorplan built by query: macro pairs facing their channels, pins placed from the committed pin order file, fences at the channel mouths and for the crossbar select registers, channel rows cleared at the mouths, spare gate clusters where the ECOs land, scan chains stitched by placement, a clock tree with clock gates split to at most 32 registers and balanced by group and leaf, buffers at the channel mouths for nets that reach two channels.
 - Correlation of the flow with sign-off (runs 022, 023): wire and via RC fitted to the extraction at each corner with sign-off's capacitance scale; on the same database the flow's extraction-based report and sign-off give the same worst slack, endpoint count and TNS.
@@ -51,11 +53,11 @@ Closed:
 
 Open:
 
-- Setup on `clk_core` in `func`: -2.684 ns on 275 endpoints in the base and -2.814 ns on 344 in the second revision (run 030). The paths are mostly wire (run 023 analysis): the controller copies to the table address through one shared multiplexer per bit, the channel set select to the corrected select registers, and the crossbar; in run 030 the configuration path's table address and argument registers (-1.96 and -1.88 ns) join them. Three ways of repairing on the routed wires have not yet given a clean route: routing only the touched nets leaves Metal5 shorts where six check-byte nets cross SRAM B4 (runs 025, 031), routing the repaired design afresh overflows in the channels (run 029), and on the base of run 030 the repaired cells no longer fit in the mouth fences (run 031). The repair itself reached -0.562 ns on the run 020 layout (run 023). The causes point at the RTL and the floorplan: a voter and multiplexer per channel for the table address, the set select registers at their channels, and room in the mouth fences.
-- The base's detailed route ended with 5 Metal5 shorts after its antenna round, which the flow did not stop on; sign-off's routing and LVS checks see one of them (VSS with `pair_data[192]` over SRAM A3), and DRC passes. The ECO revisions, whose routes ran again, are clean.
-- Slew, load and fanout: 134, 80 and 14 pins at the slow corner in the base; the worst fanout miss is the enable of a clock gate split by the tree step, and no repair after the tree sees such nets. Six scan ports have no port buffer; the closure stage adds them but is not in the signed-off database.
-- Our floorplan check: utilization 52.9% routed against our band of 40 to 50%, and 91.5% in the densest unfenced 50 um window of the spine against the plan's 50%.
-- Global routing ends with 50 overflow units before the mouth buffers.
+- Setup on `clk_core` in `func`: -2.684 ns on 275 endpoints in the base and -2.814 ns on 344 in the second revision (run 030, frozen RTL), and -5.662 ns on 370 endpoints in the rebuilt base with the per-channel voters (run 033, without DRC). The paths are mostly wire: the channel set select to the corrected select registers, the configuration path's registers at the channel mouths, and the crossbar, each behind a small gate that drives a long routed wire in run 033. Repair at global route reads the design far worse than sign-off does (-6.04 against -2.684 ns on run 030, run 032), so the repair runs on the extracted wires. That repair reached -0.562 ns on the run 020 layout (run 023) and -1.70 ns on run 033 by electrical repair and sizing alone, but none of its rounds has routed clean: Metal5 shorts over SRAM B4 (runs 025, 031), channel overflow when routed afresh (run 029), full mouth fences (run 031, now dissolved at closure), and about 100 Metal4 shorts over SRAMs B0 and B4 where the detailed router leaves the guides of six nets (runs 032, 033). Still to try: keeping the router on its guides there, and room at the check channel's mouth.
+- The base of run 030 ended its detailed route with 5 Metal5 shorts after its antenna round, which the flow did not stop on; sign-off's routing and LVS checks see one of them (VSS with `pair_data[192]` over SRAM A3). The rebuilt base of run 033 routed clean. The ECO and closure route now stops on any violation left after two clean-up passes (`tests/cases/route_violations.tcl` in CI), but the base's own route stage still does not.
+- Slew, load and fanout: 134, 80 and 14 pins at the slow corner in the base of run 030, 258, 109 and 13 in run 033; the worst fanout miss is the enable of a clock gate split by the tree step, and no repair after the tree sees such nets. Six scan ports have no port buffer; the closure stage adds them but is not in the signed-off database.
+- Our floorplan check: utilization 52.9% routed against our band of 40 to 50%, and 91.5% (run 030) and 91.7% (run 033) in the densest unfenced 50 um window of the spine against the plan's 50%.
+- Global routing ends with 50 (run 030) and 71 (run 033) overflow units before the mouth buffers.
 - The ECO 2 group registers add their own setup miss (review row E1).
 - Release 1.0 is not declared: several misses have had fewer than three attempts.
 - The locked limits give `cells = 60000`, twice the specification's 30,000, so the sign-off size check is looser than the specification. The table above compares against the specification.
@@ -69,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the four-state simulation in Icarus, the flow through placement with our checks of the placed design (macros, supplies, floorplan and scan targets, kept syndromes and controller copies, SRAM input registers without reset), a shift through every scan chain of the placed netlist, and `signoff run --early` on the placed database in both modes.
 
-`make signoff` rebuilds the design from synthesis to GDS, applies both ECOs, and runs the whole sign-off of the base and of both ECO revisions with our own scripts (scan shift on each final netlist, the TopMetal2 check, the floorplan and pin order check and the clock check on the final databases). It fails while any of them fails. The three sign-off runs share the machine at five threads each; they took 1 h 7 min in run 030, most of it DRC (57 to 63 min each). `make closure` runs the repair on the routed wires as variants of their own (not yet in the signed-off database), and `make eco1` and `make eco2` apply the ECOs. `make handoff` writes the hand-off views of the base and the second revision into `build/handoff/` (see the integration notes).
+`make signoff` rebuilds the design from synthesis to GDS, applies both ECOs, and runs the whole sign-off of the base and of both ECO revisions with our own scripts (scan shift on each final netlist, the TopMetal2 check, the floorplan and pin order check and the clock check on the final databases). It fails while any of them fails. The three sign-off runs share the machine at five threads each; they took 1 h 7 min in run 030, most of it DRC (57 to 63 min each). `make closure` runs the repair on the routed wires as a variant of its own (not yet in the signed-off database; at this commit its route stops on the Metal4 shorts of run 033), and `make eco1` and `make eco2` apply the ECOs. `make handoff` writes the hand-off views of the base and the second revision into `build/handoff/` (see the integration notes).
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
