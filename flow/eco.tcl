@@ -77,13 +77,7 @@ proc eco_legalize {} {
         }
         set radius [dbu [expr {15.0 * $attempt}]]
         foreach {match name} [regexp -all -inline -line {cannot place instance (\S+?)\.?$} $log] {
-            set stuck [[ord::get_db_block] findInst $name]
-            if {$stuck eq "NULL"} {
-                set stuck [[ord::get_db_block] findInst [string map {\\ ""} $name]]
-            }
-            if {$stuck eq "NULL"} {
-                error "eco: instance $name of the legalizer's message not found"
-            }
+            set stuck [eco_find inst $name]
             lassign [$stuck getLocation] x0 y0
             set group [$stuck getGroup]
             foreach {other inst} $locked {
@@ -117,13 +111,7 @@ proc eco_legalize {} {
         set freed 0
         foreach {match first second} [regexp -all -inline -line {^\s*(\S+) \(\S+\) overlaps (\S+) \(} $log] {
             foreach name [list $first $second] {
-                set inst [[ord::get_db_block] findInst $name]
-                if {$inst eq "NULL"} {
-                    set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
-                }
-                if {$inst eq "NULL"} {
-                    error "eco: instance $name of the placement check not found"
-                }
+                set inst [eco_find inst $name]
                 lassign [$inst getLocation] x0 y0
                 $inst setPlacementStatus PLACED
                 foreach {other cell} $locked {
@@ -181,7 +169,7 @@ proc eco_finish {report_name {outward 0}} {
     # database) are routed again as well.
     if {[info exists ::eco_extra_nets]} {
         foreach name $::eco_extra_nets {
-            set net [eco_find_net $name]
+            set net [eco_find net $name]
             dict set touched [$net getName] $net
         }
     }
@@ -317,7 +305,7 @@ proc eco_route {touched report_name} {
     for {set pass 1} {[drc_violations $drc] > 0 && $pass <= 2} {incr pass} {
         set again {}
         foreach name [drc_nets $drc] {
-            set net [eco_find_net $name]
+            set net [eco_find net $name]
             dict set again [$net getName] $net
         }
         puts "eco: [drc_violations $drc] routing violations left, clean-up pass $pass routes [dict size $again] nets again"
@@ -418,14 +406,16 @@ proc sram_layer_adjustment {} {
     }
 }
 
-# A net by the name that a report gives, with or without the escapes of its brackets.
-proc eco_find_net {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-        set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+# A net or an instance by the name that a report or tool message gives, with or without the
+# escapes of its brackets.
+proc eco_find {kind name} {
+    set method [dict get {net findNet inst findInst} $kind]
+    set object [[ord::get_db_block] $method $name]
+    if {$object eq "NULL"} {
+        set object [[ord::get_db_block] $method [string map {\\ ""} $name]]
     }
-    if {$net eq "NULL"} {
-        error "eco: net $name of a report not found"
+    if {$object eq "NULL"} {
+        error "eco: $kind $name of a report or tool message not found"
     }
-    return $net
+    return $object
 }
