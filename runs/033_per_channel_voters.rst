@@ -139,6 +139,8 @@ The remaining violations were the same in every trial. They are Metal4 shorts wi
 
 The global guides of ``u_ecc.word[302]`` keep to the spine and the check channel and never cross B4. Its wire there is the detailed router's own, taken in the later iterations, which may leave the guides where a channel mouth is congested. A global route of these nets alone on the base, with Metal4 blocked over the macros by a region adjustment or by an obstruction, gave the same guides as with neither, so the layer adjustment over the SRAMs does not reach the cause.
 
+A last trial (electrical repair only, scratch copy of the flow with the clean-up ahead of the antenna round) reached the clean-up with 131 violations on five nets. Giving those five nets new global routes made it worse, 272 violations after the first clean-up pass, so it was stopped. The clean-up is in the flow but has not yet cleared a case.
+
 Still to try: keep the router on its guides for these nets, or move the changed cells off the check channel's mouth so that it has room.
 
 Not run: a whole sign-off of the rebuilt base (DRC, the function checks and the record), and the ECOs on it. The ECO revisions of run 030 were built on the frozen RTL and have not been rebuilt since.
