@@ -49,7 +49,7 @@ Closed:
 - Clock fanout of 8 on every clock net, two free slots on every leaf for the ECOs, and SRAM `A_DOUT` held to the kit's 64 fF at sign-off through the kit's own SRAM views.
 - Both ECOs applied by script on the routed base of run 030 and run through the whole sign-off as their own levels, ending SIGNOFF OPEN with every miss in the pending list: ECO 1 from the spare cells of each controller copy (5 cells, none moved), ECO 2 with the cones of the new and changed registers copied from the flow's synthesis of the patched RTL (280 cells), new flops on free leaves and balanced chains, routing and antennas clean, equivalence with the patched RTL, the frozen checks and each revision's bench (ECO 1 runs `eco1_swap`, the second revision `eco1_swap` and `eco2_errors`) passing.
 - Hand-off views of both revisions (`make handoff`): database, GDS, LEF, Liberty per corner, netlists, SPEF per RC corner, mode SDCs and pin order, built from run 030 (see the integration notes).
-- Own checks, each seen to fail once on a bad input: scan shift through every chain, floorplan, outline and pin order with the ECO readiness items (`check_floorplan.tcl`), clock skew and insertion (`check_clocks.tcl`), the TopMetal2 check, placed macros and supplies, the netlist's kept registers and SRAM input registers, and the latency assertion in the bench.
+- Own checks, each seen to fail once on a bad input: scan shift through every chain, floorplan, outline and pin order with the ECO readiness items (`check_floorplan.tcl`), clock skew and insertion (`check_clocks.tcl`), the TopMetal2 check, placed macros and supplies, the netlist's kept registers, table voters and SRAM input registers, the violation count that stops the ECO and closure route, and the latency assertion in the bench.
 
 Open:
 
