@@ -133,6 +133,26 @@ proc eco_legalize {} {
     check_placement -verbose
 }
 
+# Names of the nets whose pins the edit changed, and of the new nets.
+proc eco_edited_nets {} {
+    lassign $::eco_before cells_before nets_before
+    set edited {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend terms [$bterm getName]
+        }
+        if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [lsort $terms]} {
+            lappend edited [$net getName]
+        }
+    }
+    return $edited
+}
+
 # ECO FINISH
 # New cells can leave a net with pins in two enclosed areas, which gets buffers at the mouths
 # first, as in the base route.
@@ -141,7 +161,6 @@ proc eco_finish {report_name {outward 0}} {
     eco_legalize
 
     # Nets whose pins changed, moved or are new lose their wires.
-    lassign $::eco_before cells_before nets_before
     set touched {}
     foreach inst [eco_changed_cells] {
         foreach iterm [$inst getITerms] {
@@ -151,19 +170,8 @@ proc eco_finish {report_name {outward 0}} {
             }
         }
     }
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        set terms {}
-        foreach iterm [$net getITerms] {
-            lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        foreach bterm [$net getBTerms] {
-            lappend terms [$bterm getName]
-        }
-        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $terms]} {
-            dict set touched $name $net
-        }
+    foreach name [eco_edited_nets] {
+        dict set touched $name [[ord::get_db_block] findNet $name]
     }
     # Nets that the caller names (such as those with a routing violation left in the start
     # database) are routed again as well.
@@ -335,6 +343,24 @@ proc eco_detailed_route {arguments} {
         set log [utl::teeStringEnd]
         if {!$failed} {
             return
+        }
+        # The antenna round's own incremental global route can leave guides marked congested,
+        # which the detailed router refuses (DRT-0352, ECO 2 on the run 033 base). Those nets get
+        # new global routes once, as in the clean-up below.
+        if {[string match *DRT-0352* $message] && $attempt == 1} {
+            set congested {}
+            foreach net [[ord::get_db_block] getNets] {
+                foreach guide [$net getGuides] {
+                    if {[$guide isCongested]} {
+                        dict set congested [$net getName] $net
+                        break
+                    }
+                }
+            }
+            puts "eco: detailed route refused the congested guides of [dict size $congested] nets, routed again: [dict keys $congested]"
+            set ::eco_guides_before [eco_guides]
+            eco_global_route $congested eco_congested
+            continue
         }
         set stale {}
         foreach {match name} [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $log] {

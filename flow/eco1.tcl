@@ -137,7 +137,21 @@ proc voted_net {registers} {
         if {[dict size $votes] == 1} {
             return [lindex [dict values $votes] 0]
         }
+        # Synthesis can build other functions of the same three registers at the same depth
+        # (with the per-channel table voters of run 033, a gate beside u_ctrl.voted[18]). The
+        # voter's own output keeps its netlist name, so a single named candidate among unnamed
+        # ones is the vote. The equivalence check of the revision against its RTL proves it.
         if {[dict size $votes] > 1} {
+            set named [dict filter $votes key *]
+            foreach name [dict keys $votes] {
+                if {[regexp {^_[0-9]+_$} $name]} {
+                    dict unset named $name
+                }
+            }
+            if {[dict size $named] == 1} {
+                puts "eco1: [dict size $votes] candidate votes of $wanted, the named one taken: [dict keys $named]"
+                return [lindex [dict values $named] 0]
+            }
             error "[dict size $votes] candidate votes of $wanted: [dict keys $votes]"
         }
         set frontier [lsort -unique $next]

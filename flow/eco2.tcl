@@ -418,11 +418,27 @@ proc join_leaf {inst root} {
 # SCAN STITCHING
 # The chains of the clock end within one flop of each other: each chain gets a quota, and the
 # pairs of new flop and chain are taken nearest first. A flop goes in after the chain's nearest
-# flop and takes that flop's scan enable net.
+# flop and takes that flop's scan enable net. Neither of its two chain neighbours may stand in
+# another enclosed area than the new flop: on the run 033 base a new flop in channel 2 went in
+# after a corridor flop 396 um away, and that stitch, routed across SRAMs B3, A3 and B2, left 203
+# Metal4 shorts with the SRAM supplies that stopped the route.
+proc cell_area {inst} {
+    lassign [centre $inst] x y
+    return [area_of $::eco2_areas [microns $x] [microns $y]]
+}
+
+proc areas_apart {first second} {
+    return [expr {$first ne $second && $first ne "open" && $second ne "open"}]
+}
+
 proc nearest_in_chain {inst flops} {
     lassign [centre $inst] x y
+    set area [cell_area $inst]
     set best_distance inf
+    set best ""
     for {set position 0} {$position < [llength $flops] - 1} {incr position} {
+        if {[areas_apart $area [cell_area [lindex $flops $position]]] ||
+                [areas_apart $area [cell_area [lindex $flops [expr {$position + 1}]]]]} continue
         lassign [centre [lindex $flops $position]] flop_x flop_y
         set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
         if {$distance < $best_distance} {
@@ -460,6 +476,7 @@ proc stitch_all {new_flops chains root} {
     foreach inst $new_flops {
         foreach index $indices {
             lassign [nearest_in_chain $inst [lindex $chains $index]] position distance
+            if {$position eq ""} continue
             lappend pairs [list $distance [$inst getName] $index]
         }
     }
@@ -471,6 +488,11 @@ proc stitch_all {new_flops chains root} {
         dict incr quota $index -1
     }
 
+    foreach inst $new_flops {
+        if {![dict exists $placed [$inst getName]]} {
+            error "eco2: no chain place for [plain_name $inst] within its area"
+        }
+    }
     set block [ord::get_db_block]
     dict for {name index} $placed {
         set inst [$block findInst $name]
@@ -491,6 +513,7 @@ proc stitch_all {new_flops chains root} {
     return $chains
 }
 
+set ::eco2_areas [enclosed_areas]
 eco_begin
 file copy -force $::env(RESULTS_DIR)/../eco1/6_final.spef $::env(RESULTS_DIR)/5_6_eco2_before.spef
 read_extracted $::env(RESULTS_DIR)/5_6_eco2_before
