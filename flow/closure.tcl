@@ -4,6 +4,7 @@ set start $::env(RESULTS_DIR)/../$::env(CLOSURE_START)/6_final
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../$::env(CLOSURE_START)/6_final.odb ../$::env(CLOSURE_START)/6_final.sdc
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/mouths.tcl
 source $::env(FLOW_DIR)/eco.tcl
 source $::env(FASTROUTE_TCL)
@@ -37,48 +38,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set edited {}
 
 # SCAN PORT BUFFERS
-# The chains reach the scan ports after the flow has buffered its ports, so a chain's first or
-# last flop can sit on the port itself. Such a port gets a buffer beside its pin.
-proc is_buffer {iterm} {
-    return [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]
-}
-
-set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
-set core [$block getCoreArea]
-set count 0
-foreach bterm [$block getBTerms] {
-    if {![string match {scan_in*} [$bterm getName]] && ![string match {scan_out*} [$bterm getName]]} continue
-    set net [$bterm getNet]
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {($input || [$iterm isOutputSignal]) && ![is_buffer $iterm]} {
-            set bare 1
-        }
-    }
-    if {!$bare} continue
-
-    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$count]
-    set outer [odb::dbNet_create $block port_net_$count]
-    incr count
-    $bterm disconnect
-    $bterm connect $outer
-    if {$input} {
-        [$buffer findITerm A] connect $outer
-        [$buffer findITerm X] connect $net
-    } else {
-        [$buffer findITerm X] connect $outer
-        [$buffer findITerm A] connect $net
-    }
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend edited [$net getName]
-    puts "port buffer [$buffer getName] on [$bterm getName]"
-}
-puts "closure: $count scan port buffers"
+# A scan port that the route stage left without a buffer gets one (flow/setup.tcl).
+set port_nets [buffer_scan_ports]
+lappend edited {*}$port_nets
+puts "closure: [llength $port_nets] scan port buffers"
 
 # BUFFER CHAINS ON FAILING PATHS
 # Earlier repairs left chains of small buffers placed for an older placement: one crossbar select
@@ -184,19 +147,7 @@ report_worst_slack -min
 # cells that repair adds or sizes up there found no room, even with every neighbour freed (run
 # 031). The closure dissolves them: their cells stay where they are, and the legalizer places the
 # changed cells at the nearest free sites, inside or next to the former fence.
-foreach region [$block getRegions] {
-    set name [$region getName]
-    if {![string match mouth* $name]} continue
-    set group [$block findGroup $name]
-    if {$group ne "NULL"} {
-        foreach inst [$group getInsts] {
-            $group removeInst $inst
-        }
-        odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-    puts "closure: fence $name dissolved"
-}
+mouth_fences_aside
 
 # VIOLATIONS OF THE START
 # Nets with a routing violation left in the start database are routed again.
