@@ -105,19 +105,17 @@ export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.25
 
 # ROUTING
-# Setup and hold are repaired after the tree, and then on the global routes (flow/grt_repair.tcl):
-# mouth and scan port buffers, electrical repair, and setup repair by sizing only, so that the
-# repair is routed with the whole design. The stock repair at global route stays off: with its
-# buffering it put so many buffers on the channel nets that 591 global-route cells stayed over
-# capacity around pair 3, even routed afresh, and detailed routing stalled at about 550 shorts
-# with the SRAM supplies (run 024).
-# Before detailed routing, a net that still reaches two channels gets a buffer at the mouth of each
+# Setup and hold are repaired after the tree, and then on the extracted wires after routing (make
+# closure). Repair at global route with the fitted RC put so many buffers on the channel nets
+# that 591 global-route cells stayed over capacity around pair 3, even routed afresh, and
+# detailed routing stalled at about 550 shorts with the SRAM supplies (run 024).
+# Before detailed routing, a net that reaches two channels gets a buffer at the mouth of each
 # channel other than its driver's. Antennas are repaired after detailed routing, on the wires.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
-export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/mouth_buffers.tcl
 
 # FINISHING

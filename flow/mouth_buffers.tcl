@@ -64,12 +64,7 @@ foreach net [$block getNets] {
     }
 }
 
-# The route stage runs this step twice (flow/grt_repair.tcl), so names go on from the first pass.
 set index 0
-while {[$block findInst mouth_buffer_$index] ne "NULL" || [$block findNet mouth_net_$index] ne "NULL"} {
-    incr index
-}
-set first $index
 foreach split $splits {
     lassign $split net area pins
     set buffer [odb::dbInst_create $block $master mouth_buffer_$index]
@@ -93,7 +88,7 @@ foreach split $splits {
     }
     puts [format "mouth buffer %s: %d loads of %s in %s" [$buffer getName] [llength $pins] [$net getName] $area]
 }
-puts "mouth buffers: [expr {$index - $first}] nets split"
+puts "mouth buffers: $index nets split"
 
 # PLACEMENT
 # Legalization moves few cells beside the new buffers, and global routing, which is incremental

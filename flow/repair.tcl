@@ -1,5 +1,5 @@
-# Procedures that the repair on the global routes (flow/grt_repair.tcl) and the closure on the
-# extracted wires (flow/closure.tcl) share.
+# Procedures of the closure on the extracted wires (flow/closure.tcl), which the trial repair on the
+# global routes of run 034 (commit ce246fc) used as well.
 
 # SCAN PORT BUFFERS
 # The chains reach the scan ports after the flow has buffered its ports, so a chain's first or
