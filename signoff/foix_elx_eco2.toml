@@ -32,16 +32,16 @@ start = "$build/flow/results/ihp-sg13g2/foix_elx/eco1/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 # The gates removed with the old cones of the changed registers are those that flow/eco2.tcl lists
 # in 5_6_eco2_removed.txt, written here by make eco2_except (scripts/write_eco2_except.py). This
-# list is from the synthesis of the frozen RTL (runs 027 and 030), and is written again once the
-# second revision is rebuilt on a base synthesized anew (run 033).
-except = ["u_errors.*", "u_ecc.group_*", "_44316_", "_44373_", "_44971_", "_44977_", "_44984_", "_44991_",
-          "_44997_", "_45003_", "_45009_", "_44309_", "_44308_", "_44315_", "_44364_", "_44362_",
-          "_44361_", "_44354_", "_44352_", "_44357_", "_44356_", "_44360_", "_44359_", "_44370_",
-          "_44369_", "_44367_", "_44372_", "_44968_", "_44967_", "_44966_", "_44969_", "_44970_",
-          "_44974_", "_44973_", "_44972_", "_44980_", "_44979_", "_44978_", "_44981_", "_44989_",
-          "_44987_", "_44986_", "_44988_", "_44990_", "_44992_", "_44996_", "_44994_", "_44995_",
-          "_45000_", "_44999_", "_44998_", "_45001_", "_45002_", "_45006_", "_44311_", "_45005_",
-          "_45004_"]
+# list is from ECO 2 on the base of run 033 (per-channel table voters), run 035, and is written
+# again whenever the base is synthesized anew.
+except = ["u_errors.*", "u_ecc.group_*", "_44086_", "_44141_", "_44649_", "_44655_", "_44662_", "_44668_",
+          "_44675_", "_44682_", "_44689_", "_44079_", "_44085_", "_44133_", "_44131_", "_44130_",
+          "_44122_", "_44127_", "_44126_", "_44129_", "_44128_", "_44138_", "_44140_", "_44643_",
+          "_44648_", "_44644_", "_44645_", "_44646_", "_44647_", "_44651_", "_44650_", "_44652_",
+          "_44656_", "_44661_", "_44657_", "_44658_", "_44659_", "_44660_", "_44667_", "_44666_",
+          "_44664_", "_44663_", "_44665_", "_44674_", "_44670_", "_44671_", "_44672_", "_44673_",
+          "_44681_", "_44677_", "_44678_", "_44679_", "_44680_", "_44683_", "_44688_", "_44684_",
+          "_44685_", "_44686_", "_44687_"]
 reason = "the error flags, the corrected-read count and the group registers are new flops on leaves with free sinks, and the listed gates fed only the replaced cones of the changed registers"
 
 [[goal]]

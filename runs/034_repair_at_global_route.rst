@@ -1,0 +1,71 @@
+Repair on the global routes
+===========================
+
+Run 033 found the worst setup paths of the rebuilt base behind small gates that drive long routed wires (a ``nor3_1`` driving 0.327 pF to the mouth of pair 3, a voter's ``a21oi_2`` driving 0.422 pF along channel 3). The placement estimate after the tree saw none of it, since the routes go round the SRAMs through the channel mouths and the Steiner estimate goes straight; the global routes do see it. The repair on the extracted wires (the closure stage) took these paths out, but its incremental route never ended clean. This run tried the repair one step earlier, on the global routes, so that the whole design is then routed afresh.
+
+Trial 1 (commit ce246fc)
+------------------------
+
+``flow/grt_repair.tcl``, hooked after global routing, on the placement and tree of run 033 (the stages up to the tree were taken from run 033's build, whose inputs are the same):
+
+1. mouth buffers for nets that reach two enclosed areas (145), so that repair sees the nets as they will be routed;
+2. buffers on the six bare scan ports;
+3. with the mouth fences dissolved: ``repair_design`` (slew and load margins of 20%, fanout 8), then ``repair_timing -setup -sequence "sizeup,swap"`` and hold repair;
+4. legalization, an incremental global route, and hold repair once more.
+
+Three tool traps were met on the way, each fixed in the script before the next try:
+
+- A net made before ``global_route -start_incremental`` crashed the global router when legalization moved its buffer (signal 11 in ``grt::GlobalRouter::addDirtyNet``). The incremental route now opens first.
+- Nets connected in the database after an estimate leave the estimator with invalid nets, and ``repair_design`` stops (``[ERROR EST-0104] inconsistent parasitics state``). A new estimate from the global routes does not clear that mark; one from the placement does (checked in a small session on the run 033 tree), so the script estimates from the placement and then from the global routes again.
+- The mouth fences, put back after repair with the cells that repair had left inside them, had no room for the second pass of mouth buffers before detailed routing (``[ERROR DPL-0016] cannot place instance u_ecc.u_dec7/_378_``). They now stay dissolved.
+
+The estimate from the global routes, slow corner (flow's fitted RC, sign-off's capacitance scale):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - WNS
+     - TNS
+     - failing endpoints
+     - slew / load / fanout pins
+   * - global route, as in run 033
+     - -8.149 ns
+     - -1,667.7 ns
+     - 557
+     - 554 / 158 / 35
+   * - after mouth and port buffers
+     - -8.149 ns
+     - -1,356.2 ns
+     - 604
+     - 595 / 183 / 35
+   * - after ``repair_design`` (410 buffers, 160 cells resized)
+     - -8.201 ns
+     - -504.8 ns
+     - 405
+     - 46 / 19 / 0
+   * - after sizing (137 cells) and hold (28 buffers), legalized
+     - -4.530 ns
+     - -343.4 ns
+     - 308
+     - 56 / 14 / 0
+   * - after the second hold repair (19 buffers)
+     - -4.489 ns
+     - -342.0 ns
+     - 308
+     - 34 / 12 / 0
+
+Hold at the fast corner went from -0.077 ns after legalization to +0.102 ns. The standard cell area grew by 11,760 um² (design area 1,036,501 to 1,048,261 um² with the macros). The worst endpoint after sizing is ``u_ecc.corrected_select[198]``, the channel set select family, whose select fans out along the channel.
+
+The detailed route did not converge. Violations by iteration: 21,135, 7,074, 6,136, 1,597, 1,312, 980, 856, 841, 812 (run 033's base, without the repair: 17,757, 4,780, 4,473, 383, 162, 150, 46, 24, 8, and 0 at the twelfth). At the fifth iteration 706 of the 980 violations were on Metal4 (636 shorts), over SRAMs B3 and A3 (x 200 to 700 um, y 250 to 650 um), on 102 nets: repair buffers and mouth buffers in channel 3 and their nets to the mouths of channels 2 and 4, and SRAM data nets of pair 3. The route was stopped after the ninth iteration.
+
+The global guides show the cause: over the SRAM interiors (5 um in from their edges) the guides of this run hold 181 Metal4 boxes on 656 nets, against 67 on 514 nets in run 033. The SRAM's abstract leaves Metal4 partly open between its supply pins, so the global router counts vertical capacity over the macros that the detailed router cannot use, and the repaired nets out of channel 3 took it.
+
+Trial 2 (scratch build, not committed)
+--------------------------------------
+
+The same repair, with a Metal4 obstruction (``odb::dbObstruction_create``) over each SRAM, 5 um in from its edges, made in the hook before global routing. The global router did not see them: the same Metal4 resources (332,450 after the layer adjustment), the same total wirelength (4,199,752 um) and the same estimate at the start (-8.149 ns, 557 endpoints) as trial 1. This agrees with run 033, where neither a region adjustment nor an obstruction changed the guides of six nets. The trial was stopped at the start of its repair.
+
+Still to try: the outward mouth split (a net driven inside an area, with loads in the spine far from the mouth, gets a buffer at its own mouth) for the nets that repair made or changed only, which covers the nets of trial 1's shorts (for example ``net9726`` from a buffer in channel 3 to the mouth of channel 4, and ``net10192`` from the west end of channel 3 to the mouth of channel 2); applied to every net in the closure of run 033, it stacked 250 buffers at the six mouths.
+
+Not run: sign-off of any database of this run. The base that the whole sign-off of run 035 signs is that of run 033, and the repair on the global routes is out of the flow again (commit 77d834c).
