@@ -66,6 +66,16 @@ Trial 2 (scratch build, not committed)
 
 The same repair, with a Metal4 obstruction (``odb::dbObstruction_create``) over each SRAM, 5 um in from its edges, made in the hook before global routing. The global router did not see them: the same Metal4 resources (332,450 after the layer adjustment), the same total wirelength (4,199,752 um) and the same estimate at the start (-8.149 ns, 557 endpoints) as trial 1. This agrees with run 033, where neither a region adjustment nor an obstruction changed the guides of six nets. The trial was stopped at the start of its repair.
 
-Still to try: the outward mouth split (a net driven inside an area, with loads in the spine far from the mouth, gets a buffer at its own mouth) for the nets that repair made or changed only, which covers the nets of trial 1's shorts (for example ``net9726`` from a buffer in channel 3 to the mouth of channel 4, and ``net10192`` from the west end of channel 3 to the mouth of channel 2); applied to every net in the closure of run 033, it stacked 250 buffers at the six mouths.
+Trial 3 (scratch build, not committed)
+--------------------------------------
+
+Trial 1, with the outward mouth split for the nets that repair made or changed: a net driven inside an enclosed area whose loads in the spine lie more than 60 um above or below the area's mouth gets a buffer at that mouth (the rule that the closure applied to every net in run 033, where it stacked 250 buffers at the six mouths). It covers the nets of trial 1's shorts, for example ``net9726`` from a buffer in channel 3 to the mouth of channel 4 and ``net10192`` from the west end of channel 3 to the mouth of channel 2.
+
+Of the 914 nets that repair made or changed, 128 were split (41 in channel 3, 34 in the corridor, 21 in channel 2, 13 in channel 1, 12 in channel 4, 7 in channel 0). The estimate then fell back to -9.419 ns, TNS -1,223.8 ns, 537 endpoints, with 208 slew and 56 load pins over: each mouth buffer now drives the spine's long wire, and its input net runs the length of the channel, so the split undoes the repair. The trial was stopped before detailed routing.
+
+Summary
+-------
+
+Three attempts at repair ahead of the first detailed route: trial 1 repaired the estimate to -4.49 ns but its route stalled on Metal4 over the SRAMs; trial 2's obstruction did not reach the global router; trial 3 kept the nets off the macros at the cost of the repair. With the closure trials of runs 023 to 033, setup in ``func`` has now had more than three well-founded attempts, so it stays in the pending list with its best figure and cause. The cause common to all of them: the global router counts Metal4 capacity over the SRAMs between their supply pins that the detailed router cannot use, and no adjustment, obstruction or region setting of this flow removes it; every net that repair adds across or along the macro column is at risk of crossing a macro.
 
 Not run: sign-off of any database of this run. The base that the whole sign-off of run 035 signs is that of run 033, and the repair on the global routes is out of the flow again (commit 77d834c).

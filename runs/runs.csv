@@ -58,3 +58,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 031_closure_incremental,closure round 1 routed incrementally (trials),,,,,32,,,run 024 layout: 32 Metal5 shorts of six check-byte nets over SRAM B4; run 030 base: legalization found no room in the mouth fences; no sign-off
 032_closure_on_run030_base,closure round 1 on the run 030 base (trials),,,,,943,,,fences dissolved; route stalled at about 940 violations (867 Metal4 shorts over SRAMs); no sign-off
 033_per_channel_voters,sign-off without DRC (rebuilt base of f37405a),-5.662,-654.4,0.067,71,0,,52.9,per-channel table voters; routing and LVS clean; 258 slew and 109 load misses; closure trials stalled at about 100 Metal4 shorts over SRAMs B0 and B4
+034_repair_at_global_route,repair on the global routes (three trials),-4.489,-342.0,0.102,,812,,,global-route estimate after repair; detailed route stalled at about 800 violations (Metal4 shorts over SRAMs B3 and A3) and stopped; obstruction not seen by the global router; outward splits undid the repair (-9.42 ns); no sign-off
+035_whole_signoff,make signoff --record (commit 6a8bea5): base of run 033 and both ECO revisions,-5.662,-654.4,0.067,71,0,535206,52.9,all three SIGNOFF OPEN (slack and electrical pending); routing LVS and DRC clean; ECO 1 3 cells and ECO 2 276 cells; second revision -5.868 ns; our floorplan check fails utilization and spine density
