@@ -155,7 +155,7 @@ The base revision ships without the two changes below. The second revision conta
 Hand-off views
 --------------
 
-Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The views of both revisions were built from the databases of run 030, in 1 min 47 s on two threads. Neither revision is signed off (see the README), so these views are for integration trials only.
+Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The views of both revisions were built from the databases of run 035 (the base of run 033 with the per-channel table voters, and its ECO revisions), in under four minutes. Neither revision is signed off (see the README), so these views are for integration trials only.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +203,6 @@ Open items
 
 Neither revision is signed off. The misses below stand in the sign-off pending list with their figures, and the chip should plan for them until a later release closes them.
 
-- Setup on ``clk_core`` in functional mode: -2.684 ns in the base and -2.814 ns in the second revision (run 030), on paths inside the block. Port paths meet their budgets. The views were built from run 030, which is of the frozen RTL. The present RTL (per-channel table voters) gives a base with the same ports and pins, whose routed layout of run 033 reads -5.662 ns before its closure, and whose views and second revision have not been built yet.
-- Slew, load and fanout limits on about 140 long channel and decoder nets inside the block, and the scan ports ``scan_in[7]`` and five ``scan_out`` bits have no port buffer.
-- Hold and our clock limits are met in both revisions (run 030).
+- Setup on ``clk_core`` in functional mode: -5.662 ns in the base and -5.868 ns in the second revision at the slow corner, and -0.303 and -0.426 ns at the typical corner (run 035), on paths inside the block. Port paths meet their budgets.
+- Slew, load and fanout limits on about 270 pins of long channel and decoder nets inside the block, and the scan ports ``scan_in[7]`` and five ``scan_out`` bits have no port buffer.
+- Hold and our clock limits are met in both revisions (run 035).

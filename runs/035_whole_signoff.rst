@@ -7,7 +7,7 @@ Databases
 ---------
 
 - Base: the routed base of run 033 (``make final`` from synthesis at commit f37405a, per-channel table voters). Its flow stages are those of commit 6a8bea5: the repair on the global routes of run 034 is out of the route stage again (commit 77d834c), and no other base stage changed. The build took the base's results from run 033's build with their dates, so make did not run the base again.
-- ECO 1 and ECO 2: ``make eco2`` in a scratch clone of the same flow on that base, with the ECO scripts of commit 23ca95c (the same files as at 6a8bea5), then copied into the build of this run. ECO 1 stopped at first with two candidate votes of ``u_ctrl.copy_state[18]`` (the voter's ``u_ctrl.voted[18]`` and an unnamed gate of the same three registers); it now takes the named one, and the equivalence check of the revision proves it. ECO 2's first route stalled at 203 Metal4 shorts on one net, the scan stitch from ``u_cfg.u_fifo_out.entry[4][6]`` in the corridor to the new flop ``u_errors.double_seen[0]`` in channel 2, routed across SRAMs B3, A3 and B2; new flops now join a chain only between flops of their own enclosed area or of the open spine. A second try that also sent every edited net out through its own mouth moved 362 cells (legalization freed neighbours in a full mouth fence) and is not in the flow. ECO 2 then routed clean in seven iterations, and its antenna round (two diodes) in four more.
+- ECO 1 and ECO 2: ``make eco2`` in a scratch clone of the same flow on that base, with the ECO scripts of commit 23ca95c (the same files as at 6a8bea5, except that ECO 1 ran with an earlier wording of one comment in ``flow/eco1.tcl``), then copied into the build of this run. ECO 1 stopped at first with two candidate votes of ``u_ctrl.copy_state[18]`` (the voter's ``u_ctrl.voted[18]`` and an unnamed gate of the same three registers); it now takes the named one, and the equivalence check of the revision proves it. ECO 2's first route stalled at 203 Metal4 shorts on one net, the scan stitch from ``u_cfg.u_fifo_out.entry[4][6]`` in the corridor to the new flop ``u_errors.double_seen[0]`` in channel 2, routed across SRAMs B3, A3 and B2; new flops now join a chain only between flops of their own enclosed area or of the open spine. A second try that also sent every edited net out through its own mouth moved 362 cells (legalization freed neighbours in a full mouth fence) and is not in the flow. ECO 2 then routed clean in seven iterations, and its antenna round (two diodes) in four more.
 - ECO 2's frozen except list was written again from its removed gates (``scripts/write_eco2_except.py``, 57 gates), as the base was synthesized anew in run 033.
 
 Verdicts
