@@ -59,7 +59,7 @@ Hold at the fast corner went from -0.077 ns after legalization to +0.102 ns. The
 
 The detailed route did not converge. Violations by iteration: 21,135, 7,074, 6,136, 1,597, 1,312, 980, 856, 841, 812 (run 033's base, without the repair: 17,757, 4,780, 4,473, 383, 162, 150, 46, 24, 8, and 0 at the twelfth). At the fifth iteration 706 of the 980 violations were on Metal4 (636 shorts), over SRAMs B3 and A3 (x 200 to 700 um, y 250 to 650 um), on 102 nets: repair buffers and mouth buffers in channel 3 and their nets to the mouths of channels 2 and 4, and SRAM data nets of pair 3. The route was stopped after the ninth iteration.
 
-The global guides show the cause: over the SRAM interiors (5 um in from their edges) the guides of this run hold 181 Metal4 boxes on 656 nets, against 67 on 514 nets in run 033. The SRAM's abstract leaves Metal4 partly open between its supply pins, so the global router counts vertical capacity over the macros that the detailed router cannot use, and the repaired nets out of channel 3 took it.
+The global guides of this run hold 181 Metal4 boxes that reach into an SRAM (more than 5 um in from its edges) on 656 nets, against 67 on 514 nets in run 033: the repaired nets along the channels' macro edges. Whether the global router counts Metal4 capacity over the macros, between their supply pins, was tested afterwards (below): it does not change its guides when the SRAM master gets a Metal4 obstruction, so these boxes are global-route cells that straddle the macro edges, and the Metal4 shorts are the detailed router's own detours over the macros near the crowded mouths, as in runs 032 and 033.
 
 Trial 2 (scratch build, not committed)
 --------------------------------------
@@ -73,9 +73,14 @@ Trial 1, with the outward mouth split for the nets that repair made or changed: 
 
 Of the 914 nets that repair made or changed, 128 were split (41 in channel 3, 34 in the corridor, 21 in channel 2, 13 in channel 1, 12 in channel 4, 7 in channel 0). The estimate then fell back to -9.419 ns, TNS -1,223.8 ns, 537 endpoints, with 208 slew and 56 load pins over: each mouth buffer now drives the spine's long wire, and its input net runs the length of the channel, so the split undoes the repair. The trial was stopped before detailed routing.
 
+Obstruction in the SRAM master (small session, run 033 tree)
+-------------------------------------------------------------
+
+The global route of run 033's tree was run twice in one script, once as it is and once with a Metal4 obstruction added to the SRAM master (``odb::dbBox_create`` on the master, 5 um in from its edges), and the guide boxes that reach into an SRAM counted: 514 nets and 67 Metal4 boxes without, 514 nets and 69 Metal4 boxes with. The global router's guides do not depend on Metal4 over the macro interior, so no capacity setting there can keep the detailed router off it.
+
 Summary
 -------
 
-Three attempts at repair ahead of the first detailed route: trial 1 repaired the estimate to -4.49 ns but its route stalled on Metal4 over the SRAMs; trial 2's obstruction did not reach the global router; trial 3 kept the nets off the macros at the cost of the repair. With the closure trials of runs 023 to 033, setup in ``func`` has now had more than three well-founded attempts, so it stays in the pending list with its best figure and cause. The cause common to all of them: the global router counts Metal4 capacity over the SRAMs between their supply pins that the detailed router cannot use, and no adjustment, obstruction or region setting of this flow removes it; every net that repair adds across or along the macro column is at risk of crossing a macro.
+Three attempts at repair ahead of the first detailed route: trial 1 repaired the estimate to -4.49 ns but its detailed route stalled on Metal4 shorts over the SRAMs; trial 2's obstruction did not reach the global router; trial 3 kept the nets off the macros at the cost of the repair. With the closure trials of runs 023 to 033, setup in ``func`` has now had more than three well-founded attempts, so it stays in the pending list with its best figure and cause. What all of them share: every net that repair adds or lengthens in a channel or at a mouth raises the crowding there, and the detailed router then leaves its guides and crosses an SRAM on Metal4, where the macro's supply pins run, and does not clear the shorts. The global guides themselves keep off the macros.
 
 Not run: sign-off of any database of this run. The base that the whole sign-off of run 035 signs is that of run 033, and the repair on the global routes is out of the flow again (commit 77d834c).
