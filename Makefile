@@ -30,7 +30,8 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/setup.tcl flow/tracks.tcl flow/pins.tcl
                      flow/scan.tcl flow/floorplan.tcl flow/rows.tcl flow/capture.tcl flow/pdn.tcl
 PLACE_SCRIPTS     := flow/scan_chains.tcl flow/place.tcl flow/spares.tcl flow/set_rc.tcl
 CTS_SCRIPTS       := flow/clock_branches.tcl flow/clock.tcl
-ROUTE_SCRIPTS     := flow/route.tcl flow/global_route.tcl flow/antennas.tcl flow/mouth_buffers.tcl
+ROUTE_SCRIPTS     := flow/route.tcl flow/global_route.tcl flow/antennas.tcl flow/mouth_buffers.tcl \
+                     flow/route_check.tcl flow/drc_report.tcl
 
 $(FLOW_WORK)/constraints.stamp: constraints/flow.sdc constraints/func.sdc
 	rm -f $(RESULTS)/1_2_yosys.sdc $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* \
@@ -100,7 +101,7 @@ endif
 closure: final
 	$(MAKE) --no-print-directory $(CLOSED)/6_final.gds
 
-$(CLOSED)/6_final.gds: $(RESULTS)/6_final.odb flow/closure.tcl flow/repair.tcl flow/eco.tcl flow/mouths.tcl flow/spef_filter.py
+$(CLOSED)/6_final.gds: $(RESULTS)/6_final.odb flow/closure.tcl flow/repair.tcl flow/eco.tcl flow/drc_report.tcl flow/mouths.tcl flow/spef_filter.py
 	start=base; \
 	for round in $$(seq $(CLOSURE_ROUNDS)); do \
 		variant=closure$$round; \

@@ -31,7 +31,7 @@ $(ECO1_SYNTH)/1_2_yosys.v: $(ECO1_SRC)/design.json $(SRAM_LIBS) constraints/flow
 
 # The closed base revision with the new gates, its touched nets routed again, then the stock
 # final report and GDS.
-$(ECO1)/6_final.gds: $(SIGNED)/6_final.odb $(SRAM_LIBS) flow/eco1.tcl flow/eco.tcl flow/mouths.tcl flow/setup.tcl
+$(ECO1)/6_final.gds: $(SIGNED)/6_final.odb $(SRAM_LIBS) flow/eco1.tcl flow/eco.tcl flow/drc_report.tcl flow/mouths.tcl flow/setup.tcl
 	rm -rf $(ECO1)
 	mkdir -p $(ECO1)
 	$(ORFS) FLOW_VARIANT=eco1 NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1
@@ -76,7 +76,7 @@ $(ECO2_SYNTH)/1_2_yosys.v: $(ECO2_SRC)/design.json $(SRAM_LIBS) constraints/flow
 # the synthesis above, the new flops on clock leaves and scan chains, then the stock final report
 # and GDS.
 $(ECO2)/6_final.gds: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_2_yosys.v $(SRAM_LIBS) flow/eco2.tcl flow/eco_cones.py \
-		flow/eco.tcl flow/mouths.tcl flow/setup.tcl
+		flow/eco.tcl flow/drc_report.tcl flow/mouths.tcl flow/setup.tcl
 	rm -rf $(ECO2)
 	mkdir -p $(ECO2)
 	$(ORFS) FLOW_VARIANT=eco2 NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_6_eco2 \

@@ -110,13 +110,15 @@ export SETUP_SLACK_MARGIN     = 0.25
 # that 591 global-route cells stayed over capacity around pair 3, even routed afresh, and
 # detailed routing stalled at about 550 shorts with the SRAM supplies (run 024).
 # Before detailed routing, a net that reaches two channels gets a buffer at the mouth of each
-# channel other than its driver's. Antennas are repaired after detailed routing, on the wires.
+# channel other than its driver's. Antennas are repaired after detailed routing, on the wires, and
+# the stage stops on any violation that the router leaves (flow/route_check.tcl).
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/mouth_buffers.tcl
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_check.tcl
 
 # FINISHING
 # Plain fill only: the kit's decap cells break M1.b.

@@ -2,6 +2,8 @@
 # cells and their connections, the caller edits the netlist, and eco_finish legalizes the new and
 # changed cells only, routes again the nets that the edit touched, repairs antennas once and fills.
 
+source [file join [file dirname [info script]] drc_report.tcl]
+
 proc eco_snapshot {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -388,30 +390,6 @@ proc eco_detailed_route {arguments} {
         }
     }
     error "detailed route still failing after $attempt attempts"
-}
-
-# Number of violations in a detailed router's DRC report. A missing report is an error, not zero.
-proc drc_violations {report} {
-    if {![file exists $report]} {
-        error "eco: no detailed route report $report"
-    }
-    set handle [open $report]
-    set count [regexp -all -line {^violation type:} [read $handle]]
-    close $handle
-    return $count
-}
-
-# Nets named in a detailed router's DRC report, without the supplies.
-proc drc_nets {report} {
-    set handle [open $report]
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-        if {$name ni {VDD VSS} && $name ni $nets} {
-            lappend nets $name
-        }
-    }
-    close $handle
-    return $nets
 }
 
 # METAL4 AND METAL5 OVER THE SRAMS
