@@ -114,6 +114,11 @@ Hand-off views
 
 ``make handoff_views`` wrote the views of the base and the second revision from these databases into ``build/handoff/`` (under four minutes).
 
+Route check after the run
+-------------------------
+
+Commit c2ddd88 hooks ``flow/route_check.tcl`` after the base's detailed route and antenna rounds: the stage stops if the router's last report lists any violation (run 030's base had gone to sign-off with five Metal5 shorts). The check fails on ``tests/cases/route_short.rpt`` and passes an empty report (``tests/cases/route_violations.tcl``, in CI). ``make final`` at c2ddd88 then ran the base again from global routing (GRT at four threads, detailed routing at eight, 72 minutes in the route step): the router took the same path as in run 033 (17,757 violations at the first iteration, 0 at the twelfth, antenna rounds of 260 and 14 diodes), the check printed ``route: no violation left``, and ``5_1_grt.odb``, ``5_2_route.odb``, ``6_final.odb``, ``6_final.v`` and ``6_final.def`` are identical bit for bit to those signed off here; ``6_final.spef`` differs only in its date line. The sign-off above therefore stands for the base at c2ddd88. The ECO revisions were not built again at that commit; their scripts there differ from 6a8bea5 only in that the report readers moved to ``flow/drc_report.tcl``.
+
 Still open
 ----------
 

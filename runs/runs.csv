@@ -60,3 +60,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 033_per_channel_voters,sign-off without DRC (rebuilt base of f37405a),-5.662,-654.4,0.067,71,0,,52.9,per-channel table voters; routing and LVS clean; 258 slew and 109 load misses; closure trials stalled at about 100 Metal4 shorts over SRAMs B0 and B4
 034_repair_at_global_route,repair on the global routes (three trials),-4.489,-342.0,0.102,,812,,,global-route estimate after repair; detailed route stalled at about 800 violations (Metal4 shorts over SRAMs B3 and A3) and stopped; obstruction not seen by the global router; outward splits undid the repair (-9.42 ns); no sign-off
 035_whole_signoff,make signoff --record (commit 6a8bea5): base of run 033 and both ECO revisions,-5.662,-654.4,0.067,71,0,535206,52.9,all three SIGNOFF OPEN (slack and electrical pending); routing LVS and DRC clean; ECO 1 3 cells and ECO 2 276 cells; second revision -5.868 ns; our floorplan check fails utilization and spine density
+035_route_check,make final at c2ddd88 (base from global routing with the route check),,,,71,0,,,route check passes; databases bit-identical to the run 035 base (SPEF differs only in its date line)

@@ -8,7 +8,7 @@ The picture (`make unit_picture`, the base signed in run 035) shows macros, fenc
 
 ## Targets and results
 
-The RTL was frozen at commit 7c32cde (run 018), and has one change after the freeze (commit f37405a, run 033): each table channel votes the controller copies itself. Figures name their run in `runs/`. Those of the routed design come from run 035: `make signoff SIGNOFF_FLAGS=--record` at commit 6a8bea5, which signs off the base and both ECO revisions. Its base is the routed base of run 033 (`make final` from synthesis at commit f37405a; no base stage changed up to 6a8bea5), and its ECO revisions were built by `make eco2` with the ECO scripts of 6a8bea5 (run 035 says how). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates, 3% setup uncertainty and sign-off's extraction, with scan flops and clock gates in. The design is one flat level, `foix_elx`, so its sign-off timing is already flat timing. A revision is signed off only where its run ends SIGNOFF PASS, and none has: all three runs of run 035 end SIGNOFF OPEN, every miss in the pending list.
+The RTL was frozen at commit 7c32cde (run 018), and has one change after the freeze (commit f37405a, run 033): each table channel votes the controller copies itself. Figures name their run in `runs/`. Those of the routed design come from run 035: `make signoff SIGNOFF_FLAGS=--record` at commit 6a8bea5, which signs off the base and both ECO revisions. Its base is the routed base of run 033 (`make final` from synthesis at commit f37405a; no base stage changed up to 6a8bea5), and its ECO revisions were built by `make eco2` with the ECO scripts of 6a8bea5 (run 035 says how). Commit c2ddd88 then added the check that stops the base's route stage on a violation; `make final` at that commit rebuilt the base from global routing to a database, netlist and DEF identical bit for bit to those signed off (run 035, last section). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates, 3% setup uncertainty and sign-off's extraction, with scan flops and clock gates in. The design is one flat level, `foix_elx`, so its sign-off timing is already flat timing. A revision is signed off only where its run ends SIGNOFF PASS, and none has: all three runs of run 035 end SIGNOFF OPEN, every miss in the pending list.
 
 | target | specification | base (run 035) | second revision, ECO 1 and ECO 2 (run 035) |
 |---|---|---|---|
@@ -49,14 +49,13 @@ Closed:
 - Clock fanout of 8 on every clock net, two free slots on every leaf for the ECOs, and SRAM `A_DOUT` held to the kit's 64 fF at sign-off through the kit's own SRAM views.
 - Both ECOs applied by script on the routed base of run 033 and run through the whole sign-off as their own levels (run 035; on the run 030 base in run 030), ending SIGNOFF OPEN with every miss in the pending list: ECO 1 from the spare cells of each controller copy (3 cells, none moved), ECO 2 with the cones of the new and changed registers copied from the flow's synthesis of the patched RTL (276 cells added, 57 removed, none moved), new flops on free leaves and balanced chains kept within their area, routing, antennas, DRC and LVS clean, equivalence with the patched RTL, the frozen checks and each revision's bench (ECO 1 runs `eco1_swap`, the second revision `eco1_swap` and `eco2_errors`) passing.
 - Hand-off views of both revisions (`make handoff`): database, GDS, LEF, Liberty per corner, netlists, SPEF per RC corner, mode SDCs and pin order, built from the databases of run 035 (see the integration notes).
-- Routing, LVS and DRC of the base (run 035): the rebuilt base routed clean, and the whole sign-off finds no short, open or rule violation in any of the three databases.
+- Routing, LVS and DRC of the base (run 035): the rebuilt base routed clean, and the whole sign-off finds no short, open or rule violation in any of the three databases. The base's route stage, like the ECO and closure route, now stops on any violation that the detailed router leaves (`flow/route_check.tcl`, seen to fail on `tests/cases/route_short.rpt` in CI).
 - Own checks, each seen to fail once on a bad input: scan shift through every chain, floorplan, outline and pin order with the ECO readiness items (`check_floorplan.tcl`), clock skew and insertion (`check_clocks.tcl`), the TopMetal2 check, placed macros and supplies, the netlist's kept registers, table voters and SRAM input registers, the violation count that stops the ECO and closure route, and the latency assertion in the bench.
 
 Open:
 
 - Setup on `clk_core` in `func`: -5.662 ns on 370 endpoints in the base and -5.868 ns on 430 in the second revision, and -0.303 and -0.426 ns at the typical corner (run 035; -2.684 ns in run 030 on the frozen RTL). The paths are mostly wire: the configuration path's registers at the channel mouths, the channel set select to the corrected select registers, and the crossbar, each behind a small gate that drives a long routed wire. Repair removes them in the flow's estimate, on the extracted wires (-1.70 ns on run 033, runs 023 to 033) and on the global routes before the first detailed route (-4.49 ns estimated, run 034), but no attempt has routed clean: Metal5 shorts over SRAM B4 (runs 025, 031), channel overflow when routed afresh (run 029), full mouth fences (run 031), Metal4 shorts over SRAMs B0 and B4 (runs 032, 033) and over B3 and A3 (run 034). In each, the global guides keep off the macros, but the added nets crowd the channel mouths and the detailed router leaves its guides there to cross an SRAM on Metal4, where the macro's supply pins run; neither a region adjustment nor an obstruction changes the guides (runs 024, 033, 034). With more than three well-founded attempts, setup stays in the pending list with this figure and cause.
 - Slew, load and fanout: 258, 109 and 13 pins at the slow corner in the base, 268, 113 and 15 in the second revision (run 035); the worst fanout miss is the enable of a clock gate split by the tree step, and no repair after the tree sees such nets. Six scan ports have no port buffer; the closure stage and the repair of run 034 add them, but neither is in the signed-off database.
-- The base's own route stage does not stop on a violation left (the ECO and closure route does, `tests/cases/route_violations.tcl` in CI); the base of run 033 ended clean.
 - Our floorplan check: utilization 52.9% routed (53.1% in the second revision) against our band of 40 to 50%, and 91.7% in the densest unfenced 50 um window of the spine against the plan's 50% (run 035).
 - Global routing ends with 71 overflow units before the mouth buffers (run 033).
 - The ECO 2 group registers add their own setup miss (review row E1).
