@@ -92,6 +92,7 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_chains.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
 # CLOCK TREE

@@ -34,8 +34,16 @@ dict for {key inst} [table_macros] {
 # check pair's registers at the mouth of its own channel. Left free, the placer puts a decoder at
 # the middle of the bits it reads, over the data column, and the write data of all pairs at the
 # same x in every channel, and their wires then cross the macros, which have no vertical tracks.
+# The fences take the spine's whole width at their pair's height (the controller copies sit east
+# of the spine), and that of pair 0 stops 10 um short of the check pair's fence and reaches 80 um
+# below its channel instead of 40. At 120 um wide they held their cells at 91 to 94% (run 037), so
+# repair could neither size a decoder cell up in place nor keep a buffer near it: detailed
+# placement moved such cells up to 121 um, and the global router sent their nets round the macros
+# through the die's margin (run 038). Now their members fill 53 to 64% of them at the floorplan,
+# and 67 to 77% once the cells that the placer and repair put inside have joined (run 038).
 set ecc_x0 [expr {$core_x0 + ceil(($spine_x0 - $core_x0) / 0.48) * 0.48}]
-set ecc_x1 [snap [expr {$spine_x0 + 120.0}] 0.48 $core_x0]
+set ecc_x1 [snap [expr {$spine_x1 - 2.0}] 0.48 $core_x0]
+set check_x0 [snap [expr {$spine_x1 - 60.0}] 0.48 $core_x0]
 set macros [table_macros]
 for {set pair 0} {$pair < 5} {incr pair} {
     set members {}
@@ -60,14 +68,18 @@ for {set pair 0} {$pair < 5} {incr pair} {
     }
     set upper [[dict get $macros [list a $pair]] getBBox]
     set lower [[dict get $macros [list b $pair]] getBBox]
-    set y0 [snap [expr {[microns [$lower yMax]] - 40.0}] 3.78 $core_y0]
+    set below [expr {$pair == 0 ? 80.0 : 40.0}]
+    set y0 [snap [expr {[microns [$lower yMax]] - $below}] 3.78 $core_y0]
     set y1 [snap [expr {min([microns [$upper yMin]] + 40.0, $core_y1)}] 3.78 $core_y0]
-    if {$pair < 4} {
+    if {$pair == 0} {
+        set x0 $ecc_x0
+        set x1 [snap [expr {$check_x0 - 10.0}] 0.48 $core_x0]
+    } elseif {$pair < 4} {
         set x0 $ecc_x0
         set x1 $ecc_x1
     } else {
         set x1 [snap $spine_x1 0.48 $core_x0]
-        set x0 [snap [expr {$spine_x1 - 60.0}] 0.48 $core_x0]
+        set x0 $check_x0
     }
     set region [odb::dbRegion_create $block mouth$pair]
     $region setRegionType EXCLUSIVE
@@ -82,7 +94,8 @@ for {set pair 0} {$pair < 5} {incr pair} {
 # CROSSBAR SELECT REGISTERS
 # The select registers drive the crossbar's multiplexers, which the placer spreads over the east
 # region. With the decoders at the channel mouths, it left them in the spine, 600 um from their
-# loads. They get a fence east of the spine at the height of the egress pins.
+# loads. They get a fence east of the spine at the height of the egress pins, 90 um east of the
+# spine, clear of the controller copies' fences.
 set members {}
 foreach inst [$block getInsts] {
     if {[string match {u_xbar.select_q*} [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -90,7 +103,7 @@ foreach inst [$block getInsts] {
     }
 }
 set middle [expr {($core_y0 + $core_y1 - $pair_height) / 2}]
-set x0 [snap [expr {$spine_x1 + 70.0}] 0.48 $core_x0]
+set x0 [snap [expr {$spine_x1 + 90.0}] 0.48 $core_x0]
 set y0 [snap [expr {$middle - 83.16}] 3.78 $core_y0]
 set region [odb::dbRegion_create $block select]
 $region setRegionType EXCLUSIVE
@@ -103,13 +116,14 @@ puts [format "select: %d cells in (%.2f %.2f) to (%.2f %.2f)" [llength $members]
     [expr {$x0 + 160.32}] [expr {$y0 + 166.32}]]
 
 # CONTROLLER COPIES
-# Each voted copy gets its own fence in the east part of the spine, stacked at the height of the
-# data column's middle. Each fence is 166 sites by 21 rows (79.68 by 79.38 um), with 71.82 um
-# between fences, so its edges stay on the site and row grid.
+# Each voted copy gets its own fence just east of the spine, stacked at the height of the data
+# column's middle. Each fence is 166 sites by 21 rows (79.68 by 79.38 um), with 71.82 um between
+# fences, so its edges stay on the site and row grid. In the spine (up to run 037) they kept the
+# mouth fences of pairs 1 and 2 to 120 um of its width.
 set width 79.68
 set height 79.38
 set spacing 71.82
-set center_x [expr {($ecc_x1 + $spine_x1) / 2}]
+set center_x [expr {$spine_x1 + 2.4 + $width / 2}]
 set center_y [expr {($core_y1 + $column_bottom) / 2}]
 for {set copy 0} {$copy < 3} {incr copy} {
     set members [instances_under u_ctrl.u_copy$copy]

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/setup.tcl
+
 # The layer adjustments are read again here, so that a change to them needs no new floorplan.
 source $::env(FASTROUTE_TCL)
 

@@ -129,6 +129,52 @@ proc area_of {areas x y} {
     return open
 }
 
+# Puts each movable cell that no fence holds but that stands inside a fence into that fence's
+# group: the buffers that repair and the tree builder add there, which detailed placement would
+# otherwise move out of the fence, up to 121 um across a full spine (run 038).
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set group [$block findGroup [$region getName]]
+        if {$group eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+        }
+    }
+    if {![llength $boxes]} {
+        return 0
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set bbox [$inst getBBox]
+        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 group
+            if {$x0 <= $x && $x < $x1 && $y0 <= $y && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "join_fences: $joined cells inside a fence joined its group"
+    return $joined
+}
+
+# Every detailed placement of the flow, the stock steps' included, first lets the cells inside a
+# fence join it.
+if {[info commands detailed_placement] ne "" && [info commands detailed_placement_stock] eq ""} {
+    rename detailed_placement detailed_placement_stock
+    proc detailed_placement {args} {
+        join_fences
+        detailed_placement_stock {*}$args
+    }
+}
+
 # Puts each cell that repair added under a controller copy's hierarchy into that copy's fence,
 # before the cells are legalised. Left out, its buffers sit outside the fence and bring the
 # copies closer than their spacing.
