@@ -31,7 +31,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/setup.tcl flow/tracks.tcl flow/pins.tcl
 PLACE_SCRIPTS     := flow/scan_chains.tcl flow/detail_place.tcl flow/place.tcl flow/spares.tcl flow/set_rc.tcl
 CTS_SCRIPTS       := flow/clock_branches.tcl flow/clock.tcl
 ROUTE_SCRIPTS     := flow/route.tcl flow/global_route.tcl flow/antennas.tcl flow/mouth_buffers.tcl \
-                     flow/route_check.tcl flow/route_finish.tcl flow/drc_report.tcl flow/eco.tcl \
+                     flow/route_check.tcl flow/route_finish.tcl flow/drc_report.tcl flow/eco.tcl flow/repair.tcl \
                      flow/mouths.tcl
 
 $(FLOW_WORK)/constraints.stamp: constraints/flow.sdc constraints/func.sdc

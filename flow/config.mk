@@ -102,6 +102,11 @@ export CTS_BUF_DISTANCE       = 100
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_branches.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
+# Slew and load are repaired with 20% of margin: on the routed base of run 037, sign-off read
+# 0.646 ns against 0.595 at SRAM data inputs (9% over) and 339 fF against 300 on fanout buffers
+# (13% over), on nets that the repair had judged within the limits on the global routes.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.25
 

@@ -90,6 +90,13 @@ foreach split $splits {
 }
 puts "mouth buffers: $index nets split"
 
+# SCAN PORT BUFFERS
+# After the last repair, five scan ports still met a flop with no buffer between (sign-off of run
+# 037). Each such port gets a buffer beside its pin here, where no repair follows
+# (buffer_scan_ports in flow/repair.tcl, which the closure stage used for the same).
+source $::env(FLOW_DIR)/repair.tcl
+buffer_scan_ports
+
 # PLACEMENT
 # Legalization moves few cells beside the new buffers, and global routing, which is incremental
 # here, routes again every net whose pins moved.
