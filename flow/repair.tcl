@@ -27,24 +27,30 @@ proc buffer_scan_ports {} {
         }
         if {!$bare} continue
 
+        # The port keeps its net, whose name is the port's: the netlist writer names a net after
+        # it, so a port moved to a new net leaves a wire of the port's name that the buffer
+        # drives, which Verilator refuses (ASSIGNIN on scan_in in run 038). The cells move to a
+        # new inner net instead.
         set buffer [odb::dbInst_create $block $port_buffer port_buffer_$count]
-        set outer [odb::dbNet_create $block port_net_$count]
+        set inner [odb::dbNet_create $block port_net_$count]
         incr count
-        $bterm disconnect
-        $bterm connect $outer
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
         if {$input} {
-            [$buffer findITerm A] connect $outer
-            [$buffer findITerm X] connect $net
-        } else {
-            [$buffer findITerm X] connect $outer
             [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+        } else {
+            [$buffer findITerm X] connect $net
+            [$buffer findITerm A] connect $inner
         }
         set box [$bterm getBBox]
         set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        lappend edited [$net getName] [$outer getName]
+        lappend edited [$net getName] [$inner getName]
         puts "port buffer [$buffer getName] on [$bterm getName]"
     }
     return $edited
