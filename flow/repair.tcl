@@ -20,6 +20,8 @@ proc buffer_scan_ports {} {
         set input [expr {[$bterm getIoType] eq "INPUT"}]
         set bare 0
         foreach iterm [$net getITerms] {
+            # An antenna diode on the port's net is no logic (sign-off's port check skips it too).
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
             if {($input || [$iterm isOutputSignal]) &&
                     ![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
                 set bare 1
