@@ -86,11 +86,16 @@ CLOSURE_ROUTE  := incremental
 # full, repair also removes old buffer chains on failing paths, rebuffers and clones (runs 029 to
 # 033).
 CLOSURE_REPAIR := sizing
+# repair_design's slew and load margins in the closure, in percent. The route stage already
+# repairs with 20%; 30% here buffered the check channel's word nets, whose routes then stood on
+# Metal4 shorts with SRAM B4's supplies (run 038).
+CLOSURE_DESIGN_MARGIN := 5
 CLOSED := $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/closure
 
-# The signed-off database: the finished base while the closure rounds do not yet route clean
-# (runs 029 and 031), or the last closure round. Sign-off's configurations name the same variant.
-SIGNED_VARIANT := base
+# The signed-off database: the last closure round, which routes clean on the base of run 038
+# (runs 029 to 037 signed off the finished base, since the closure did not). Sign-off's
+# configurations name the same variant.
+SIGNED_VARIANT := closure
 SIGNED := $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/$(SIGNED_VARIANT)
 
 .PHONY: signed
@@ -111,7 +116,7 @@ $(CLOSED)/6_final.gds: $(RESULTS)/6_final.odb flow/closure.tcl flow/repair.tcl f
 		rm -rf $(FLOW_WORK)/*/ihp-sg13g2/foix_elx/$$variant; \
 		mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/$$variant; \
 		$(ORFS) FLOW_VARIANT=$$variant NUM_CORES=8 CLOSURE_ROUND=$$round CLOSURE_START=$$start \
-			CLOSURE_ROUTE=$(CLOSURE_ROUTE) CLOSURE_REPAIR=$(CLOSURE_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl \
+			CLOSURE_ROUTE=$(CLOSURE_ROUTE) CLOSURE_REPAIR=$(CLOSURE_REPAIR) CLOSURE_DESIGN_MARGIN=$(CLOSURE_DESIGN_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl \
 			RUN_LOG_NAME_STEM=4_2_closure || exit 1; \
 		if [ $(CLOSURE_ROUTE) = full ]; then \
 			$(ORFS) FLOW_VARIANT=$$variant PRE_DETAIL_ROUTE_TCL= do-5_1_grt || exit 1; \

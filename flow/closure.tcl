@@ -121,8 +121,13 @@ read_extracted [lsort -unique $edited]
 # and the detailed route stalled at about 2,300 violations. Sizing alone keeps the change small:
 # on the same base, repair_design took setup from -5.66 to -3.33 ns with 249 buffers, and sizing
 # then to -1.70 ns, with the extraction of the unchanged nets.
+# CLOSURE_DESIGN_MARGIN sets repair_design's slew and load margins, in percent. On the base of
+# run 038, whose route stage repairs with 20%, the closure's 30% buffered 118 nets, among them the
+# check channel's word nets, whose new routes then stood at 90 Metal4 shorts with the supplies of
+# SRAM B4 (run 038, as in runs 032, 033 and 037); with none, only the nets over the limits change.
+set design_margin [expr {[info exists ::env(CLOSURE_DESIGN_MARGIN)] ? $::env(CLOSURE_DESIGN_MARGIN) : 30}]
 set_max_fanout 8 [current_design]
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 # CLOSURE_REPAIR = design stops after the electrical repair.
 if {$::env(CLOSURE_REPAIR) eq "full"} {
     repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone"
@@ -163,28 +168,30 @@ puts "closure: [llength $::eco_extra_nets] nets with violations in the start dat
 # area out through its mouth as well added 250 buffers stacked at the six mouths on the rebuilt
 # base, and the check-byte nets that it was written for now keep off the macros by the route's
 # layer adjustment over the SRAMs.
+# ORFS sources this script at the top level, where a return stops the run with an error (run
+# 038), so the full route is the else branch.
 if {$::env(CLOSURE_ROUTE) eq "incremental"} {
     eco_finish closure_$::env(CLOSURE_ROUND) 0
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     foreach name {6_1_fill.sdc 6_final.sdc} {
         file copy -force $start.sdc $::env(RESULTS_DIR)/$name
     }
-    return
-}
+} else {
 
-split_at_mouths mouth_closure_$::env(CLOSURE_ROUND) 1
-eco_legalize
-puts "closure: [llength [eco_changed_cells]] cells added, resized or moved"
+    split_at_mouths mouth_closure_$::env(CLOSURE_ROUND) 1
+    eco_legalize
+    puts "closure: [llength [eco_changed_cells]] cells added, resized or moved"
 
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
     }
+    puts "closure: $destroyed wires removed"
+    orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+    file copy -force $start.sdc $::env(RESULTS_DIR)/4_cts.sdc
 }
-puts "closure: $destroyed wires removed"
-orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
-file copy -force $start.sdc $::env(RESULTS_DIR)/4_cts.sdc

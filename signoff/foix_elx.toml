@@ -4,7 +4,7 @@ design = "design.json"
 # The database that is signed off, as SIGNED_VARIANT in the Makefile: the finished base, or the
 # last closure round (-D variant=closure).
 [vars]
-variant = "base"
+variant = "closure"
 
 # The kit's own SRAM views state A_DOUT's load limit as 0.064 pF. The flow platform's copy gives
 # it as the string "6.4e-14", which sign-off would read as no load at all.

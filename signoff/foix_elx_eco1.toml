@@ -5,7 +5,7 @@ design = "$build/eco1/src/design.json"
 # The build folder is a variable so that a trial build elsewhere can be judged (-D build=...).
 [vars]
 build = "build"
-signed = "base"
+signed = "closure"
 
 # The kit's own SRAM views state A_DOUT's load limit as 0.064 pF. The flow platform's copy gives
 # it as the string "6.4e-14", which sign-off would read as no load at all.
