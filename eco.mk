@@ -29,7 +29,7 @@ $(ECO1_SYNTH)/1_2_yosys.v: $(ECO1_SRC)/design.json $(SRAM_LIBS) constraints/flow
 $(ECO1)/6_final.gds: $(SIGNED)/6_final.odb $(SRAM_LIBS) flow/eco1.tcl flow/eco.tcl flow/eco_netlist.tcl flow/drc_report.tcl flow/mouths.tcl flow/setup.tcl
 	rm -rf $(ECO1)
 	mkdir -p $(ECO1)
-	$(ORFS) FLOW_VARIANT=eco1 NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1
+	$(ORFS) FLOW_VARIANT=eco1 NUM_CORES=8 ECO_START=$(SIGNED_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1
 	cp $(SIGNED)/6_final.sdc $(ECO1)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report
 	$(ORFS) FLOW_VARIANT=eco1 do-gds

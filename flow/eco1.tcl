@@ -1,5 +1,8 @@
+# ECO 1 starts from the signed-off base revision, ECO_START (SIGNED_VARIANT in the Makefile): the
+# finished base or the last closure round.
+set ::eco_start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "base"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+load_design ../$::eco_start/6_final.odb ../$::eco_start/6_final.sdc
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/mouths.tcl
 source $::env(FLOW_DIR)/eco.tcl
@@ -272,7 +275,7 @@ proc take_paths {} {
 }
 
 eco_begin
-file copy -force $::env(RESULTS_DIR)/../base/6_final.spef $::env(RESULTS_DIR)/5_5_eco1_before.spef
+file copy -force $::env(RESULTS_DIR)/../$::eco_start/6_final.spef $::env(RESULTS_DIR)/5_5_eco1_before.spef
 read_extracted $::env(RESULTS_DIR)/5_5_eco1_before
 take_paths
 
@@ -352,7 +355,7 @@ close $listing
 eco_finish 5_5_eco1
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/../$::eco_start/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # TIMING OF THE PATCHED LAYOUT
 # Extraction rewrites the wires of nets on macro and port pins in a form that the detailed router
