@@ -155,7 +155,7 @@ The base revision ships without the two changes below. The second revision conta
 Hand-off views
 --------------
 
-Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The views of both revisions were built from the databases of run 035 (the base of run 033 with the per-channel table voters, and its ECO revisions), in under four minutes. The flow now routes the base differently (run 037), and no views have been built from its databases yet. Neither revision is signed off (see the README), so these views are for integration trials only.
+Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The views of both revisions were built from the databases of run 038 (the closure round of the base, and the second revision on it), in a build clone of commit 3bb7e26, in under four minutes. Neither revision is signed off (see the README), so these views are for integration trials only.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +203,6 @@ Open items
 
 Neither revision is signed off. The misses below stand in the sign-off pending list with their figures, and the chip should plan for them until a later release closes them.
 
-- Setup on ``clk_core`` in functional mode: -2.202 ns in the base and -2.731 ns in the second revision at the slow corner, the typical corner met in both (run 037), on paths inside the block (the channel set select through the table decoders to the corrected select registers, and in the second revision the new error group registers). Port paths meet their budgets.
-- Slew and load limits on about 30 pins of SRAM data inputs and fanout buffers inside the block (run 037), and the scan ports ``scan_in[7]`` and four ``scan_out`` bits have no port buffer.
-- Hold and our clock limits are met in both revisions (run 037).
+- Setup on ``clk_core`` in functional mode: -0.299 ns in the base and -2.110 ns in the second revision at the slow corner (run 038), on paths inside the block (the channel set select through the table decoders to the corrected select registers and the crossbar select to the egress register, and in the second revision the read-back of registers ``0x06`` and ``0x07`` and the new error group registers). Port paths meet their budgets.
+- Slew limits on 8 input pins of new gates of the second revision (run 038). The base meets slew, load and fanout, and every scan port has a buffer in both revisions.
+- Hold and our clock limits are met in both revisions (run 038).

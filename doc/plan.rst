@@ -243,9 +243,9 @@ The macros are 784.48 um wide and 64.36 um tall, with every signal pin on one lo
 Inside the spine and the channels we place by fences and rows:
 
 - A channel holds only its capture registers, set multiplexers, address stages, clock gates and their buffers. Its rows end 60 um short of the mouth, except the capture and multiplexer rows, because every bus into and out of the channel passes the mouth.
-- A fence at each channel's mouth, in the west 120 um of the spine and reaching 40 um above and below the channel, holds that pair's decoders, corrected select registers, write registers and read-back byte and select registers. The check pair's registers sit in a fence at the mouth of the check channel.
-- The crossbar select registers have a fence in the east region, 70 um east of the spine, at the height of the egress pins.
-- The three controller copies have fences in the east part of the spine, at least 50 um apart.
+- A fence at each channel's mouth, across the spine's whole width and reaching 40 um above and below the channel, holds that pair's decoders, corrected select registers, write registers and read-back byte and select registers. The fence of pair 0 stops 10 um short of the check pair's fence and reaches 80 um below its channel. The check pair's registers sit in a fence at the mouth of the check channel. Their members fill 53 to 64% of them at the floorplan, which leaves repair room to size their cells up and to keep its buffers beside them: a cell that placement, repair or the tree builder puts inside a fence joins it before each legalization. Until run 037 they took the west 120 um of the spine at over 90%, and repair's cells, moved out by the legalizer, made the long detoured nets of that run's worst paths (run 038).
+- The crossbar select registers have a fence in the east region, 90 um east of the spine, at the height of the egress pins.
+- The three controller copies have fences just east of the spine, at least 50 um apart.
 
 Over the core the utilization is 45%. Outside the macros and blockages the cells fill about 25% on average, about 30% in the east region, and the spine is held at or below 50% for the ECOs.
 
@@ -344,7 +344,7 @@ ECO readiness
 
 Both ECOs land in the spine. The first changes the voted swap rule in the three controller copies and the set select that steers the table read, about 15 cells. The second adds a sticky double-error flag per set, a saturating 8-bit count of corrected reads and the read-back of registers ``0x06`` and ``0x07`` with clear on read, about 170 cells. It counts only reads of words that are sent with ``egress_valid`` high, so that unwritten SRAM before the first commit sets nothing, and it takes its inputs from the syndrome ports of the kept decoders.
 
-- The spine is kept at or below 50% local density. The channel-mouth and controller fences hold their own logic at a planned density of over 90%, so the figure is taken in 50 um windows of the spine that no fence overlaps, where new cells can go.
+- The spine is kept at or below 50% local density. The channel-mouth fences hold their own logic and the cells that join them, so the figure is taken in 50 um windows of the spine that no fence overlaps, where new cells can go.
 - Its clock leaves keep two free fanout slots, and within 150 um of each landing place at least 12 free slots are counted.
 - Eight clusters of ten spare gates (NAND2, NOR2, XOR2 in pairs, MUX2, A21OI, AND2, INV) with inputs tied low are placed at the three controller copies, at the decoders of each data mouth and at the configuration read-back, and kept from repair.
 - New flops join the nearest existing leaf and ``clk_core`` chain.
@@ -357,7 +357,7 @@ Every stage times with layer and via RC fitted to the kit's extraction of a rout
 
 After routing, a closure stage repairs against the extracted wires with sign-off's scale, so that its timing is sign-off's. The nets that it changes are timed on the placement estimate until they are routed again, and it carries 0.1 ns of setup margin for them. The estimate at global route is no substitute, since it reads the design far worse than sign-off (-6.04 against -2.684 ns on the run 030 base, run 032).
 
-The closure keeps its change small, so that only the touched nets are routed again. It buffers the nets over the electrical limits and sizes cells on the failing paths (``CLOSURE_REPAIR = sizing``). The full repair, which also takes out old buffer chains on failing paths and rebuffers and clones, changed 1,280 cells on the run 033 base where sizing changed 692. The mouth fences are dissolved first, since they have no room for the cells that repair adds or sizes up (run 031). Nets are split at a channel's mouth only where they enter it. The touched nets are routed globally with no Metal4 and half the Metal5 over each SRAM, and detailed routing is capped at 25 iterations. The nets of any violation left are routed globally again, up to twice, and the stage stops if a violation remains. One round runs. On the run 033 base its route still ends with about 100 Metal4 shorts over SRAMs B0 and B4, so the signed-off database is the base.
+The closure keeps its change small, so that only the touched nets are routed again. It buffers the nets over the electrical limits, with 5% margins (``CLOSURE_DESIGN_MARGIN``), and sizes cells on the failing paths (``CLOSURE_REPAIR = sizing``). The full repair, which also takes out old buffer chains on failing paths and rebuffers and clones, changed 1,280 cells on the run 033 base where sizing changed 692. The mouth fences are dissolved first, since they have no room for the cells that repair adds or sizes up (run 031). Nets are split at a channel's mouth only where they enter it. The touched nets are routed globally with no Metal4 and half the Metal5 over each SRAM, and detailed routing is capped at 25 iterations. The nets of any violation left are routed globally again, up to twice, and the stage stops if a violation remains. One round runs. Up to run 037 its route ended with about 100 Metal4 shorts over SRAMs B0 and B4, on the nets that its 30% margins had buffered, and the finished base was signed off. On the base of run 038 with 5% margins it changes about 50 cells, routes about 130 nets clean, and is the signed-off database (``SIGNED_VARIANT`` = closure), from which the ECOs start.
 
 The same repair one step earlier, on the global routes before the first detailed route (run 034), took the estimate from -8.15 to -4.49 ns, but its detailed route stalled at about 800 violations, Metal4 shorts with the SRAM supplies over B3 and A3 on the nets that repair had added in channel 3. The global guides keep off the macros, and neither a region adjustment (runs 024, 033) nor an obstruction (runs 033, 034, also in the SRAM master) changes them; the shorts are the detailed router's own detours over the SRAMs near the crowded mouths. Sending the repaired nets out through their own channel's mouth kept them off the macros but put the long wire back behind the mouth buffer (-9.42 ns). The repair is out of the route stage again. Setup in ``func`` stays open with its best figure and cause in the pending list.
 

@@ -50,8 +50,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 023_closure_stage,sign-off without DRC (one closure round on the run 020 layout),-0.562,-7.773,0.054,,0,,,313 repaired nets left open; stage's own report -0.56 ns / -7.78 ns on the same database
 024_fitted_rc,sign-off (base of f70fa24),-2.244,-148.2,-0.268,3,0,529172,52.6,fitted RC; no repair at global route; hold missed at 22 endpoints (fast); 176 slew and 70 load misses
 025_closure_on_new_base,closure round 1 detailed route,,,,,30,,,stopped: Metal5 shorts over SRAM B4 on six repaired check-byte nets; 62 after an antenna round; no sign-off
-026_eco1,ECO 1 on the run 024 base; sign-off without DRC,-2.245,-148.5,-0.268,,0,,,5 cells added, 0 moved; equiv, frozen, routing, antenna, bench pass
-027_eco2,ECO 2 on run 026; sign-off without DRC,-2.544,-206.9,-0.274,,0,,,281 cells added or moved; equiv, frozen, routing, antenna, bench pass; group registers miss setup (E1)
+026_eco1,ECO 1 on the run 024 base; sign-off without DRC,-2.245,-148.5,-0.268,,0,,,5 cells added; 0 moved; equiv; frozen; routing; antenna; bench pass
+027_eco2,ECO 2 on run 026; sign-off without DRC,-2.544,-206.9,-0.274,,0,,,281 cells added or moved; equiv; frozen; routing; antenna; bench pass; group registers miss setup (E1)
 028_clock_tree,tree and global route on the run 024 placement (clock check),,,,50,,,,insertion 2.707 ns; skew 0.224 ns slow and 0.116 ns fast at global route; our clock check passes there; detailed route not run
 029_closure_full_reroute,closure round 1 routed afresh,0.07,0.0,0.10,1179,1524,,,repair estimate before routing; global route overflow in the channels; detailed route stalled and stopped; no sign-off
 030_new_tree_and_ecos,sign-off of the base (commit 05a0383),-2.684,-157.8,0.050,50,5,535337,52.9,new clock tree; our clock check passes; one Metal5 short left by the antenna round fails routing and LVS; ECO 1 and second revision SIGNOFF OPEN (setup -2.684 and -2.814 ns)
@@ -74,3 +74,14 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 037_antenna_step,make final antenna step (stopped),,,,0,9,,,same global and detailed route as t13; 176 pins; 21 nets left for stock rounds; clean-up pass 1 at 9 violations after 16 iterations when stopped
 037_antenna_step,sign-off of ECO 1 on t13f,-2.202,-129.2,0.100,,0,538804,53.1,7 cells; the base's misses; 28 groups pass
 037_antenna_step,sign-off of ECO 2 on t13f without DRC,-2.731,-171.8,0.102,,,541967,53.2,279 cells added or changed 57 removed; slew 33 load 11 fanout 0; 27 groups pass
+038_mouth_fences,global route of run 037's base (func.sdc on its guides; trial reading),-1.43,-35.98,,0,,,,49 endpoints; 192 nets with guides 200 um over their pin spread; mouth fences 91 to 94% full
+038_mouth_fences,extra repair round on run 037's final global routes (trial g1),-2.00,-113.3,,,,,,85 endpoints; legalization moved cells up to 121 um again; not kept
+038_mouth_fences,global route with the wide mouth fences (make final at a0ce3ef; func.sdc),-0.04,-0.10,,0,,,,4 endpoints; fences 67 to 86% full; 137 nets with guides 200 um over
+038_mouth_fences,sign-off of the a0ce3ef base (five groups),-0.508,-14.19,0.084,0,0,,53.2,65 endpoints; slew 22 load 1; 7 scan ports unbuffered; antenna step about 15 min
+038_mouth_fences,sign-off of the 834531e base (five groups),-0.697,-1.84,0.093,0,0,,53.3,13 endpoints; no slew miss; load 1; scan ports buffered; shift simulation did not build (port net names)
+038_mouth_fences,closure trial at 30% margins on the 834531e base,,,,,106,,,118 nets buffered; 90 Metal4 shorts of the check channel word nets with SRAM B4 supplies; stopped
+038_mouth_fences,closure trial at 0% margins on the 834531e base (five groups),-0.251,-1.72,0.102,,0,,,19 endpoints; 52 cells changed; 132 nets rerouted clean in 4 iterations; load 1
+038_mouth_fences,base of make closure at 3bb7e26 before the closure (five groups),-0.731,-3.56,0.095,0,0,,53.3,27 endpoints; load 1 (326 fF); no slew miss; scan ports buffered
+038_mouth_fences,closure round of make closure at 3bb7e26 (signed-off base; whole sign-off),-0.299,-2.31,0.100,0,0,543558,53.3,23 endpoints (18 corrected_select; 5 egress_data); no slew load or fanout miss; 48 cells changed; 125 nets rerouted; DRC and LVS clean; SIGNOFF FAIL only on three obsolete pending rows
+038_mouth_fences,ECO 1 on the closure round (sign-off without DRC),-0.299,-2.31,0.100,,0,543570,53.3,1 cell added by sign-off's count; the base's misses; 27 groups pass
+038_mouth_fences,ECO 2 on ECO 1 (sign-off without DRC),-2.110,-16.64,0.088,,0,546670,53.5,275 cells; 42 endpoints (8 answer_value; 4 group registers; 24 corrected_select; 5 egress_data; 1 other); slew 8 at new ECO 2 gates; 26 groups pass
