@@ -80,12 +80,19 @@ final: route
 # ECOs read. With CLOSURE_ROUTE = incremental a round routes only the touched nets and then runs
 # the final report, with full the flow's own route and finish stages route the whole design
 # again, without their mouth buffer hook since the repair script splits those nets itself.
-CLOSURE_ROUNDS := 1
 CLOSURE_ROUTE  := incremental
-# CLOSURE_REPAIR = sizing buffers only the nets over the electrical limits and sizes cells. With
-# full, repair also removes old buffer chains on failing paths, rebuffers and clones (runs 029 to
-# 033).
-CLOSURE_REPAIR := sizing
+# One repair mode for each round, in order. sizing buffers only the nets over the electrical
+# limits and sizes cells. rebuffer sizes and also puts buffers after gates that the kit has in one
+# drive only. full also removes old buffer chains on failing paths, rebuffers and clones (runs
+# 029 to 033). On the base of run 038 one sizing round left -0.299 ns at sign-off, a second
+# -0.273 ns, both on o21ai_1 and nand3_1 gates driving long wires, which a rebuffer round takes on
+# (run 039).
+CLOSURE_REPAIRS := sizing sizing rebuffer
+CLOSURE_ROUNDS := $(words $(CLOSURE_REPAIRS))
+# The setup margin of a rebuffer round, in ns: the nets that repair changes are timed on the
+# placement estimate until routed, which read a 430 um decoder net at 0.10 pF wire against 0.14
+# extracted (run 039).
+CLOSURE_SETUP_MARGIN := 0.2
 # repair_design's slew and load margins in the closure, in percent. The route stage already
 # repairs with 20%; 30% here buffered the check channel's word nets, whose routes then stood on
 # Metal4 shorts with SRAM B4's supplies (run 038).
@@ -108,26 +115,34 @@ endif
 closure: final
 	$(MAKE) --no-print-directory $(CLOSED)/6_final.gds
 
-$(CLOSED)/6_final.gds: $(RESULTS)/6_final.odb flow/closure.tcl flow/repair.tcl flow/eco.tcl flow/drc_report.tcl flow/mouths.tcl flow/spef_filter.py
-	start=base; \
-	for round in $$(seq $(CLOSURE_ROUNDS)); do \
-		variant=closure$$round; \
-		if [ $$round = $(CLOSURE_ROUNDS) ]; then variant=closure; fi; \
-		rm -rf $(FLOW_WORK)/*/ihp-sg13g2/foix_elx/$$variant; \
-		mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/$$variant; \
-		$(ORFS) FLOW_VARIANT=$$variant NUM_CORES=8 CLOSURE_ROUND=$$round CLOSURE_START=$$start \
-			CLOSURE_ROUTE=$(CLOSURE_ROUTE) CLOSURE_REPAIR=$(CLOSURE_REPAIR) CLOSURE_DESIGN_MARGIN=$(CLOSURE_DESIGN_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl \
-			RUN_LOG_NAME_STEM=4_2_closure || exit 1; \
-		if [ $(CLOSURE_ROUTE) = full ]; then \
-			$(ORFS) FLOW_VARIANT=$$variant PRE_DETAIL_ROUTE_TCL= do-5_1_grt || exit 1; \
-			$(ORFS) FLOW_VARIANT=$$variant PRE_DETAIL_ROUTE_TCL= NUM_CORES=8 \
-				do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
-			$(ORFS) FLOW_VARIANT=$$variant do-finish || exit 1; \
-		else \
-			$(ORFS) FLOW_VARIANT=$$variant do-6_report || exit 1; \
-		fi; \
-		start=$$variant; \
-	done
+# Each round is a target of its own, so that a change to the last round's mode reruns only that
+# round. Round N writes the variant closureN, the last writes closure.
+CLOSURE_SCRIPTS := flow/closure.tcl flow/repair.tcl flow/eco.tcl flow/drc_report.tcl flow/mouths.tcl flow/spef_filter.py
+closure_variant = $(if $(filter $(1),$(CLOSURE_ROUNDS)),closure,closure$(1))
+closure_start = $(if $(filter 1,$(1)),base,$(call closure_variant,$(shell expr $(1) - 1)))
+
+define closure_round
+$(FLOW_WORK)/results/ihp-sg13g2/foix_elx/$(call closure_variant,$(1))/6_final.odb: \
+		$(FLOW_WORK)/results/ihp-sg13g2/foix_elx/$(call closure_start,$(1))/6_final.odb $(CLOSURE_SCRIPTS)
+	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/foix_elx/$(call closure_variant,$(1))
+	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/$(call closure_variant,$(1))
+	$(ORFS) FLOW_VARIANT=$(call closure_variant,$(1)) NUM_CORES=8 CLOSURE_ROUND=$(1) \
+		CLOSURE_START=$(call closure_start,$(1)) CLOSURE_ROUTE=$(CLOSURE_ROUTE) \
+		CLOSURE_REPAIR=$(word $(1),$(CLOSURE_REPAIRS)) CLOSURE_DESIGN_MARGIN=$(CLOSURE_DESIGN_MARGIN) \
+		CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl \
+		RUN_LOG_NAME_STEM=4_2_closure
+	if [ $(CLOSURE_ROUTE) = full ]; then \
+		$(ORFS) FLOW_VARIANT=$(call closure_variant,$(1)) PRE_DETAIL_ROUTE_TCL= do-5_1_grt || exit 1; \
+		$(ORFS) FLOW_VARIANT=$(call closure_variant,$(1)) PRE_DETAIL_ROUTE_TCL= NUM_CORES=8 \
+			do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
+		$(ORFS) FLOW_VARIANT=$(call closure_variant,$(1)) do-finish || exit 1; \
+	else \
+		$(ORFS) FLOW_VARIANT=$(call closure_variant,$(1)) do-6_report || exit 1; \
+	fi
+endef
+$(foreach round,$(shell seq $(CLOSURE_ROUNDS)),$(eval $(call closure_round,$(round))))
+
+$(CLOSED)/6_final.gds: $(CLOSED)/6_final.odb
 	$(ORFS) FLOW_VARIANT=closure do-gds
 
 # Trial global route of the placed design, with congestion and slow-corner timing reports.

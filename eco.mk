@@ -65,7 +65,7 @@ $(ECO2_SYNTH)/1_2_yosys.v: $(ECO2_SRC)/design.json $(SRAM_LIBS) constraints/flow
 # The first revision's database with the cones of the new and changed registers copied in from
 # the synthesis above, the new flops on clock leaves and scan chains, then the stock final report
 # and GDS.
-$(ECO2)/6_final.gds: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_2_yosys.v $(SRAM_LIBS) flow/eco2.tcl flow/eco_cones.py \
+$(ECO2)/6_final.gds: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_2_yosys.v $(SRAM_LIBS) flow/eco2.tcl flow/eco_cones.py flow/spef_filter.py \
 		flow/eco.tcl flow/eco_netlist.tcl flow/drc_report.tcl flow/mouths.tcl flow/setup.tcl
 	rm -rf $(ECO2)
 	mkdir -p $(ECO2)

@@ -15,16 +15,18 @@ set block [ord::get_db_block]
 # The kit's RCX rules give one nominal extraction. Sign-off scales its capacitance by 1.12 at the
 # slow corner and by 0.88 at the fast one, through the SPEF's capacitance unit, and so does this
 # step. Nets that this script edits in the database lose their extraction and are timed on the
-# placement estimate, as are the nets that repair adds or changes.
+# placement estimate, as are the nets that repair adds or changes. Each read_spef replaces every
+# parasitic of its corner, so the estimate of the edited nets goes into the file that is read:
+# until run 038 they were left out of it and timed with no wire at all.
 proc read_extracted {dropped} {
     global start
     set listing [open $::env(RESULTS_DIR)/unextracted_nets.txt w]
     puts $listing [join $dropped \n]
     close $listing
-    estimate_parasitics -placement
+    estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/estimate.spef
     foreach {corner scale} {slow 1.12 fast 0.88} {
         exec python3 $::env(FLOW_DIR)/spef_filter.py $start.spef $::env(RESULTS_DIR)/start_$corner.spef \
-            $scale $::env(RESULTS_DIR)/unextracted_nets.txt >@ stdout
+            $scale $::env(RESULTS_DIR)/unextracted_nets.txt $::env(RESULTS_DIR)/estimate_$corner.spef >@ stdout
         read_spef -corner $corner $::env(RESULTS_DIR)/start_$corner.spef
     }
     report_tns
@@ -75,6 +77,50 @@ proc buffer_tree {cell} {
         }
     }
     return $tree
+}
+
+# GATES OF ONE DRIVE ON FAILING PATHS
+# Every gate on a path within the margin whose output slew is over the limit and which the kit has
+# in no larger drive gets a buffer at its own place, which takes over all its loads.
+proc larger_drive_exists {cell} {
+    set ref [get_property $cell ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $ref -> stem drive]} {
+        return 0
+    }
+    foreach lib_cell [get_lib_cells -quiet */${stem}_*] {
+        if {[regexp "^${stem}_(\[0-9\]+)\$" [get_name $lib_cell] -> other] && $other > $drive} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc rebuffer_weak_gates {margin slew_limit} {
+    set nets {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} continue
+            set inst [sta::sta_to_db_inst $cell]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} continue
+            if {[larger_drive_exists $cell] || [get_property $pin slew_max] < $slew_limit} continue
+            set net [get_nets -of_objects $pin]
+            if {[llength [[sta::sta_to_db_net $net] getBTerms]]} continue
+            dict set nets [get_full_name $net] [list $net $inst [get_property $pin slew_max]]
+        }
+    }
+    set index 0
+    dict for {name entry} $nets {
+        lassign $entry net inst slew
+        lassign [$inst getLocation] x y
+        puts "closure: buffer after [$inst getName] ([[$inst getMaster] getName], [format %.2f $slew] ns) on $name"
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [microns $x] [microns $y]] \
+            -buffer_name closure$::env(CLOSURE_ROUND)_rebuffer_$index -net_name closure$::env(CLOSURE_ROUND)_rebuffer_net_$index
+        incr index
+    }
+    return $index
 }
 
 # With CLOSURE_REPAIR = sizing the chains stay, and repair only buffers the nets over the
@@ -133,6 +179,16 @@ if {$::env(CLOSURE_REPAIR) eq "full"} {
     repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone"
 } elseif {$::env(CLOSURE_REPAIR) eq "sizing"} {
     repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+} elseif {$::env(CLOSURE_REPAIR) eq "rebuffer"} {
+    # Sizing cannot help a gate that the kit has in one drive only: after two sizing rounds on the
+    # base of run 038 the worst paths ran through an o21ai_1 driving 157 fF over 430 um into a
+    # decoder (1.88 ns) and a nand3_1 driving 87 fF in the crossbar (1.06 ns). Such a gate gets a
+    # buffer at its own place that drives its net, then repair sizes. repair_timing's own buffer
+    # move stops the tool in the global router (signal 11 in makeBufferedNetGroute, run 039, as
+    # the routed database has guides), and a pin swap after a new buffer did the same.
+    set inserted [rebuffer_weak_gates $::env(CLOSURE_SETUP_MARGIN) 0.75]
+    puts "closure: $inserted buffers after gates of one drive"
+    repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) -sequence "sizeup"
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 join_copy_fences

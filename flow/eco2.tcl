@@ -538,6 +538,114 @@ place_new_cells $new_cells
 write_chains $::env(RESULTS_DIR)/scan_chains.txt [scan_chains]
 puts "eco2: chain lengths before [lmap chain $chains_before {llength $chain}], after [lmap chain [scan_chains] {llength $chain}]"
 
+# SIZING OF THE PATCH
+# The cones come from synthesis with its smallest drives, and their gates now drive wires across
+# the die: the read-back of registers 0x06 and 0x07 runs from the error registers at the spine to
+# the configuration unit's answer register, and in run 038 eco2_43, a nand2_1, drove 120 fF in
+# 1.29 ns (sign-off setup -2.110 ns and 8 slew misses, all at new gates). Before legalization the
+# new cells, and the combinational drivers of the nets that gained new loads, are sized against
+# the first revision's extraction, with the edited and new nets on the placement estimate. Every
+# other cell is held by dont_touch, so repair sizes only those (cells_resized, outside the budget
+# of added and moved cells), and buffers only nets over the electrical limits.
+proc eco2_repair {} {
+    lassign $::eco_before cells_before
+    set block [ord::get_db_block]
+    set edited [eco_edited_nets]
+    set listing [open $::env(RESULTS_DIR)/5_6_eco2_unextracted.txt w]
+    puts $listing [join $edited \n]
+    close $listing
+    # Each read_spef replaces every parasitic of its corner, so the estimate of the edited and new
+    # nets goes into the file that is read (flow/spef_filter.py).
+    estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_6_eco2_estimate.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        exec python3 $::env(FLOW_DIR)/spef_filter.py $::env(RESULTS_DIR)/5_6_eco2_before.spef \
+            $::env(RESULTS_DIR)/5_6_eco2_patched_$corner.spef $scale \
+            $::env(RESULTS_DIR)/5_6_eco2_unextracted.txt $::env(RESULTS_DIR)/5_6_eco2_estimate_$corner.spef >@ stdout
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_6_eco2_patched_$corner.spef
+    }
+    set free {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]]} {
+            dict set free [$inst getName] 1
+        }
+    }
+    foreach name $edited {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [[$driver getMaster] getType] ne "CORE"} continue
+        if {[clock_root $net] ne ""} continue
+        dict set free [$driver getName] 1
+    }
+    puts "eco2: [dict size $free] cells free to size"
+    report_tns
+    report_worst_slack -max
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    # The electrical repair sees only the nets that a free cell drives: every other net is held.
+    # Held cells would stop it where a free net has one as a load (RSZ-3006).
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [dict exists $free [$driver getName]]} continue
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+    set_max_fanout 8 [current_design]
+    repair_design -slew_margin 20 -cap_margin 20
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    # Timing repair sizes only the free cells and those that the electrical repair added.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]] || [dict exists $free [$inst getName]] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    report_tns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    puts "eco2: [llength [eco_changed_cells]] cells new or changed after sizing, $resized of them existing cells resized"
+}
+# The new cells are legalized first, so that sizing sees the places that they will route from.
+# In run 038 the legalizer took them from the mean places of their pins into the nearest free
+# sites, and the patch's slack fell from better than -0.30 ns on the estimate to -2.11 ns routed.
+set places {}
+foreach inst [$block getInsts] {
+    if {![dict exists [lindex $::eco_before 0] [$inst getName]]} {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+}
+split_at_mouths mouth_5_6_eco2 0
+eco_legalize
+set far 0
+set listing [open $::env(REPORTS_DIR)/5_6_eco2_legalized.txt w]
+dict for {name place} $places {
+    lassign $place x0 y0
+    lassign [[$block findInst $name] getLocation] x y
+    set distance [microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+    puts $listing "$name $distance"
+    if {$distance > 20} {
+        incr far
+    }
+}
+close $listing
+puts "eco2: $far of [dict size $places] new cells legalized more than 20 um from their first places"
+eco2_repair
+
 eco_finish 5_6_eco2
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -515,16 +515,30 @@ set core [$block getCoreArea]
 set window [dbu $density_window]
 set x0 [dbu $spine_x0]
 set x1 [dbu $spine_x1]
+# Each cell's area is shared among the windows that it overlaps, so no window reads over 100%
+# (until run 038 a cell counted whole in the window of its centre).
 set bins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [string match sg13g2_fill* [$master getName]]} continue
     set box [$inst getBBox]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$cx < $x0 || $cx >= $x1} continue
-    dict incr bins [list [expr {($cx - $x0) / $window}] [expr {($cy - [$core yMin]) / $window}]] \
-        [expr {[$box getDX] * [$box getDY]}]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set first_x [expr {([$box xMin] - $x0) / $window}]
+    set last_x [expr {([$box xMax] - 1 - $x0) / $window}]
+    set first_y [expr {([$box yMin] - [$core yMin]) / $window}]
+    set last_y [expr {([$box yMax] - 1 - [$core yMin]) / $window}]
+    for {set bx $first_x} {$bx <= $last_x} {incr bx} {
+        set wx0 [expr {$x0 + $bx * $window}]
+        set dx [expr {min([$box xMax], $wx0 + $window, $x1) - max([$box xMin], $wx0, $x0)}]
+        if {$dx <= 0} continue
+        for {set by $first_y} {$by <= $last_y} {incr by} {
+            set wy0 [expr {[$core yMin] + $by * $window}]
+            set dy [expr {min([$box yMax], $wy0 + $window) - max([$box yMin], $wy0)}]
+            if {$dy > 0} {
+                dict incr bins [list $bx $by] [expr {wide($dx) * $dy}]
+            }
+        }
+    }
 }
 set densest 0.0
 set densest_at ""
