@@ -78,12 +78,13 @@ $(ECO2)/6_final.gds: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)
 eco2: eco1
 	$(MAKE) --no-print-directory $(ECO2_SYNTH)/1_2_yosys.v $(ECO2)/6_final.gds
 
-# The frozen table of the second revision excuses the gates that ECO 2 removed. Their names come
-# from synthesis, so the list is written again whenever the base is synthesized anew.
+# The frozen table of the second revision excuses the gates that ECO 2 removed and the start cells
+# that its sizing step resized and the legalizer moved. The names come from synthesis and from the
+# ECO's run, so the list is written again whenever the base is synthesized or ECO 2 run anew.
 .PHONY: eco2_except
 eco2_except: eco2
 	python3 scripts/write_eco2_except.py $(FLOW_WORK)/reports/ihp-sg13g2/foix_elx/eco2/5_6_eco2_removed.txt \
-		signoff/foix_elx_eco2.toml
+		signoff/foix_elx_eco2.toml $(ECO1)/6_final.def $(ECO2)/6_final.def
 
 # Scan shift of the patched netlist, with the chains as the ECO left them.
 scan_sim_eco2: eco2

@@ -355,9 +355,9 @@ Timing closure
 
 Every stage times with layer and via RC fitted to the kit's extraction of a routed run (run 022), per corner. Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the fitted values include that scale. On the run 020 layout the fitted estimate reads -2.259 ns where sign-off reads -2.351 ns. Over the 422 endpoints within 0.5 ns of failing at sign-off, the estimate is optimistic by up to 0.15 ns at the 90th percentile and 0.23 ns at the 95th, because one capacitance per layer misses the crowded crossbar bundles. Repair before routing therefore carries a setup margin of 0.25 ns.
 
-After routing, a closure stage repairs against the extracted wires with sign-off's scale, so that its timing is sign-off's. The nets that it changes are timed on the placement estimate until they are routed again, and it carries 0.1 ns of setup margin for them. The estimate at global route is no substitute, since it reads the design far worse than sign-off (-6.04 against -2.684 ns on the run 030 base, run 032).
+After routing, a closure stage repairs against the extracted wires with sign-off's scale, so that its timing is sign-off's. The nets that it changes are timed on the placement estimate until they are routed again (nets that the script itself edits go into the extraction file as OpenROAD's estimate, since each ``read_spef`` replaces every parasitic: until run 039 they were read with no wire at all). The placement estimate reads long nets low: 0.10 pF of wire on a 430 um decoder net that extracts at 0.14 pF (run 039), and behind a gate of one drive that difference is worth about 0.4 ns. The sizing rounds carry 0.1 ns of setup margin, since they change only cell sizes on nets whose wires stay; the rebuffer round, whose new buffers drive such long nets on the estimate until routed, carries 0.2 ns (``CLOSURE_SETUP_MARGIN``), and its trial ended at +0.17 ns in the flow and +0.178 ns at sign-off. The estimate at global route is no substitute, since it reads the design far worse than sign-off (-6.04 against -2.684 ns on the run 030 base, run 032).
 
-The closure keeps its change small, so that only the touched nets are routed again. It buffers the nets over the electrical limits, with 5% margins (``CLOSURE_DESIGN_MARGIN``), and sizes cells on the failing paths (``CLOSURE_REPAIR = sizing``). The full repair, which also takes out old buffer chains on failing paths and rebuffers and clones, changed 1,280 cells on the run 033 base where sizing changed 692. The mouth fences are dissolved first, since they have no room for the cells that repair adds or sizes up (run 031). Nets are split at a channel's mouth only where they enter it. The touched nets are routed globally with no Metal4 and half the Metal5 over each SRAM, and detailed routing is capped at 25 iterations. The nets of any violation left are routed globally again, up to twice, and the stage stops if a violation remains. One round runs. Up to run 037 its route ended with about 100 Metal4 shorts over SRAMs B0 and B4, on the nets that its 30% margins had buffered, and the finished base was signed off. On the base of run 038 with 5% margins it changes about 50 cells, routes about 130 nets clean, and is the signed-off database (``SIGNED_VARIANT`` = closure), from which the ECOs start.
+The closure keeps its change small, so that only the touched nets are routed again. It buffers the nets over the electrical limits, with 5% margins (``CLOSURE_DESIGN_MARGIN``), and sizes cells on the failing paths (``CLOSURE_REPAIR = sizing``). The full repair, which also takes out old buffer chains on failing paths and rebuffers and clones, changed 1,280 cells on the run 033 base where sizing changed 692. The mouth fences are dissolved first, since they have no room for the cells that repair adds or sizes up (run 031). Nets are split at a channel's mouth only where they enter it. The touched nets are routed globally with no Metal4 and half the Metal5 over each SRAM, and detailed routing is capped at 25 iterations. The nets of any violation left are routed globally again, up to twice, and the stage stops if a violation remains. Three rounds run, each from the extraction of the round before (``CLOSURE_REPAIRS`` = sizing sizing rebuffer). The kit has several cells in one drive only (``o21ai``, ``nand3``, ``xnor2``), so sizing alone left the set multiplexers that drive the long word nets into the decoders, and ``nand3`` gates in the crossbar that drive 87 fF, as the worst paths (-0.273 ns after two sizing rounds, run 039). The rebuffer round puts a buffer at the place of each such gate on a path within its margin whose output slew is over 0.75 ns, and then sizes. repair_timing's own buffer move is not used: on the routed database it stopped the tool in the global router (run 039). Up to run 037 its route ended with about 100 Metal4 shorts over SRAMs B0 and B4, on the nets that its 30% margins had buffered, and the finished base was signed off. On the base of run 038 with 5% margins the three rounds change 48, 9 and 31 cells and route 125, 38 and 67 nets clean (runs 038 and 039), and the last round is the signed-off database (``SIGNED_VARIANT`` = closure), from which the ECOs start.
 
 The same repair one step earlier, on the global routes before the first detailed route (run 034), took the estimate from -8.15 to -4.49 ns, but its detailed route stalled at about 800 violations, Metal4 shorts with the SRAM supplies over B3 and A3 on the nets that repair had added in channel 3. The global guides keep off the macros, and neither a region adjustment (runs 024, 033) nor an obstruction (runs 033, 034, also in the SRAM master) changes them; the shorts are the detailed router's own detours over the SRAMs near the crowded mouths. Sending the repaired nets out through their own channel's mouth kept them off the macros but put the long wire back behind the mouth buffer (-9.42 ns). The repair is out of the route stage again. Setup in ``func`` stays open with its best figure and cause in the pending list.
 

@@ -85,3 +85,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 038_mouth_fences,closure round of make closure at 3bb7e26 (signed-off base; whole sign-off),-0.299,-2.31,0.100,0,0,543558,53.3,23 endpoints (18 corrected_select; 5 egress_data); no slew load or fanout miss; 48 cells changed; 125 nets rerouted; DRC and LVS clean; SIGNOFF FAIL only on three obsolete pending rows
 038_mouth_fences,ECO 1 on the closure round (sign-off without DRC),-0.299,-2.31,0.100,,0,543570,53.3,1 cell added by sign-off's count; the base's misses; 27 groups pass
 038_mouth_fences,ECO 2 on ECO 1 (sign-off without DRC),-2.110,-16.64,0.088,,0,546670,53.5,275 cells; 42 endpoints (8 answer_value; 4 group registers; 24 corrected_select; 5 egress_data; 1 other); slew 8 at new ECO 2 gates; 26 groups pass
+039_rebuffer_round,closure round 2 trial (sizing) from run 038's closure round (sign-off timing only),-0.273,-2.43,0.100,,0,,,21 endpoints; 3 fanout buffers; 8 sized; 11 pin swaps; 9 cells changed; 38 nets rerouted clean; o21ai_1 and nand3_1 on long wires left
+039_rebuffer_round,closure round 3 trial (rebuffer) from round 2 (sign-off timing only),0.178,0.00,0.100,,0,,,13 buffers after gates of one drive; 18 sized; 31 cells changed; 67 nets rerouted clean in 5 iterations; every electrical item passes
+039_rebuffer_round,ECO 2 trial with patch sizing on run 038's first revision (flow extraction),-1.22,-5.80,0.09,,0,,,-2.11 ns in run 038; read-back off the failing list; group registers left (E1); 287 cells new or changed (12 existing resized)
