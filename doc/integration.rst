@@ -155,7 +155,7 @@ The base revision ships without the two changes below. The second revision conta
 Hand-off views
 --------------
 
-Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The views of both revisions were built from the databases of run 038 (the closure round of the base, and the second revision on it), in a build clone of commit 3bb7e26, in under four minutes. Neither revision is signed off (see the README), so these views are for integration trials only.
+Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The views of both revisions were built from the databases of run 039 (the last closure round of the base, and the second revision on it) at commit b255b3f, in this checkout's build folder. The base revision is signed off (SIGNOFF PASS, run 039); the second revision is not (see the open items below), so its views are for integration trials only.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +201,8 @@ We write the views as follows:
 Open items
 ----------
 
-Neither revision is signed off. The misses below stand in the sign-off pending list with their figures, and the chip should plan for them until a later release closes them.
+The base revision is signed off: its whole sign-off run ended SIGNOFF PASS (run 039), as did the first revision with ECO 1 alone. The second revision, with both ECOs, is not signed off. Its miss below stands in the sign-off pending list with its figures, and the chip should plan for it until a later release closes it.
 
-- Setup on ``clk_core`` in functional mode: -0.299 ns in the base and -2.110 ns in the second revision at the slow corner (run 038), on paths inside the block (the channel set select through the table decoders to the corrected select registers and the crossbar select to the egress register, and in the second revision the read-back of registers ``0x06`` and ``0x07`` and the new error group registers). Port paths meet their budgets.
-- Slew limits on 8 input pins of new gates of the second revision (run 038). The base meets slew, load and fanout, and every scan port has a buffer in both revisions.
-- Hold and our clock limits are met in both revisions (run 038).
+- Setup on ``clk_core`` in functional mode in the second revision: -0.668 ns on 4 endpoints at the slow corner (run 039), the new error group registers ``u_ecc.group_single`` and ``group_double`` of ECO 2, inside the block. Port paths meet their budgets, so the miss does not reach the chip's timing. At the slow corner the error flags and the count of registers ``0x06`` and ``0x07`` may then miss or miscount an error; the egress data and the mapping do not depend on these registers.
+- Slew, load and fanout are met in both revisions at every corner, and every scan port has a buffer (run 039).
+- Hold and our clock limits are met in both revisions (run 039).

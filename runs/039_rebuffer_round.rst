@@ -24,7 +24,7 @@ A third round (``CLOSURE_REPAIR`` = rebuffer) puts a ``sg13g2_buf_4`` at the pla
 
 Trial ``closure3t`` from round 2: 13 buffers (after four ``o21ai_1``, seven ``nand3_1``, one ``nor2_2`` and one ``a21oi_2``, at 0.77 to 2.34 ns of slew), 18 cells sized up, 31 cells changed, 67 nets routed again, clean after five iterations (559, 95, 96, 3, 3, 0 violations). The flow read +0.17 ns. Sign-off, timing only: setup +0.178 ns, hold +0.100 ns, every electrical item passed; the slack group failed only on the pending row for base setup, which the trial made obsolete.
 
-The make rule now runs the closure as three rounds, each a target of its own (``CLOSURE_REPAIRS`` = sizing sizing rebuffer, ``CLOSURE_SETUP_MARGIN`` = 0.2). The release build of this run took rounds 1 and 2 from run 038's closure round and the round 2 trial, and round 3 from the trial above, since the scripts that made them are those of commit b255b3f for every step they ran: the two sizing rounds dropped no net from the extraction, so the extraction change below left their inputs as they were (the filter logged 0 nets left out and 0 estimated), and the rebuffer branch is new. The outputs were moved into the round folders and dated after the scripts.
+The make rule now runs the closure as three rounds, each a target of its own (``CLOSURE_REPAIRS`` = sizing sizing rebuffer, ``CLOSURE_SETUP_MARGIN`` = 0.2). The release build of this run took rounds 1 and 2 from run 038's closure round and the round 2 trial, and round 3 from the trial above, since the scripts that made them are those of commit b255b3f for every step they ran: the sizing rounds leave no net out of the extraction (no scan port buffer and no buffer chain removed), so the extraction change below gives them the same input (in the trial of round 3, which ran the new filter on round 2's extraction, it logged 0 nets left out and 0 estimated), and the rebuffer branch is new. The outputs were moved into the round folders and dated after the scripts. A build from a clean checkout runs all three rounds.
 
 Extraction with left-out nets
 -----------------------------
@@ -48,4 +48,57 @@ The spine density counted each cell whole in the 50 um window of its centre, so 
 The release build
 -----------------
 
-RELEASE_RESULTS
+``make signoff SIGNOFF_FLAGS=--record`` at commit b255b3f (this checkout's build folder, which held run 038's base; ECO 1, ECO 2 and every check built and run by make), then ``make handoff`` (hand-off views of both revisions, built without error).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - figure (sign-off, whole runs with DRC)
+     - base (last closure round)
+     - first revision (ECO 1)
+     - second revision (ECO 1 and ECO 2)
+   * - verdict
+     - SIGNOFF PASS, 29 groups
+     - SIGNOFF PASS, 30 groups
+     - SIGNOFF FAIL: frozen placement; open: slack
+   * - setup, slow corner, ``func``
+     - +0.178 ns
+     - +0.178 ns
+     - -0.668 ns, 4 of 7,758 endpoints, TNS -1.667 ns
+   * - hold
+     - +0.100 ns
+     - +0.100 ns
+     - +0.088 ns
+   * - slew, load, fanout
+     - none over
+     - none over
+     - none over
+   * - cell area (fill excluded)
+     - 543,830 um²
+     - 543,840 um²
+     - 547,070 um²
+   * - power (``func``, typical)
+     - 81.04 mW
+     - 81.05 mW
+     - 81.20 mW
+   * - IR drop (worst rail)
+     - 0.218% (VDD)
+     - 0.218%
+     - passes
+   * - ECO cells (goal at most 300)
+     - 
+     - 1
+     - 285 (275 added, 10 moved)
+   * - DRC (kit decks), LVS
+     - clean (81 min), clean
+     - clean, clean
+     - clean, clean
+
+Our checks in the same make: the shift simulation passes on the base's and the second revision's final netlists (3,094 and 3,109 scan flops), the clock check passes on both (``clk_core`` insertion at most 2.353 and 2.355 ns, skew 0.248 and 0.239 ns slow, 0.103 and 0.102 ns fast), TopMetal2 passes; the floorplan check passes every item but utilization (53.3%, 53.3% and 53.5%) and spine density (94.8% on all three), and so ``make signoff`` itself exits with an error.
+
+The second revision failed frozen placement on ten start cells: the drivers of nets that the patch loads, which the sizing step resized (``_44064_`` and ``_44072_`` ``nor4_1`` to ``nor4_2``, ``_44083_`` ``nor2_1`` to ``nor2_2``, seven ``inv_1`` to ``inv_2`` or ``inv_4``, among them decoder outputs ``u_ecc.u_dec1/_382_``, ``u_dec6/_304_``, ``_382_`` and ``u_dec7/_382_``, ``_403_``, ``_421_``), and which the legalizer then moved by 0.5 to 11.3 um to fit the larger cell. The issue's rules allow a moved cell when it is listed with its reason: ``make eco2_except`` now lists every start cell that stands elsewhere in the final DEF than in the first revision's, and the sign-off goal counts them (285 of 300).
+
+The base's release run, ``signoff run signoff/foix_elx.toml --release`` on the same database: SIGNOFF PASS, 30 groups, the recorded figures compared (17 items). In a release of over 10,000 cells the command leaves the kit's extra DRC rules out (its note), which the whole run before it had run and passed.
+
+The second revision's setup miss is only the four group registers (the read-back into ``u_cfg.answer_value`` and the slew misses of run 038 are gone), on the path ``u_ecc.g_channel[4].set_q[2]`` through decoder 4 and six new gates of one drive to ``u_ecc.group_double[0]``.

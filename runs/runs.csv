@@ -88,3 +88,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 039_rebuffer_round,closure round 2 trial (sizing) from run 038's closure round (sign-off timing only),-0.273,-2.43,0.100,,0,,,21 endpoints; 3 fanout buffers; 8 sized; 11 pin swaps; 9 cells changed; 38 nets rerouted clean; o21ai_1 and nand3_1 on long wires left
 039_rebuffer_round,closure round 3 trial (rebuffer) from round 2 (sign-off timing only),0.178,0.00,0.100,,0,,,13 buffers after gates of one drive; 18 sized; 31 cells changed; 67 nets rerouted clean in 5 iterations; every electrical item passes
 039_rebuffer_round,ECO 2 trial with patch sizing on run 038's first revision (flow extraction),-1.22,-5.80,0.09,,0,,,-2.11 ns in run 038; read-back off the failing list; group registers left (E1); 287 cells new or changed (12 existing resized)
+039_rebuffer_round,base: closure round 3 of make signoff at b255b3f (whole sign-off; SIGNOFF PASS),0.178,0.00,0.100,0,0,543830,53.3,SIGNOFF PASS (29 groups); no slew load or fanout miss; DRC and LVS clean; 81.0 mW; IR 0.218%
+039_rebuffer_round,ECO 1 on the base (whole sign-off; SIGNOFF PASS),0.178,0.00,0.100,,0,543840,53.3,SIGNOFF PASS (30 groups); 1 cell by sign-off's count; DRC and LVS clean
+039_rebuffer_round,ECO 2 on ECO 1 (whole sign-off),-0.668,-1.667,0.088,,0,547070,53.5,4 endpoints (group registers; review row E1); 285 cells (275 added; 10 moved); no slew miss; DRC and LVS clean; frozen placement failed on the 10 moved cells (listed since)
