@@ -198,10 +198,15 @@ We write the views as follows:
 - Both SDC files read the sign-off tool's ``sdc.tcl`` for the mean clock arrival that the port budgets count from.
 - The pin order file is the one that places the pins in the flow. Each revision's database is checked against it (the pin order check of ``scripts/check_floorplan.tcl``) before it is copied.
 
+Release 1.0
+-----------
+
+Release 1.0 is declared at commit RELEASE_COMMIT, with the databases that ``make signoff`` builds from the flow of commit b255b3f (run 039). The sign-off command passes the base revision (its whole sign-off run and its release run ended SIGNOFF PASS). Our own floorplan check still fails on its utilization band and the spine density that the plan keeps for ECOs, neither of which changes the block's interface. The second revision is delivered from its best routed database and is not signed off: it is open on the setup item below, which three attempts did not close, as the requirements allow for a release.
+
 Open items
 ----------
 
-The base revision is signed off: its whole sign-off run ended SIGNOFF PASS (run 039), as did the first revision with ECO 1 alone. The second revision, with both ECOs, is not signed off. Its miss below stands in the sign-off pending list with its figures, and the chip should plan for it until a later release closes it.
+The sign-off command passes the base revision: its whole sign-off run ended SIGNOFF PASS (run 039), as did the first revision with ECO 1 alone. The second revision, with both ECOs, is not signed off. Its miss below stands in the sign-off pending list with its figures, and the chip should plan for it until a later release closes it.
 
 - Setup on ``clk_core`` in functional mode in the second revision: -0.668 ns on 4 endpoints at the slow corner (run 039), the new error group registers ``u_ecc.group_single`` and ``group_double`` of ECO 2, inside the block. Port paths meet their budgets, so the miss does not reach the chip's timing. At the slow corner the error flags and the count of registers ``0x06`` and ``0x07`` may then miss or miscount an error; the egress data and the mapping do not depend on these registers.
 - Slew, load and fanout are met in both revisions at every corner, and every scan port has a buffer (run 039).

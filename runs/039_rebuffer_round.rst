@@ -61,7 +61,7 @@ The release build
    * - verdict
      - SIGNOFF PASS, 29 groups
      - SIGNOFF PASS, 30 groups
-     - SIGNOFF FAIL: frozen placement; open: slack
+     - SIGNOFF FAIL: frozen placement; open: slack (second run with the moved cells listed: SIGNOFF OPEN, slack only)
    * - setup, slow corner, ``func``
      - +0.178 ns
      - +0.178 ns
@@ -85,7 +85,7 @@ The release build
    * - IR drop (worst rail)
      - 0.218% (VDD)
      - 0.218%
-     - passes
+     - 0.218%
    * - ECO cells (goal at most 300)
      - 
      - 1
@@ -97,8 +97,17 @@ The release build
 
 Our checks in the same make: the shift simulation passes on the base's and the second revision's final netlists (3,094 and 3,109 scan flops), the clock check passes on both (``clk_core`` insertion at most 2.353 and 2.355 ns, skew 0.248 and 0.239 ns slow, 0.103 and 0.102 ns fast), TopMetal2 passes; the floorplan check passes every item but utilization (53.3%, 53.3% and 53.5%) and spine density (94.8% on all three), and so ``make signoff`` itself exits with an error.
 
-The second revision failed frozen placement on ten start cells: the drivers of nets that the patch loads, which the sizing step resized (``_44064_`` and ``_44072_`` ``nor4_1`` to ``nor4_2``, ``_44083_`` ``nor2_1`` to ``nor2_2``, seven ``inv_1`` to ``inv_2`` or ``inv_4``, among them decoder outputs ``u_ecc.u_dec1/_382_``, ``u_dec6/_304_``, ``_382_`` and ``u_dec7/_382_``, ``_403_``, ``_421_``), and which the legalizer then moved by 0.5 to 11.3 um to fit the larger cell. The issue's rules allow a moved cell when it is listed with its reason: ``make eco2_except`` now lists every start cell that stands elsewhere in the final DEF than in the first revision's, and the sign-off goal counts them (285 of 300).
+The second revision failed frozen placement on ten start cells: the drivers of nets that the patch loads, which the sizing step resized (``_44064_`` and ``_44072_`` ``nor4_1`` to ``nor4_2``, ``_44083_`` ``nor2_1`` to ``nor2_2``, seven ``inv_1`` to ``inv_2`` or ``inv_4``, among them decoder outputs ``u_ecc.u_dec1/_382_``, ``u_dec6/_304_``, ``_382_`` and ``u_dec7/_382_``, ``_403_``, ``_421_``), and which the legalizer then moved by 0.5 to 11.3 um to fit the larger cell. The issue's rules allow a moved cell when it is listed with its reason: ``make eco2_except`` now lists every start cell that stands elsewhere in the final DEF than in the first revision's, and the sign-off goal counts them (285 of 300). A second whole run of the second revision with that table, on the same database: SIGNOFF OPEN, 29 groups pass (DRC and LVS included), open on slack alone, recorded.
 
 The base's release run, ``signoff run signoff/foix_elx.toml --release`` on the same database: SIGNOFF PASS, 30 groups, the recorded figures compared (17 items). In a release of over 10,000 cells the command leaves the kit's extra DRC rules out (its note), which the whole run before it had run and passed.
 
+The second revision's release run, ``signoff run signoff/foix_elx_eco2.toml --release`` with the new frozen table: SIGNOFF FAIL on slack alone, 30 groups pass (frozen among them, its placement item allowing the 67 listed changes).
+
 The second revision's setup miss is only the four group registers (the read-back into ``u_cfg.answer_value`` and the slew misses of run 038 are gone), on the path ``u_ecc.g_channel[4].set_q[2]`` through decoder 4 and six new gates of one drive to ``u_ecc.group_double[0]``.
+
+A third attempt at the group registers
+--------------------------------------
+
+Trial ``eco2t`` (after the release build, on its first revision): the sizing step of ECO 2 with a second ``repair_timing -sequence sizeup`` in which every cell is free, so that the set select's repair buffers (``buf_1`` on about 60 fF, 0.4 to 0.5 ns each) and the set multiplexers (``mux2_1``, 0.8 ns) on the way to the decoders are sized too. The flow read -0.647 ns before that pass and -0.181 ns after it (44 more cells resized, 54 start cells resized in all), and -0.39 ns on 3 endpoints (TNS -0.83 ns) on the routed patch's extraction, against -0.668 ns on 4 in the release build. But the legalizer moved 26 start cells to fit the larger ones (one overlap round freed 34 neighbours), so the ECO would count 275 + 26 = 301 cells against its budget of 300. It is not kept, and the script is as in the release build.
+
+This was the third attempt at review row E1 (the first: faster syndromes through the base's rebuffer round, which buffered the set multiplexers ahead of the decoders as the row's fix asks; the second: sizing the patch). Each gained (-2.110, then -0.668 ns in the release build, then -0.39 ns over the budget), none closed it. The cause stays the same: after the decoder, the group registers' cones are six gates of one drive in the same cycle, and a register stage ahead of the group flags needs at least 16 more flops, with 15 cells left in the budget.

@@ -90,4 +90,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 039_rebuffer_round,ECO 2 trial with patch sizing on run 038's first revision (flow extraction),-1.22,-5.80,0.09,,0,,,-2.11 ns in run 038; read-back off the failing list; group registers left (E1); 287 cells new or changed (12 existing resized)
 039_rebuffer_round,base: closure round 3 of make signoff at b255b3f (whole sign-off; SIGNOFF PASS),0.178,0.00,0.100,0,0,543830,53.3,SIGNOFF PASS (29 groups); no slew load or fanout miss; DRC and LVS clean; 81.0 mW; IR 0.218%
 039_rebuffer_round,ECO 1 on the base (whole sign-off; SIGNOFF PASS),0.178,0.00,0.100,,0,543840,53.3,SIGNOFF PASS (30 groups); 1 cell by sign-off's count; DRC and LVS clean
-039_rebuffer_round,ECO 2 on ECO 1 (whole sign-off),-0.668,-1.667,0.088,,0,547070,53.5,4 endpoints (group registers; review row E1); 285 cells (275 added; 10 moved); no slew miss; DRC and LVS clean; frozen placement failed on the 10 moved cells (listed since)
+039_rebuffer_round,ECO 2 on ECO 1 (whole sign-off),-0.668,-1.667,0.088,,0,547070,53.5,4 endpoints (group registers; review row E1); 285 cells (275 added; 10 moved); no slew miss; DRC and LVS clean; frozen placement failed on the 10 moved cells; listed since; second whole run SIGNOFF OPEN (slack only)
+039_rebuffer_round,ECO 2 trial sizing the start cells on the way to the decoders too (flow extraction; not kept),-0.39,-0.83,0.09,,0,,,3 endpoints (group registers); 26 start cells moved so 301 cells against 300; not kept

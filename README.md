@@ -6,9 +6,18 @@ Foix-ELX is the uplink e-link port group crossbar of a radiation-tolerant link c
 
 The picture (`make unit_picture`'s scripts, on the routed base of run 038 before its closure round, which dissolves the mouth fences) shows macros, fences and cells by unit. Cells with flat synthesis names take the unit of most of their neighbours, so unit borders in the east region are approximate. The routed layout with every metal layer is `runs/layout.png` (run 020).
 
+## Release 1.0
+
+Release 1.0 is declared at commit RELEASE_COMMIT, with the databases that `make signoff` builds from the flow of commit b255b3f (run 039; later commits change the second revision's frozen table, the pending list, the records and the docs, none of the flow). It delivers two revisions, with their hand-off views (`make handoff`, see the integration notes):
+
+- **Base revision: signed off by the sign-off command.** Its whole sign-off run ended SIGNOFF PASS, and its release run (`signoff run signoff/foix_elx.toml --release`) SIGNOFF PASS (run 039). Of our own scripts, the floorplan check still fails on two items (utilization against our band, spine density against the plan), see Open below.
+- **Second revision (ECO 1 and ECO 2): not signed off.** Its whole run is open on one item, setup at 0.668 ns on the four ECO 2 group registers (review row E1), which three attempts did not close; the item stays in `signoff/pending` with its figure and cause, and its release run fails on it. Every other check of it passes, and the first revision (ECO 1 alone) ended SIGNOFF PASS.
+
+The design as a whole is therefore not signed off: that needs SIGNOFF PASS at every level with every script of ours passing.
+
 ## Targets and results
 
-The RTL was frozen at commit 7c32cde (run 018), and has one change after the freeze (commit f37405a, run 033): each table channel votes the controller copies itself. Figures name their run in `runs/`. Those of the routed design come from run 039: `make signoff SIGNOFF_FLAGS=--record` at commit b255b3f (the flow of this commit; later commits change the frozen table of the second revision, the pending list, the records and the docs), in this checkout's build folder, which held run 038's base; the three closure rounds are the trial runs of run 039 made with the same scripts (see its record). The base revision is the last closure round on the routed base (`SIGNED_VARIANT` = closure): the base from synthesis to the antenna step, then three rounds of repair on the extracted wires (sizing, sizing, buffers after gates of one drive) whose changed nets are routed again. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates, 3% setup uncertainty and sign-off's extraction, with scan flops and clock gates in. The design is one flat level, `foix_elx`, so its sign-off timing is already flat timing. A revision is signed off only where its run ends SIGNOFF PASS: **the base revision and ECO 1 did (run 039, whole runs with DRC, recorded in `runs/signoff.csv`); the second revision is not signed off**: its whole run ended SIGNOFF FAIL on the frozen placement of ten start cells that its sizing step had resized and moved (now listed, with their reason, in its frozen table) and open on setup at its four group registers (review row E1), which stay in the pending list.
+The RTL was frozen at commit 7c32cde (run 018), and has one change after the freeze (commit f37405a, run 033): each table channel votes the controller copies itself. Figures name their run in `runs/`. Those of the routed design come from run 039: `make signoff SIGNOFF_FLAGS=--record` at commit b255b3f (the flow of this commit; later commits change the frozen table of the second revision, the pending list, the records and the docs), in this checkout's build folder, which held run 038's base; its three closure rounds are run 038's closure round and two trial runs of run 039, made with the same scripts (see its record). The base revision is the last closure round on the routed base (`SIGNED_VARIANT` = closure): the base from synthesis to the antenna step, then three rounds of repair on the extracted wires (sizing, sizing, buffers after gates of one drive) whose changed nets are routed again. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV derates, 3% setup uncertainty and sign-off's extraction, with scan flops and clock gates in. The design is one flat level, `foix_elx`, so its sign-off timing is already flat timing. A revision is signed off only where its run ends SIGNOFF PASS: **the base revision and ECO 1 did (run 039, whole runs with DRC, recorded in `runs/signoff.csv`); the second revision is not signed off**: its first whole run ended SIGNOFF FAIL on the frozen placement of ten start cells that its sizing step had resized and moved, which its frozen table now lists with their reason, and a second whole run on the same database ended SIGNOFF OPEN (29 groups pass, DRC included), open on setup at its four group registers (review row E1), which stay in the pending list.
 
 | target | specification | base (run 039) | second revision, ECO 1 and ECO 2 (run 039) |
 |---|---|---|---|
@@ -32,7 +41,7 @@ The RTL was frozen at commit 7c32cde (run 018), and has one change after the fre
 | scan | eight chains, seven on `clk_core`, one on `clk_sc` | 3,094 scan flops, shift simulation passes on the final netlist | 3,109 scan flops, shift simulation passes on the ECO netlist |
 | coverage | 90% lines and branches | 99.5% lines, 97.9% branches | 99.5% lines, 98.0% branches; 16 bench items pass |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 groups pass; frozen, rebuilt, levels, faults and record not applicable) | SIGNOFF FAIL: frozen placement on the ten start cells that the sizing step resized and moved (listed with their reason since); open: slack; 28 groups pass, DRC included (ECO 1 alone: **SIGNOFF PASS**, 30 groups) |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 groups pass; frozen, rebuilt, levels, faults and record not applicable) | SIGNOFF OPEN: open on slack only (pending), 29 groups pass, DRC included; the first whole run had also failed frozen placement on ten moved start cells, listed since (ECO 1 alone: **SIGNOFF PASS**, 30 groups) |
 
 Setup went from -0.299 ns (run 038) to +0.178 ns in two more closure rounds (run 039). A second sizing round gained little (-0.273 ns), because the worst paths ran through gates that the kit has in one drive only: an `o21ai_1` set multiplexer driving a 430 um word net into decoder 3 (157 fF, 1.88 ns) and `nand3_1` gates in the crossbar driving up to 87 fF. The third round puts a buffer at the place of each such gate on a path within 0.2 ns of failing and then sizes: 13 buffers and 18 resized cells, 67 nets routed again, clean. The same run found that the closure and ECO 2 had timed the nets that they leave out of the previous extraction with no wire at all (each `read_spef` replaces every parasitic); the extraction file now carries the estimate for them. ECO 2 now sizes its patch on the first revision's extraction after legalizing it, which took its read-back into the configuration unit from -2.110 ns off the failing list and its slew misses to none; its group registers remain (review row E1), a chain of six gates of one drive after the decoder in the same cycle.
 
@@ -55,9 +64,9 @@ Closed:
 
 Open:
 
-- The second revision is not signed off. Setup on `clk_core` in `func` misses by 0.668 ns on 4 of 7,758 endpoints (TNS -1.667 ns), all four ECO 2 group registers `u_ecc.group_single` and `group_double` (review row E1): their cones take the decoder's syndrome through six more gates of one drive (`xnor2_1`, `nor3_1`, `o21ai_1`) in the cycle that the decoder already fills. Sizing cannot shorten that chain; a register stage ahead of the group flags would, and it is a change of the ECO design and of the second revision's specification, which has not been made. Two attempts so far: the faster syndromes of the closure rounds (review row E1's own fix, run 039), and the sizing of the patch (run 039); -2.110 ns on 42 endpoints in run 038.
+- The second revision is not signed off. Setup on `clk_core` in `func` misses by 0.668 ns on 4 of 7,758 endpoints (TNS -1.667 ns), all four ECO 2 group registers `u_ecc.group_single` and `group_double` (review row E1): their cones take the decoder's syndrome through six more gates of one drive (`xnor2_1`, `nor3_1`, `o21ai_1`) in the cycle that the decoder already fills. Sizing cannot shorten that chain; a register stage ahead of the group flags would, and it is a change of the ECO design and of the second revision's specification, which has not been made: it takes at least 16 more flops (one per decoder and class) on free clock leaves near the decoders, and the 300-cell budget has 15 cells left (285 used). Three attempts missed it (run 039): faster syndromes through the base's rebuffer round (review row E1's own fix), sizing the patch (-0.668 ns, the release build), and sizing the start cells on the way to the decoders as well (-0.39 ns on 3 endpoints in the flow's extraction, but 26 start cells moved, 301 cells against the budget of 300, so not kept); -2.110 ns on 42 endpoints in run 038. The miss stays in the pending list with this figure and cause.
 - Our floorplan check: utilization 53.3% routed (53.5% with the ECOs) against our band of 40 to 50%, and the spine density: 94.8% in the densest 50 um window of the spine that no fence overlaps (run 039; the closure dissolves the mouth fences, so their dense cells count; each cell's area is now shared among the windows it overlaps, where run 038 read 112.3% counting it whole in the window of its centre). The plan's promise of a spine at or below 50% is not met, though both ECOs found room near their logic (7 of 275 new cells legalized more than 20 um from the mean place of their pins).
-- Release 1.0 is not declared: `signoff run --release` allows nothing open, and the second revision has an open miss after two attempts. The base alone passes the release bars: `signoff run signoff/foix_elx.toml --release` ended SIGNOFF PASS (run 039, 30 groups; in a release of over 10,000 cells the command leaves the kit's extra DRC rules out, which the whole run before it ran and passed).
+- The second revision's release run, `signoff run signoff/foix_elx_eco2.toml --release`, ended SIGNOFF FAIL on that miss alone (run 039: 30 groups pass, frozen included; the release bars allow nothing open). Release 1.0 goes on from the best routed database of each revision, as the requirements allow for a miss that three attempts left (see Release 1.0 above). The base alone passes the release bars: `signoff run signoff/foix_elx.toml --release` ended SIGNOFF PASS (run 039, 30 groups; in a release of over 10,000 cells the command leaves the kit's extra DRC rules out, which the whole run before it ran and passed).
 - The locked limits give `cells = 60000`, twice the specification's 30,000, so the sign-off size check is looser than the specification. The table above compares against the specification.
 
 ## Building and testing
