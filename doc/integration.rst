@@ -201,7 +201,7 @@ We write the views as follows:
 Release 1.0
 -----------
 
-Release 1.0 is declared at commit RELEASE_COMMIT, with the databases that ``make signoff`` builds from the flow of commit b255b3f (run 039). The sign-off command passes the base revision (its whole sign-off run and its release run ended SIGNOFF PASS). Our own floorplan check still fails on its utilization band and the spine density that the plan keeps for ECOs, neither of which changes the block's interface. The second revision is delivered from its best routed database and is not signed off: it is open on the setup item below, which three attempts did not close, as the requirements allow for a release.
+Release 1.0 is declared at commit 35427f2, with the databases that ``make signoff`` builds from the flow of commit b255b3f (run 039). The sign-off command passes the base revision (its whole sign-off run and its release run ended SIGNOFF PASS). Our own floorplan check still fails on its utilization band and the spine density that the plan keeps for ECOs, neither of which changes the block's interface. The second revision is delivered from its best routed database and is not signed off: it is open on the setup item below, which three attempts did not close, as the requirements allow for a release.
 
 Open items
 ----------

@@ -8,7 +8,7 @@ The picture (`make unit_picture`'s scripts, on the routed base of run 038 before
 
 ## Release 1.0
 
-Release 1.0 is declared at commit RELEASE_COMMIT, with the databases that `make signoff` builds from the flow of commit b255b3f (run 039; later commits change the second revision's frozen table, the pending list, the records and the docs, none of the flow). It delivers two revisions, with their hand-off views (`make handoff`, see the integration notes):
+Release 1.0 is declared at commit 35427f2, with the databases that `make signoff` builds from the flow of commit b255b3f (run 039; later commits change the second revision's frozen table, the pending list, the records and the docs, none of the flow). It delivers two revisions, with their hand-off views (`make handoff`, see the integration notes):
 
 - **Base revision: signed off by the sign-off command.** Its whole sign-off run ended SIGNOFF PASS, and its release run (`signoff run signoff/foix_elx.toml --release`) SIGNOFF PASS (run 039). Of our own scripts, the floorplan check still fails on two items (utilization against our band, spine density against the plan), see Open below.
 - **Second revision (ECO 1 and ECO 2): not signed off.** Its whole run is open on one item, setup at 0.668 ns on the four ECO 2 group registers (review row E1), which three attempts did not close; the item stays in `signoff/pending` with its figure and cause, and its release run fails on it. Every other check of it passes, and the first revision (ECO 1 alone) ended SIGNOFF PASS.
