@@ -28,7 +28,7 @@ $(FLOW_WORK)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 # the copy that synthesis makes, so they go back to synthesis.
 FLOORPLAN_SCRIPTS := flow/config.mk flow/setup.tcl flow/tracks.tcl flow/pins.tcl constraints/pin_order.txt \
                      flow/scan.tcl flow/floorplan.tcl flow/rows.tcl flow/capture.tcl flow/pdn.tcl
-PLACE_SCRIPTS     := flow/scan_chains.tcl flow/detail_place.tcl flow/place.tcl flow/spares.tcl flow/set_rc.tcl
+PLACE_SCRIPTS     := flow/spine_room.tcl flow/scan_chains.tcl flow/detail_place.tcl flow/place.tcl flow/spares.tcl flow/set_rc.tcl
 CTS_SCRIPTS       := flow/clock_branches.tcl flow/clock.tcl
 ROUTE_SCRIPTS     := flow/route.tcl flow/global_route.tcl flow/antennas.tcl flow/mouth_buffers.tcl \
                      flow/route_check.tcl flow/route_finish.tcl flow/drc_report.tcl flow/eco.tcl flow/repair.tcl \

@@ -214,6 +214,8 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper
+source $::env(FLOW_DIR)/spine_room.tcl
+make_spine_room 0.35 1
 join_copy_fences
 detailed_placement
 check_placement -verbose

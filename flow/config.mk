@@ -97,6 +97,10 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
 # CLOCK TREE
 # Leaves take six sinks, which keeps two of the kit's eight fanout slots free for ECO flops.
+# Left to choose, the tree builder takes buf_16 at every level: 1,174 of them, 53,000 um2 and
+# half of the cell growth after placement (run 039). buf_4 and buf_8 drive a leaf of six flops
+# and the trunk within the slew limit, for 25,000 um2 less and 0.2 ns more insertion (run 040).
+export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE       = 6
 export CTS_BUF_DISTANCE       = 100
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_branches.tcl

@@ -41,10 +41,6 @@ dict for {key inst} [table_macros] {
 # placement moved such cells up to 121 um, and the global router sent their nets round the macros
 # through the die's margin (run 038). Now their members fill 53 to 64% of them at the floorplan,
 # and 67 to 77% once the cells that the placer and repair put inside have joined (run 038).
-set ecc_x0 [expr {$core_x0 + ceil(($spine_x0 - $core_x0) / 0.48) * 0.48}]
-set ecc_x1 [snap [expr {$spine_x1 - 2.0}] 0.48 $core_x0]
-set check_x0 [snap [expr {$spine_x1 - 60.0}] 0.48 $core_x0]
-set macros [table_macros]
 for {set pair 0} {$pair < 5} {incr pair} {
     set members {}
     if {$pair < 4} {
@@ -66,21 +62,7 @@ for {set pair 0} {$pair < 5} {incr pair} {
             lappend members $inst
         }
     }
-    set upper [[dict get $macros [list a $pair]] getBBox]
-    set lower [[dict get $macros [list b $pair]] getBBox]
-    set below [expr {$pair == 0 ? 80.0 : 40.0}]
-    set y0 [snap [expr {[microns [$lower yMax]] - $below}] 3.78 $core_y0]
-    set y1 [snap [expr {min([microns [$upper yMin]] + 40.0, $core_y1)}] 3.78 $core_y0]
-    if {$pair == 0} {
-        set x0 $ecc_x0
-        set x1 [snap [expr {$check_x0 - 10.0}] 0.48 $core_x0]
-    } elseif {$pair < 4} {
-        set x0 $ecc_x0
-        set x1 $ecc_x1
-    } else {
-        set x1 [snap $spine_x1 0.48 $core_x0]
-        set x0 $check_x0
-    }
+    lassign [mouth_fence_box $pair] x0 y0 x1 y1
     set region [odb::dbRegion_create $block mouth$pair]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]

@@ -1,3 +1,7 @@
+source $::env(FLOW_DIR)/spine_room.tcl
+east_units_out
+make_spine_room 0.25 0
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -101,6 +101,29 @@ proc floorplan_geometry {} {
     return $geometry
 }
 
+# Outline of the fence at the mouth of pair 0 to 4 (4 is the check pair), as {x0 y0 x1 y1} in um.
+# Each takes the spine's width from 40 um below to 40 um above its channel, 80 um below for pair
+# 0, which stops 10 um short of the check pair's fence.
+proc mouth_fence_box {pair} {
+    set geometry [floorplan_geometry]
+    dict with geometry {}
+    set macros [table_macros]
+    set ecc_x0 [expr {$core_x0 + ceil(($spine_x0 - $core_x0) / 0.48) * 0.48}]
+    set ecc_x1 [snap [expr {$spine_x1 - 2.0}] 0.48 $core_x0]
+    set check_x0 [snap [expr {$spine_x1 - 60.0}] 0.48 $core_x0]
+    set upper [[dict get $macros [list a $pair]] getBBox]
+    set lower [[dict get $macros [list b $pair]] getBBox]
+    set below [expr {$pair == 0 ? 80.0 : 40.0}]
+    set y0 [snap [expr {[microns [$lower yMax]] - $below}] 3.78 $core_y0]
+    set y1 [snap [expr {min([microns [$upper yMin]] + 40.0, $core_y1)}] 3.78 $core_y0]
+    if {$pair == 0} {
+        return [list $ecc_x0 $y0 [snap [expr {$check_x0 - 10.0}] 0.48 $core_x0] $y1]
+    } elseif {$pair < 4} {
+        return [list $ecc_x0 $y0 $ecc_x1 $y1]
+    }
+    return [list $check_x0 $y0 [snap $spine_x1 0.48 $core_x0] $y1]
+}
+
 # Enclosed areas of the floorplan, as {name x0 y0 x1 y1}: the channel of each pair and the corridor
 # below the data column. Each opens only onto the spine.
 proc enclosed_areas {} {

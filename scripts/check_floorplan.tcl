@@ -504,12 +504,17 @@ if {![llength $leaves]} {
 
 # Cell area in square windows of the spine that no fence overlaps. The fences hold the decoders,
 # the channel registers and the controller copies at their planned density, and new ECO cells
-# are placed beside them.
+# are placed beside them. The closure dissolves the mouth fences for its repair and leaves their
+# cells in place, so the mouths are taken from the floorplan's outlines, not from the database.
 set fences {}
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
         lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+}
+for {set pair 0} {$pair < 5} {incr pair} {
+    lassign [mouth_fence_box $pair] fx0 fy0 fx1 fy1
+    lappend fences [list [dbu $fx0] [dbu $fy0] [dbu $fx1] [dbu $fy1]]
 }
 set core [$block getCoreArea]
 set window [dbu $density_window]
