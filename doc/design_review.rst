@@ -127,7 +127,7 @@ The swap rule held in every case we worked. We put a commit at each slot of fram
      - The group registers of the error classes miss setup at the slow corner. The design takes the corrected path as about 1.8 ns after the syndrome, but that holds for ``u_dec4`` alone. The other decoders spend 0.75 to 1.20 ns there, so the time from the worst syndrome bit to the required time of the decoder's own endpoint is 0.22 ns (``u_dec5``), 0.36 (``u_dec4``), 0.62 (``u_dec0``), 0.65 (``u_dec1``), 0.70 (``u_dec3``, ``u_dec7``), 0.81 (``u_dec2``) and 1.01 ns (``u_dec6``). By the design's own figure the classification alone takes 1.0 to 1.2 ns, so the new endpoints miss by up to 1.0 ns before the group OR and its wire are counted, which is worse than the decoder's own path for six of the eight decoders. Each syndrome bit also gains two loads (an XOR and a NOR4), not one. These figures come from the flow's extraction, which reads this database 0.67 ns better than sign-off (-1.68 against -2.351 ns).
      - high
      - Not made. The tap is timed for each decoder against its own budget with the sign-off extraction. The syndromes must arrive earlier, so the set select nets and set multiplexers ahead of the decoders (1.0 ns on ``u_ecc.g_channel[2].set`` and 1.1 ns in its ``mux2_1`` on the ``u_dec4`` path) are resized or buffered in the same patch, within the cells left by E4. Whatever still misses is reported with the base's misses.
-     - sign-off slack group on the patched database of the second revision (run 039: -0.668 ns on the four group registers and nothing else, after the base's third closure round buffered the set multiplexers ahead of the decoders and ECO 2 sized its own gates; the fix as written is made and does not close the row, which needs a register stage ahead of the group flags)
+     - sign-off slack group on the patched database of the second revision (run 039: -0.668 ns on the four group registers and nothing else, after the base's third closure round buffered the set multiplexers ahead of the decoders and ECO 2 sized its own gates; run 040: -0.523 ns on the same four; the fix as written is made and does not close the row, which needs a register stage ahead of the group flags)
    * - E2
      - The group register of pairs 2 and 3 on ``clknet_leaf_4_clk_core_spine_regs`` is beyond the design's own 200 um limit for ``u_dec7``. Its syndrome drivers lie at y 283 to 393 um, and seven of the eight are 216 to 291 um from the leaf's sinks (x 876 to 938, y 552 to 575 um). ``u_dec7`` has only 0.70 ns from its syndrome to the required time.
      - medium

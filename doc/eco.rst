@@ -259,7 +259,7 @@ Hazards
 
 - Each syndrome net gains one input and up to about 100 um of wire, outside a full fence, on paths that already miss setup in the base. That can cost 0.1 to 0.2 ns on an ``inv_1`` driver. Where a decoder keeps less margin than that after the base is closed, the driver is resized to ``inv_2``, up to 64 cells, which still keeps the ECO under 300.
 - The group registers must sit within about 200 um of their decoders. Further away, the classification path becomes worse than the decoder's own path.
-- The cones come from synthesis with the smallest drives, and the read-back cones drive wires from the spine to the configuration unit. The script legalizes the new cells first, then sizes them, and the combinational drivers of the nets that gained loads, on the first revision's extraction with every other cell and net held (run 039: the read-back went from -2.11 ns to off the failing list). Resizes count as ``cells_resized``, outside the budget of added and moved cells. The group registers' cones are gates of one drive (``xnor2_1``) and cannot be sized: they stay the worst paths of the second revision (review row E1).
+- The cones come from synthesis with the smallest drives, and the read-back cones drive wires from the spine to the configuration unit. The script legalizes the new cells first, then sizes them, and the combinational drivers of the nets that gained loads, on the first revision's extraction with every other cell and net held (run 039: the read-back went from -2.11 ns to off the failing list). The legalizer moves the start cells that the sizing step enlarges, 10 in run 039 and 6 in run 040, and these count against the budget. Resizes count as ``cells_resized``, outside the budget of added and moved cells. The group registers' cones are gates of one drive (``xnor2_1``) and cannot be sized: they stay the worst paths of the second revision (review row E1).
 - The new state is not triplicated. It never steers the mapping, and its inputs (set and valid) come from voted nets, so an upset in one controller copy cannot reach it. An upset of a count flop shifts the count until the next read, and an upset of a flag flop reports a false double error. Triplication would need about 30 more flops on leaves that have no room.
 - The count and flags run on ``clk_core``, and a read answer crosses to ``clk_sc`` in the existing outbound FIFO, so there is no new crossing and no new synchronizer.
 - The clear is ``core_clear``, so ``rst_core_n`` clears and ``rst_sc_n`` alone keeps. The egress register clears at once on ``rst_core_n`` while the counter clears up to three edges later, so words in between may still count, and the clear then removes them.

@@ -155,7 +155,7 @@ The base revision ships without the two changes below. The second revision conta
 Hand-off views
 --------------
 
-Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The views of both revisions were built from the databases of run 039 (the last closure round of the base, and the second revision on it) at commit b255b3f, in this checkout's build folder. The base revision is signed off (SIGNOFF PASS, run 039); the second revision is not (see the open items below), so its views are for integration trials only.
+Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The views of both revisions were built from the databases of run 040 (the last closure round of the base, and the second revision on it) at commit cccb2f5. The base revision is signed off (SIGNOFF PASS, run 040); the second revision is not (see the open items below), so its views are for integration trials only.
 
 .. list-table::
    :header-rows: 1
@@ -198,16 +198,16 @@ We write the views as follows:
 - Both SDC files read the sign-off tool's ``sdc.tcl`` for the mean clock arrival that the port budgets count from.
 - The pin order file is the one that places the pins in the flow. Each revision's database is checked against it (the pin order check of ``scripts/check_floorplan.tcl``) before it is copied.
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is declared at commit 35427f2, with the databases that ``make signoff`` builds from the flow of commit b255b3f (run 039). The sign-off command passes the base revision (its whole sign-off run and its release run ended SIGNOFF PASS). Our own floorplan check still fails on its utilization band and the spine density that the plan keeps for ECOs, neither of which changes the block's interface. The second revision is delivered from its best routed database and is not signed off: it is open on the setup item below, which three attempts did not close, as the requirements allow for a release.
+Release 1.1 is declared at the commit that adds this section, with the databases that ``make signoff`` builds from the flow of commit cccb2f5 (run 040). It replaces release 1.0 (commit 35427f2, run 039) with the same interface, pins and outline: the clock tree uses smaller buffers (9 mW less power) and the spine keeps the room that the plan promises for ECOs. The sign-off command passes the base revision (its whole sign-off run ended SIGNOFF PASS, and its release run SIGNOFF PASS). Our own floorplan check still fails on its utilization band, which does not change the block's interface. The second revision is delivered from its best routed database and is not signed off: it is open on the setup item below, which three attempts did not close, as the requirements allow for a release.
 
 Open items
 ----------
 
-The sign-off command passes the base revision: its whole sign-off run ended SIGNOFF PASS (run 039), as did the first revision with ECO 1 alone. The second revision, with both ECOs, is not signed off. Its miss below stands in the sign-off pending list with its figures, and the chip should plan for it until a later release closes it.
+The sign-off command passes the base revision: its whole sign-off run ended SIGNOFF PASS (run 040), as did the first revision with ECO 1 alone. The second revision, with both ECOs, is not signed off. Its miss below stands in the sign-off pending list with its figures, and the chip should plan for it until a later release closes it.
 
-- Setup on ``clk_core`` in functional mode in the second revision: -0.668 ns on 4 endpoints at the slow corner (run 039), the new error group registers ``u_ecc.group_single`` and ``group_double`` of ECO 2, inside the block. Port paths meet their budgets, so the miss does not reach the chip's timing. At the slow corner the error flags and the count of registers ``0x06`` and ``0x07`` may then miss or miscount an error; the egress data and the mapping do not depend on these registers.
-- Slew, load and fanout are met in both revisions at every corner, and every scan port has a buffer (run 039).
-- Hold and our clock limits are met in both revisions (run 039).
+- Setup on ``clk_core`` in functional mode in the second revision: -0.523 ns on 4 endpoints at the slow corner (run 040; -0.668 ns in run 039), the new error group registers ``u_ecc.group_single`` and ``group_double`` of ECO 2, inside the block. Port paths meet their budgets, so the miss does not reach the chip's timing. At the slow corner the error flags and the count of registers ``0x06`` and ``0x07`` may then miss or miscount an error; the egress data and the mapping do not depend on these registers.
+- Slew, load and fanout are met in both revisions at every corner, and every scan port has a buffer (run 040).
+- Hold and our clock limits are met in both revisions (run 040). The port registers' clock arrivals spread by up to 0.198 ns at the slow corner (0.104 ns in run 039), within the sign-off limit of 0.5 ns that the port budgets allow for.

@@ -246,8 +246,9 @@ Inside the spine and the channels we place by fences and rows:
 - A fence at each channel's mouth, across the spine's whole width and reaching 40 um above and below the channel, holds that pair's decoders, corrected select registers, write registers and read-back byte and select registers. The fence of pair 0 stops 10 um short of the check pair's fence and reaches 80 um below its channel. The check pair's registers sit in a fence at the mouth of the check channel. Their members fill 53 to 64% of them at the floorplan, which leaves repair room to size their cells up and to keep its buffers beside them: a cell that placement, repair or the tree builder puts inside a fence joins it before each legalization. Until run 037 they took the west 120 um of the spine at over 90%, and repair's cells, moved out by the legalizer, made the long detoured nets of that run's worst paths (run 038).
 - The crossbar select registers have a fence in the east region, 90 um east of the spine, at the height of the egress pins.
 - The three controller copies have fences just east of the spine, at least 50 um apart.
+- The placer pulls about 90 staging registers of the first groups into the foot of the spine, toward the clock and reset pins there. After global placement every staging, crossbar and gearbox cell in the spine moves east of it, keeping its order. The foot of the spine is then about a quarter full, but the downlink's second stage and the configuration registers sit in heaps that the tree and repair filled to 60 to 80% of a 50 um window (run 039). Cells in the spine outside the fences are therefore moved from the fullest window into its emptiest open neighbour until no window is over 25% after global placement, 30% before detailed placement and 35% after the tree, where cells on a clock net stay (run 040).
 
-Over the core the utilization is 45%. Outside the macros and blockages the cells fill about 25% on average, about 30% in the east region, and the spine is held at or below 50% for the ECOs.
+Over the core the utilization is 45% at the start. Outside the macros and blockages the cells fill about 25% on average, about 30% in the east region, and the spine is held at or below 50% for the ECOs. The routed utilization is 52.0% (run 040). From the frozen netlist's 44.8%, scan replacement adds 2.3 points before placement (45,900 um²), repair buffers 2.5 (48,200 um²), the tree 1.6 (31,000 um²) and the rest 0.9. Our band for it stays 40 to 50%, and the miss is listed with its attempts (runs 039 and 040).
 
 Signal routing uses Metal1 to Metal5. Pins sit on Metal2 on the north and south edges and on Metal3 on the west and east edges.
 
@@ -309,6 +310,7 @@ Clock tree
 - The SRAM clock pins of a channel and their capture registers share a branch.
 - The SRAM read path is the tightest in the block (5.15 to 5.46 ns from ``A_CLK`` to ``A_DOUT`` at the slow corner, against a 7.142 ns period). We allow useful skew there. The SRAM clocks may be early against the capture registers and against the address and write registers, which also helps hold at the SRAM inputs. The skew is taken from the capture-to-select margin.
 - Clock gates sit beside their registers. They gate the staging fill and read registers per group, the capture registers per macro, the downlink data flops on their incoming valid, and the configuration registers.
+- The tree uses ``buf_4`` and ``buf_8``. Left to choose, the tree builder took ``buf_16`` at every level, 53,000 um² of buffers in 1,174 cells and half of the cell growth after placement (run 039). The smaller buffers drive a leaf of six flops and the trunk within the slew limit, for 25,000 um² less, 9 mW less clock power and 0.27 ns more insertion on the routed base (run 040).
 - Every clock net keeps the fanout limit of eight. Leaves take six sinks, so every leaf keeps two free slots for the ECOs. A tree buffer that the tree builder gives more than eight sinks (the tops of the gated pair trees and of ``clk_sc``) is cloned.
 - The port registers of each interface are balanced among themselves, because the port budgets count from their mean clock arrival.
 - A clock gate drives at most 32 registers within 150 um. A gate whose registers spread further is split into parts, each at the centre of its registers, so that no gated tree is more than one or two buffers deep. The spine and east branches are cut into bands at the height of each channel, and a buffer at the ``clk_core`` pin with repeaters at most 150 um apart drives the wire up to the branch roots.
@@ -344,7 +346,7 @@ ECO readiness
 
 Both ECOs land in the spine. The first changes the voted swap rule in the three controller copies and the set select that steers the table read, about 15 cells. The second adds a sticky double-error flag per set, a saturating 8-bit count of corrected reads and the read-back of registers ``0x06`` and ``0x07`` with clear on read, about 170 cells. It counts only reads of words that are sent with ``egress_valid`` high, so that unwritten SRAM before the first commit sets nothing, and it takes its inputs from the syndrome ports of the kept decoders.
 
-- The spine is kept at or below 50% local density. The channel-mouth fences hold their own logic and the cells that join them, so the figure is taken in 50 um windows of the spine that no fence overlaps, where new cells can go.
+- The spine is kept at or below 50% local density. The channel-mouth fences hold their own logic and the cells that join them, so the figure is taken in 50 um windows of the spine that no fence of the floorplan overlaps, where new cells can go. The closure dissolves the mouth fences for its repair, so the check takes their outlines from the floorplan, not from the database.
 - Its clock leaves keep two free fanout slots, and within 150 um of each landing place at least 12 free slots are counted.
 - Eight clusters of ten spare gates (NAND2, NOR2, XOR2 in pairs, MUX2, A21OI, AND2, INV) with inputs tied low are placed at the three controller copies, at the decoders of each data mouth and at the configuration read-back, and kept from repair.
 - New flops join the nearest existing leaf and ``clk_core`` chain.

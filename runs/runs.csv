@@ -92,3 +92,18 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 039_rebuffer_round,ECO 1 on the base (whole sign-off; SIGNOFF PASS),0.178,0.00,0.100,,0,543840,53.3,SIGNOFF PASS (30 groups); 1 cell by sign-off's count; DRC and LVS clean
 039_rebuffer_round,ECO 2 on ECO 1 (whole sign-off),-0.668,-1.667,0.088,,0,547070,53.5,4 endpoints (group registers; review row E1); 285 cells (275 added; 10 moved); no slew miss; DRC and LVS clean; frozen placement failed on the 10 moved cells; listed since; second whole run SIGNOFF OPEN (slack only)
 039_rebuffer_round,ECO 2 trial sizing the start cells on the way to the decoders too (flow extraction; not kept),-0.39,-0.83,0.09,,0,,,3 endpoints (group registers); 26 start cells moved so 301 cells against 300; not kept
+040_spine_room,trial A: partial blockages at 30% over the open spine bands (global placement),,,,,,,,global placement diverged (GPL-0305) next to the fences
+040_spine_room,trial A2: placement density 0.40 (placement; flow estimate),-0.56,,,,,,,densest open spine window 54.7% at placement (61.3% in run 039's base); wire length +8%
+040_spine_room,trial A3: placement density 0.35 (tree; flow estimate after repair),0.24,,0.10,,,542442,53.3,densest open spine window 63.4% at the tree (78.2% in run 039's base); wire length +13%
+040_spine_room,trial B: tree of buf_4 and buf_8 (tree; flow estimate after repair),0.22,,0.10,,,512216,51.7,tree 31046 um2 in 1568 cells (56029 in 1474); densest open spine window 70.6%; clock check passes
+040_spine_room,trial C: A3 and B (tree; flow estimate after repair),0.21,,0.10,,,520905,52.2,densest open spine window 61.2%
+040_spine_room,trial D: B and repair margins of 5% (tree; flow estimate after repair),0.23,,0.10,,,509630,51.6,1400 um2 less repair buffers than B; setup at placement -0.79 ns (-0.21 in B); not kept
+040_spine_room,trial E: B and east units out of the spine (tree; flow estimate after repair),0.05,,0.10,,,,51.8,densest open spine window 57.7%
+040_spine_room,trial E2: E and room made once at 30% after global placement (tree; flow estimate after repair),-0.04,,0.10,,,,51.7,densest open spine window 52.2%
+040_spine_room,trial: repair_timing -recover_power on run 039's signed-off base,,,,,,,,signal 11 in grt::GlobalRouter::addDirtyNet under odb::dbInst::swapMaster in three set-ups
+040_spine_room,build G (E2's flow): last closure round (flow extraction),0.18,0.00,0.10,0,0,,52.1,densest open spine window 52.2%; stopped before its ECOs
+040_spine_room,base: closure round 3 of build H (whole sign-off; SIGNOFF PASS),0.156,0.00,0.100,0,0,518240,52.0,SIGNOFF PASS (28 groups; lock not applicable in that checkout and passing here); 71.9 mW; IR 0.166%; densest open spine window 48.7%
+040_spine_room,ECO 1 on the base (whole sign-off; SIGNOFF PASS),0.156,0.00,0.100,,0,518247,52.0,SIGNOFF PASS (29 groups); 1 cell by sign-off's count
+040_spine_room,ECO 2 on ECO 1 (whole sign-off),-0.523,-1.426,0.100,,0,521482,52.2,SIGNOFF OPEN (slack only): 4 endpoints (group registers; review row E1); 281 cells (275 added; 6 moved); DRC and LVS clean; 72.1 mW
+040_spine_room,base: release run (signoff --release),0.156,0.00,0.100,0,0,518240,52.0,SIGNOFF PASS (30 groups; lock and record included; kit's extra DRC rules left out by the command for over 10000 cells)
+040_spine_room,ECO 2: release run (signoff --release),-0.523,-1.426,0.100,,0,521482,52.2,SIGNOFF FAIL on slack alone (30 groups pass; frozen included)
