@@ -201,7 +201,7 @@ We write the views as follows:
 Release 1.1
 -----------
 
-Release 1.1 is declared at the commit that adds this section, with the databases that ``make signoff`` builds from the flow of commit cccb2f5 (run 040). It replaces release 1.0 (commit 35427f2, run 039) with the same interface, pins and outline: the clock tree uses smaller buffers (9 mW less power) and the spine keeps the room that the plan promises for ECOs. The sign-off command passes the base revision (its whole sign-off run ended SIGNOFF PASS, and its release run SIGNOFF PASS). Our own floorplan check still fails on its utilization band, which does not change the block's interface. The second revision is delivered from its best routed database and is not signed off: it is open on the setup item below, which three attempts did not close, as the requirements allow for a release.
+Release 1.1 is declared at commit 2c7bfe8, with the databases that ``make signoff`` builds from the flow of commit cccb2f5 (run 040). It replaces release 1.0 (commit 35427f2, run 039) with the same interface, pins and outline: the clock tree uses smaller buffers (9 mW less power) and the spine keeps the room that the plan promises for ECOs. The sign-off command passes the base revision (its whole sign-off run ended SIGNOFF PASS, and its release run SIGNOFF PASS). Our own floorplan check still fails on its utilization band, which does not change the block's interface. The second revision is delivered from its best routed database and is not signed off: it is open on the setup item below, which three attempts did not close, as the requirements allow for a release.
 
 Open items
 ----------

@@ -8,7 +8,7 @@ The picture (`make unit_picture`'s scripts, on the routed base of run 040 before
 
 ## Release 1.1
 
-Release 1.1 is declared at the commit that adds this section, with the databases that `make signoff` builds from the flow of commit cccb2f5 (run 040). It replaces release 1.0 (commit 35427f2, run 039), whose flow differs in the clock tree's buffers and in the room kept in the spine. It delivers two revisions, with their hand-off views (`make handoff`, see the integration notes):
+Release 1.1 is declared at commit 2c7bfe8, with the databases that `make signoff` builds from the flow of commit cccb2f5 (run 040). It replaces release 1.0 (commit 35427f2, run 039), whose flow differs in the clock tree's buffers and in the room kept in the spine. It delivers two revisions, with their hand-off views (`make handoff`, see the integration notes):
 
 - **Base revision: signed off by the sign-off command.** Its whole sign-off run ended SIGNOFF PASS, and its release run (`signoff run signoff/foix_elx.toml --release`) ended SIGNOFF PASS (run 040, 30 groups, lock and record included; in a release of over 10,000 cells the command leaves the kit's extra DRC rules out, which the whole run before it ran and passed). Of our own scripts, the floorplan check still fails on one item, utilization against our band, see Open below.
 - **Second revision (ECO 1 and ECO 2): not signed off.** Its whole run is open on one item, setup at 0.523 ns on the four ECO 2 group registers (review row E1), which three attempts did not close; the item stays in `signoff/pending` with its figure and cause. Every other check of it passes, and the first revision (ECO 1 alone) ended SIGNOFF PASS.
