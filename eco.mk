@@ -63,14 +63,16 @@ $(ECO2_SYNTH)/1_2_yosys.v: $(ECO2_SRC)/design.json $(SRAM_LIBS) constraints/flow
 	$(ORFS) FLOW_VARIANT=eco2_synth VERILOG_FILES="$(abspath $(ECO2_FILES))" synth
 
 # The first revision's database with the cones of the new and changed registers copied in from
-# the synthesis above, the new flops on clock leaves and scan chains, then the stock final report
-# and GDS.
-$(ECO2)/6_final.gds: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_2_yosys.v $(SRAM_LIBS) flow/eco2.tcl flow/eco_cones.py flow/spef_filter.py \
+# the synthesis above, the new flops on clock leaves and scan chains, a round that gives the next
+# drive to any driver over a slew or load limit on the patched layout's extraction, then the stock
+# final report and GDS.
+$(ECO2)/6_final.gds: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_2_yosys.v $(SRAM_LIBS) flow/eco2.tcl flow/eco2_electrical.tcl flow/eco_cones.py flow/spef_filter.py \
 		flow/eco.tcl flow/eco_netlist.tcl flow/drc_report.tcl flow/mouths.tcl flow/setup.tcl
 	rm -rf $(ECO2)
 	mkdir -p $(ECO2)
 	$(ORFS) FLOW_VARIANT=eco2 NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_6_eco2 \
 		ECO1_SYNTH_NETLIST=$(ECO1_SYNTH)/1_2_yosys.v ECO2_SYNTH_NETLIST=$(ECO2_SYNTH)/1_2_yosys.v
+	$(ORFS) FLOW_VARIANT=eco2 NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/eco2_electrical.tcl RUN_LOG_NAME_STEM=5_7_eco2_electrical
 	cp $(ECO1)/6_final.sdc $(ECO2)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report
 	$(ORFS) FLOW_VARIANT=eco2 do-gds
@@ -85,6 +87,24 @@ eco2: eco1
 eco2_except: eco2
 	python3 scripts/write_eco2_except.py $(FLOW_WORK)/reports/ihp-sg13g2/foix_elx/eco2/5_6_eco2_removed.txt \
 		signoff/foix_elx_eco2.toml $(ECO1)/6_final.def $(ECO2)/6_final.def
+
+# PROPERTIES OF THE ERROR STAGE
+# The error registers' rules and the valid that they take, proved by SBY on the patched RTL. Task
+# set_late proves the same rules on a set tag one edge late, which must fail.
+ECO2_PROPS := $(ECO2_DIR)/props
+PROPS_FILES := tests/formal/eco2_props.sby tests/formal/eco2_errors_props.sv tests/formal/eco2_valid_props.sv
+
+.PHONY: check_eco2_props
+check_eco2_props: $(ECO2_SRC)/design.json $(PROPS_FILES) tests/cases/table_errors_set_late.patch
+	rm -rf $(ECO2_PROPS)
+	mkdir -p $(ECO2_PROPS)/table_errors_set_late
+	cp $(PROPS_FILES) $(ECO2_PROPS)/
+	cp $(ECO2_SRC)/rtl/table_errors.sv $(ECO2_PROPS)/table_errors_set_late/
+	patch -p1 -d $(ECO2_PROPS)/table_errors_set_late < tests/cases/table_errors_set_late.patch
+	cd $(ECO2_PROPS) && sby -f eco2_props.sby
+	grep -q '^PASS' $(ECO2_PROPS)/eco2_props_errors/status
+	grep -q '^PASS' $(ECO2_PROPS)/eco2_props_valid/status
+	grep -q '^FAIL' $(ECO2_PROPS)/eco2_props_set_late/status
 
 # Scan shift of the patched netlist, with the chains as the ECO left them.
 scan_sim_eco2: eco2

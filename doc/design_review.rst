@@ -110,7 +110,7 @@ Two smaller points were kept in the plan without a row. The SRAM inputs hold for
 Second revision
 ---------------
 
-We read the two ECOs of the second revision (Foix-ELX interface, section Second revision, and the design in Second revision ECOs) in the same way, checking them against the RTL, the netlist and the routed database of run 020. Rows E1 to E5 are the faults we found. None is fixed yet, so the fix column says what the fix must be, and the runs that cover the rows are still to be written.
+We read the two ECOs of the second revision (Foix-ELX interface, section Second revision, and the design in Second revision ECOs) in the same way, checking them against the RTL, the netlist and the routed database of run 020. Rows E1 to E5 are the faults we found then. Their fix columns say how each was settled and in which run.
 
 The swap rule held in every case we worked. We put a commit at each slot of frames 0 to 3, sent two commits back to back, left a commit pending across ``rst_core_n`` and across ``rst_sc_n`` alone, and flipped one copy's frame bits just before the rule is tested. Every copy tests the voted frame, so the three copies take together, and ``egress_frame`` of the first frame of a new set is 0. In the netlist ``_135_`` is ``~_026_ & _016_``, so the new ``nand3`` and a ``nor2`` give the rule. The table and ECC set selects load the voted active set at fixed slots, follow the later take and split no frame. The pipeline, the clear priority, the set tag and the valid term of the second ECO also held when worked cycle by cycle through the base RTL. These cases go into two new bench runs, ``+test=eco1_swap`` and ``+test=eco2_errors``.
 
@@ -126,28 +126,73 @@ The swap rule held in every case we worked. We put a commit at each slot of fram
    * - E1
      - The group registers of the error classes miss setup at the slow corner. The design takes the corrected path as about 1.8 ns after the syndrome, but that holds for ``u_dec4`` alone. The other decoders spend 0.75 to 1.20 ns there, so the time from the worst syndrome bit to the required time of the decoder's own endpoint is 0.22 ns (``u_dec5``), 0.36 (``u_dec4``), 0.62 (``u_dec0``), 0.65 (``u_dec1``), 0.70 (``u_dec3``, ``u_dec7``), 0.81 (``u_dec2``) and 1.01 ns (``u_dec6``). By the design's own figure the classification alone takes 1.0 to 1.2 ns, so the new endpoints miss by up to 1.0 ns before the group OR and its wire are counted, which is worse than the decoder's own path for six of the eight decoders. Each syndrome bit also gains two loads (an XOR and a NOR4), not one. These figures come from the flow's extraction, which reads this database 0.67 ns better than sign-off (-1.68 against -2.351 ns).
      - high
-     - Not made. The tap is timed for each decoder against its own budget with the sign-off extraction. The syndromes must arrive earlier, so the set select nets and set multiplexers ahead of the decoders (1.0 ns on ``u_ecc.g_channel[2].set`` and 1.1 ns in its ``mux2_1`` on the ``u_dec4`` path) are resized or buffered in the same patch, within the cells left by E4. Whatever still misses is reported with the base's misses.
-     - sign-off slack group on the patched database of the second revision (run 039: -0.668 ns on the four group registers and nothing else, after the base's third closure round buffered the set multiplexers ahead of the decoders and ECO 2 sized its own gates; run 040: -0.523 ns on the same four; the fix as written is made and does not close the row, which needs a register stage ahead of the group flags)
+     - Closed in run 041. The first fix (faster syndromes through the base's closure, then sizing the patch) left -0.668 ns in run 039 and -0.523 ns in run 040 on the four group registers. Run 041 registers each decoder's two classes beside it (16 class registers) and takes the OR over the decoders into the next cycle, ahead of the count and flags, so only the classification follows the syndrome. The worst class register has +0.278 ns in the flow's extraction (``class_double[2]``), and every decoder's own paths keep at least +0.15 ns.
+     - sign-off slack group on the patched database of the second revision (run 041: SIGNOFF PASS, setup +0.131 ns on a base path)
    * - E2
      - The group register of pairs 2 and 3 on ``clknet_leaf_4_clk_core_spine_regs`` is beyond the design's own 200 um limit for ``u_dec7``. Its syndrome drivers lie at y 283 to 393 um, and seven of the eight are 216 to 291 um from the leaf's sinks (x 876 to 938, y 552 to 575 um). ``u_dec7`` has only 0.70 ns from its syndrome to the required time.
      - medium
-     - Not made. The classes of ``u_dec6`` and ``u_dec7`` are ORed beside pair 3, so one net makes the trip, and that wire is counted in the timing of E1. If it still misses, pair 3 needs a register leaf of its own, and the frozen tree has none with room near y = 350 um.
-     - as E1
+     - Closed in run 041. Each class register is placed at its decoder's syndrome drivers before the leaf search and joins the nearest register leaf with a free sink, 45 to 103 um from the farthest syndrome driver. Pair 3's registers sit on ``clk_core_spine_channel3_regs`` leaves.
+     - as E1, and the distances in the run record of run 041
    * - E3
      - Classing by syndrome weight counts an uncorrected read as corrected. A raw write that flips data bits 0, 1 and 4 of code word 0 gives syndrome ``0x1f`` (``07 ^ 0b ^ 13``), of weight 5. The decoder matches no column and egress bit 0 takes its bit from a select with three wrong bits, yet ``CORRECTED`` goes up and no ``ERRORS`` flag is set. The requirement asks for a count of reads with a corrected error.
      - medium
-     - None in this revision. The interface states the rule, and the customer is asked whether it is accepted. Classing by decode outcome costs about 413 cells and does not fit.
-     - bench run ``+test=eco2_errors``, this triple error raw-written and the documented count and flags checked (to be written)
+     - None in this revision. The interface states the rule. Whether it is acceptable is an open question for the customer's radiation test plan, listed in the integration notes, and nobody outside this project has answered it. Classing by decode outcome costs about 413 cells and does not fit.
+     - bench run ``+test=eco2_errors``, this triple error raw-written and the documented count and flags checked
    * - E4
      - The cell count of the second ECO is short. Each synchronously cleared flop of the database has its own ``tiehi`` on ``RESET_B`` (2,207 ties, none shared), so the 15 new flops add 15 cells that the table leaves out. The table also removes three clock load cells, while the leaf table keeps ``clkload5`` on leaf 4. The recount is about 211 cells, and 275 with the 64 ``inv_2`` resizes, which sit inside decoder fences that are 94 to 96% full, so their neighbours move and count too. That leaves at most about 25 cells for the repair of E1.
      - low
-     - Not made. The cell table counts the ties, settles ``clkload5`` and counts the neighbours that legalization moves. The repair of E1 is sized against what is left of the 300 cells.
-     - count of added, resized and moved instances of the patched database against the base (to be run with the ECO)
+     - Made. The cell table of the ECO design counts ties, fanout buffers and moved start cells. No clock load cell is removed. Run 041 shares a tie among new flops within 40 um (12 ties for 27 flops) and counts 278 added and 2 moved, 280 of 300.
+     - the sign-off goal ``eco2_cells`` (``cells_added + cells_moved`` at most 300) and the frozen check of the second revision
    * - E5
      - The stitching in the ECO design leaves chains of 426, 428, 429, 426, 425, 430 and 430 flops. The plan balances the chains and the flow stitches them to within one flop, and the design leaves the choice open.
      - low
-     - Not made. The 15 flops are spread so that the chains stay within one flop (for example 428, 428, 428, 427, 427, 428 and 428), with each new stitch wire checked for hold in ``shift``. Otherwise the plan states the limit for the second revision.
-     - scan shift simulation of the patched netlist with its new chain file (to be run)
+     - Made. The ECO script fills each ``clk_core`` chain to a quota, so that the chains end within one flop of each other (run 041: 430, 430, 430, 429, 429, 429 and 429 with 27 new flops), and sign-off times every new stitch for hold in ``shift``.
+     - scan shift simulation of the patched netlist with its chain file (``make scan_sim_eco2``), sign-off slack group in ``shift``
+
+Class registers of the second ECO
+---------------------------------
+
+Before the class registers of run 041 went into the RTL patch, the change was read against the requirements, the plan, the interface and the ECO design in a review held apart from its design, hunting faults at limits, errors and mode changes. The review found no fault in the RTL. A proof over the old and new ``table_ecc`` and ``table_errors`` (abc pdr, unbounded, with covers reached) shows that ``corrected_select``, ``set_differ``, ``ERRORS`` and ``CORRECTED`` change at the same edges in both, and the twelve bench runs give identical traces of the ports and of both registers at every ``clk_core`` edge. The cases worked without a fault were a reset of either domain with errors in the class registers, ``core_clear`` one edge before, at and after the class register edge, a read in the cycle the OR lands, saturation with a read in the same edge, a commit between the class registers and the count, and scan shift with the new chain lengths. Rows E6 to E11 are gaps in what checks the new stage, where a wrong version still passed every bench run of the time, and stale text. The variants of the RTL named below were made in copies for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E6
+     - No run checked the set tag of the first or last word of a set. With ``set_q`` one edge late, a double error in word 0 of the first frame of set B is recorded against set A and ``ERRORS`` reads ``0x03`` where ``0x02`` is due. That variant passed all twelve runs, because ``eco2_errors`` puts its double errors on random words and caught it at seed 15 only.
+     - medium
+     - A double error in word 0 only, then in the last word only, of a mapping committed in each direction, with ``ERRORS`` read exactly. The error registers' rules as a property (``tests/formal/eco2_errors_props.sv``), proved by ``make check_eco2_props``.
+     - bench run ``+test=eco2_errors`` (the limit cases at its end); the variant fails it at seed 14. The property fails the variant too (``tests/cases/table_errors_set_late.patch``, run by ``make check_eco2_props`` in CI)
+   * - E7
+     - The valid select ``voted_last_slot ? voted_running : voted_read_valid`` was never exercised. It differs from ``voted_read_valid`` only in the last slot before the first frame after the first commit that follows ``rst_core_n``. With plain ``voted_read_valid``, a single error in word 0 of that commit gives ``CORRECTED`` 11 where 12 corrected words were sent.
+     - low
+     - A single error in word 0 only, committed first after ``rst_core_n``, with an exact read of ``CORRECTED``. A property that the valid taken at an edge equals the voted read valid after it (``tests/formal/eco2_valid_props.sv``).
+     - bench run ``+test=eco2_errors``; the variant fails it at seed 14 (``CORRECTED reads 11, expected 12``). The property, in ``make check_eco2_props``
+   * - E8
+     - Keeping a double error recorded at the edge of an ``ERRORS`` read was not checked in effect. With the read clear taking priority, every run passed, since the error recurs in the next frame and sets the flag again.
+     - low
+     - The rule as a property on ``table_errors``. A port-level bench can only sweep for that edge.
+     - ``make check_eco2_props`` (a variant with the read clear first fails it)
+   * - E9
+     - No run asserted ``rst_core_n`` while errors sat in the class registers. Worked through the RTL the case holds: the count and flags clear at the synchronized clear, and ``read_valid_next`` stays low until the next commit's first frame.
+     - low
+     - ``rst_core_n`` at a random slot while every word carries a single and a double error, then both registers read 0 before and after the next commit.
+     - bench run ``+test=eco2_errors``
+   * - E10
+     - Nothing in the project backed the claim that the count and flags change at the same edges as before. A variant that loads them one edge later passed all twelve runs, because the bench checks windows at the ports.
+     - low
+     - The error registers' property fixes the edge (it fails that variant). The old-against-new proof is recorded above.
+     - ``make check_eco2_props``
+   * - E11
+     - Stale text in the design review (rows E1, E2, E4 and E5) and in the ECO design (where ``ERRORS`` sits, the netlist names of the class registers, and a claim that the class path is no longer than the decoder's own: decoder 0's ``class_double[0]`` has +0.368 ns against +0.493 ns at sign-off for its corrected select endpoints).
+     - low
+     - Rows and the ECO design updated with run 041's figures. The claim now reads that only the classification follows the syndrome.
+     - reading of this review and the ECO design
 
 Table voters per channel
 ------------------------

@@ -139,7 +139,7 @@ The eight syndromes leave the kept decoders as ``u_ecc.syndrome[63:0]`` (decoder
      - 7.97 ns, 8.24 ns
      - +0.23, -0.51 ns
 
-Arrival times are at the worst syndrome bit of each decoder, at the slow corner with the routed parasitics, and include about 2.5 ns of launch clock latency. The corrected path spends about 1.8 ns after the syndrome, and the classification below about 1.0 to 1.2 ns, so a tap register within about 200 um of its decoders is no worse than the decoder's own path.
+Arrival times are at the worst syndrome bit of each decoder, at the slow corner with the routed parasitics, and include about 2.5 ns of launch clock latency. The corrected path spends about 1.8 ns after the syndrome, and the classification below about 1.0 to 1.2 ns, so a tap register within about 200 um of its decoders was expected to be no worse than the decoder's own path. Review row E1 found that true for ``u_dec4`` alone, and the run record of run 041 gives the slack of each class register next to its decoder's own.
 
 The other inputs are existing nets:
 
@@ -160,106 +160,142 @@ The syndrome of word ``w`` is present in the cycle before edge ``w`` (Foix-ELX p
    * - edge
      - step
    * - ``w``
-     - each decoder's syndrome is classed (odd weight, nonzero even weight), ORed over a group of four decoders and registered as ``single_q`` and ``double_q`` of that group. ``voted[0]`` is registered as ``set_q``.
+     - each decoder's syndrome is classed (odd weight, nonzero even weight) and registered beside the decoder in ``class_single_q[d]`` and ``class_double_q[d]``. ``voted[0]`` is registered as ``set_q``.
    * - ``w+1``
-     - the count and the flags load from the group registers, ``set_q`` and the valid of word ``w``, with the clears of a register read in the same edge
+     - the count and the flags load from the OR of the eight class registers, ``set_q`` and the valid of word ``w``, with the clears of a register read in the same edge
    * - ``w+2``
      - word ``w`` leaves on the egress ports
 
 Every error is recorded one edge before its word leaves, so a read judged at edge ``R`` returns all words that left up to edge ``R`` and never a word that has not left.
+
+Up to run 040 the OR over the decoders sat ahead of four group registers, in the cycle that each decoder already fills with its corrected path, and those four registers missed setup by 0.523 ns (review row E1). The class registers take the OR into cycle ``w+1``, where it lies between two registers with only the increment and the flag update behind it. The edges at which the count, the flags and the ports change are those of the table above, so the interface's second-revision section and the testbench stay as they are. A register per decoder pair (eight flops) would keep one OR2 ahead of the register. We did not build it, since the decoder registers fit the cell budget (below).
 
 New logic in gates
 ~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 12 38
+   :widths: 56 44
 
    * - part
-     - cells
      - where
    * - weight classification, 8 decoders (7 XOR, 2 NOR4, 1 AOI each)
-     - 80
-     - beside each decoder pair, outside its fence
-   * - OR over two groups of four decoders
-     - 8
-     - with the group registers
-   * - group registers (2 groups x 2) and ``set_q``
-     - 5 flops
-     - pairs 0 and 1 on leaf 7, pairs 2 and 3 on leaf 4, ``set_q`` on leaf 37
-   * - valid select, set split, flag update
-     - 10
-     - south spine
-   * - ``CORRECTED`` (8 flops), incrementer, stop at 255, clear on read
-     - 43
-     - south spine, beside ``answer_value``
-   * - ``ERRORS`` (2 flops)
-     - 2
-     - south spine
+     - beside each decoder, outside its fence
+   * - class registers (8 decoders x 2)
+     - on the nearest free register leaf of each decoder
+   * - ``set_q``
+     - beside the driver of ``voted[0]``
+   * - OR over the eight decoders, valid select, set split, flag update
+     - between the class registers and the error registers
+   * - ``CORRECTED`` (8 flops), incrementer, stop at 255, clear on read, ``ERRORS`` (2 flops)
+     - on free leaves of the east region and of the spine near pairs 2 and 3 (table below)
    * - read path in ``u_cfg`` (two cases in the read multiplexer, address decode, range limit 0x07, two read strobes)
-     - 25
      - beside ``answer_value``
-   * - buffers on the group and valid nets (up to 900 um), hold cells
-     - 20
-     -
-   * - clock load cells removed
-     - 3
-     - leaves 7, 4 and 51
-   * - total
-     - about 200
-     - 15 flops
-
-The standalone mapping of the classification, registers, count and flags gave 151 cells with 13 flops. The plan's estimate was about 170.
 
 An exact classification by the decode outcome (a single error only when the syndrome is a column or has one bit set) maps to 42 cells per decoder against 10, and the ECO to 413 cells before the read path. It does not fit in 300 cells, so the interface classes by syndrome weight and says so.
+
+Cell count
+~~~~~~~~~~
+
+The budget is 300 added and moved cells. Resized cells are counted apart (``cells_resized``). Run 040 used 281 with four group registers. Before building the class registers we counted from that figure: the four group flops and their four ties go, and so does the OR ahead of them, which reappears after the class registers with about the same gates. Sixteen class flops come in. With one tie per flop, as in run 040, that is 12 + 12 = 24 cells more, 305 in all. A tie may drive up to eight ``RESET_B`` pins under the kit's fanout limit, so the script now shares a tie among new flops within 40 um of each other, which gave an estimate of about 290. No clock load cell is removed: the new flops join leaves with free sinks, which count the load cells as sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cells
+     - run 040 (group registers)
+     - run 041 (class registers)
+     - change
+   * - gates of the new and changed cones
+     - 237
+     - 225
+     - -12
+   * - flops
+     - 15
+     - 27
+     - +12
+   * - ``tiehi`` on ``RESET_B``
+     - 15
+     - 12
+     - -3
+   * - fanout buffers on existing nets past 8 loads
+     - 8
+     - 14
+     - +6
+   * - added
+     - 275
+     - 278
+     - +3
+   * - start cells resized and moved by legalization
+     - 6
+     - 2
+     - -4
+   * - total against 300
+     - 281
+     - 280
+     - -1
+
+Synthesis maps the OR over the eight class registers with fewer gates than the two OR trees ahead of the group registers. The sizing step resized 5 start cells in run 041 (14 in run 040), and 2 of them moved. Eleven of the 14 fanout buffers carry scan enables, since each new flop takes the ``scan_en`` net of its chain neighbour and most of those nets already had 8 loads. 58 gates of the old cones were removed (57 in run 040).
 
 Clock leaves and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
+Every new flop is an ``sg13g2_sdfrbpq_1`` with ``RESET_B`` tied high, like the other synchronously cleared flops. The script joins each to the nearest ``clk_core`` register leaf with fewer than 8 sinks, moves it to that leaf's sinks and stitches it into a chain between two neighbours, with ``SCE`` on the ``scan_en`` net of the flop before it. The seven ``clk_core`` chains are filled to within one flop of each other. In run 041:
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 34 18 18
+   :widths: 30 40 12 18
 
    * - flops
-     - leaf
+     - leaves
      - sinks after
-     - scan chain
-   * - group of pairs 0 and 1 (2)
-     - ``clknet_leaf_7_clk_core_spine_regs``, replacing ``clkload11``
-     - 8
+     - scan chains
+   * - class registers of pair 0 (4)
+     - ``clknet_4_8_0`` and ``clknet_4_15_0_clk_core_spine_channel0_regs``
+     - 5 to 6
+     - 0
+   * - class registers of pair 1 (4)
+     - ``clknet_4_1__leaf`` and ``clknet_4_11__leaf_clk_core_spine_channel1_regs``
+     - 6 to 7
+     - 1, 6
+   * - class registers of pair 2 (4)
+     - ``clknet_4_0__leaf`` and ``clknet_4_9__leaf_clk_core_spine_channel2_regs``
+     - 6 to 7
+     - 3, 6
+   * - class registers of pair 3 (4)
+     - ``clknet_4_2__leaf`` and ``clknet_4_13__leaf_clk_core_spine_channel3_regs``
+     - 5 to 7
+     - 4, 5
+   * - ``set_q``
+     - ``clknet_leaf_30_clk_core_east1``
+     - 7
      - 1
-   * - group of pairs 2 and 3 (2)
-     - ``clknet_leaf_4_clk_core_spine_regs``
-     - 5
-     - 2
-   * - ``set_q`` (1)
-     - ``clknet_leaf_37_clk_core_spine_regs``
-     - 5
-     - 2
    * - ``CORRECTED``, ``ERRORS`` (10)
-     - 5 on ``clknet_leaf_51_clk_core_spine_regs`` (replacing ``clkload8``), 5 on ``clknet_leaf_0_clk_core_east_regs``
-     - 8 and 8
-     - 5 and 6
+     - ``clknet_leaf_7``, ``8`` and ``9_clk_core_east1``, ``clknet_4_7__leaf_clk_core_spine_channel2_regs``, ``clknet_4_0__leaf`` and ``clknet_4_2__leaf_clk_core_spine_channel3_regs``
+     - 5 to 8
+     - 2, 3, 4, 5, 6
 
-Every new flop is an ``sg13g2_sdfrbpq_1`` with ``RESET_B`` tied high, like the other synchronously cleared flops. Each is stitched into the chain that passes its leaf, between two neighbours (for example chain 1 between ``u_ecc.corrected_select[35]`` and ``[33]``, chain 5 after ``u_cfg.first_byte[0]``), with ``SCE`` on the ``scan_en`` net. The chains are now 426, 426, 426, 426, 425, 425 and 425 long and would become 426, 428, 429, 426, 425, 430 and 430. The stitching check of the flow allows a difference of one, so either the ECO revision gets its own limit or some flops go to more distant chains.
+Each class register stands 45 to 103 um from the farthest syndrome driver of its decoder. The chains went from 426, 426, 426, 426, 425, 425 and 425 flops to 430, 430, 430, 429, 429, 429 and 429. The longest new stitch is 431 um (``u_errors.corrected[3]`` after ``u_cfg.mode_next[10]``), on a shift path at 25 MHz.
 
 RTL change
 ~~~~~~~~~~
 
-- ``table_ecc.sv``: weight classification of each syndrome, OR over decoders 0 to 3 and 4 to 7, and the four group registers as new outputs.
-- New ``table_errors.sv``: ``set_q``, the flags and the saturating count, with clear on read and ``core_clear``, in that order of priority (clear, then event over read clear).
+- ``table_ecc.sv``: weight classification of each syndrome and the sixteen class registers as new outputs.
+- New ``table_errors.sv``: ``set_q``, the OR over the class registers, the flags and the saturating count, with clear on read and ``core_clear``, in that order of priority (clear, then event over read clear).
 - ``frame_ctrl.sv``: two new outputs, the voted ECC set and the valid of the word one cycle ahead (``voted_last_slot ? voted_running : voted_read_valid``).
 - ``cfg.sv``: ``REG_ERRORS`` and ``REG_CORRECTED``, two cases in ``register_value``, the read range raised to 0x07, strobes ``errors_read`` and ``corrected_read`` built like ``status_read``, and the two registers as inputs. The write range stays at 0x01 and 0x02.
 - ``foix_elx.sv``: the new instance and its wiring.
 
-The new registers keep the RTL names in the netlist (``u_ecc.group_single_q[0]``, ``u_errors.corrected[7]`` and so on), so that the equivalence check pairs them by name.
+The new registers take their netlist names from the RTL (``u_ecc.class_single[0]$_DFF_P_``, after the output ``class_single`` of ``table_ecc``, and ``u_errors.corrected[7]$_SDFFE_PP0P_``), so that the equivalence check pairs them by name.
 
 Hazards
 ~~~~~~~
 
 - Each syndrome net gains one input and up to about 100 um of wire, outside a full fence, on paths that already miss setup in the base. That can cost 0.1 to 0.2 ns on an ``inv_1`` driver. Where a decoder keeps less margin than that after the base is closed, the driver is resized to ``inv_2``, up to 64 cells, which still keeps the ECO under 300.
-- The group registers must sit within about 200 um of their decoders. Further away, the classification path becomes worse than the decoder's own path.
-- The cones come from synthesis with the smallest drives, and the read-back cones drive wires from the spine to the configuration unit. The script legalizes the new cells first, then sizes them, and the combinational drivers of the nets that gained loads, on the first revision's extraction with every other cell and net held (run 039: the read-back went from -2.11 ns to off the failing list). The legalizer moves the start cells that the sizing step enlarges, 10 in run 039 and 6 in run 040, and these count against the budget. Resizes count as ``cells_resized``, outside the budget of added and moved cells. The group registers' cones are gates of one drive (``xnor2_1``) and cannot be sized: they stay the worst paths of the second revision (review row E1).
+- The class registers must sit within about 200 um of their decoders, since the classification already takes most of what the decoder leaves of the cycle. The script places a new register whose cone reads only existing nets at the mean place of those nets' drivers, ahead of the leaf search, so each class register starts at its own decoder's syndrome drivers.
+- The cones come from synthesis with the smallest drives, and the read-back cones drive wires from the spine to the configuration unit. The script legalizes the new cells first, then sizes them, and the combinational drivers of the nets that gained loads, on the first revision's extraction with every other cell and net held (run 039: the read-back went from -2.11 ns to off the failing list). The legalizer moves the start cells that the sizing step enlarges, 10 in run 039, 6 in run 040 and 2 in run 041, and these count against the budget. Resizes count as ``cells_resized``, outside the budget of added and moved cells. The class registers' cones are gates of one drive (``xnor2_1``) and cannot be sized, which is why they end at a register beside the decoder.
+- The class registers have no clear, like the group registers that they replace. They load every edge, so what they hold is at most one word old.
 - The new state is not triplicated. It never steers the mapping, and its inputs (set and valid) come from voted nets, so an upset in one controller copy cannot reach it. An upset of a count flop shifts the count until the next read, and an upset of a flag flop reports a false double error. Triplication would need about 30 more flops on leaves that have no room.
 - The count and flags run on ``clk_core``, and a read answer crosses to ``clk_sc`` in the existing outbound FIFO, so there is no new crossing and no new synchronizer.
 - The clear is ``core_clear``, so ``rst_core_n`` clears and ``rst_sc_n`` alone keeps. The egress register clears at once on ``rst_core_n`` while the counter clears up to three edges later, so words in between may still count, and the clear then removes them.
@@ -269,9 +305,8 @@ Hazards
 Open questions
 --------------
 
-- Does the customer accept classification by syndrome weight, under which a triple error with an odd syndrome that matches no column counts as corrected? The exact classification needs about 413 cells.
+- Is classification by syndrome weight, under which a triple error with an odd syndrome that matches no column counts as corrected, acceptable for the customer's radiation test plan? The exact classification needs about 413 cells. The question stands in the integration notes and has no answer yet.
 - Should ``rst_core_n`` keep the flags and count? We clear them, because the set roles restart with set A after that reset.
 - Should a read whose answer is lost to a reset keep its values? That needs the clear to wait for the answer to leave, a change of the parser.
-- Does the chain balance limit of one flop apply to the ECO revision?
-- Both ECOs inherit a base that misses setup on the decoder and set select paths. The plan's two free slots per spine leaf and the pool of spare gates are not in the frozen database, so the leaves above are all the room there is.
+- Does the chain balance limit of one flop apply to the ECO revision? The script keeps it (run 041: 430 to 429 flops).
 - Should the count and flags be triplicated for the radiation test, at the cost of moving registers that today have no free clock sinks?

@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 8b32034..2b2ecf5 100644
+index 794aa9a..00fcf8f 100644
 --- a/design.json
 +++ b/design.json
-@@ -42,8 +42,8 @@
+@@ -43,8 +43,8 @@
                "+test=reset_mix +seed=8",
                "+test=downlink +seed=9",
                "+test=random +seed=10",
@@ -322,7 +322,7 @@ index 70d1a01..bc61698 100644
  
  endclass
 diff --git a/tb/foix_elx_tb.sv b/tb/foix_elx_tb.sv
-index c3cbc57..1b04808 100644
+index c3cbc57..c527654 100644
 --- a/tb/foix_elx_tb.sv
 +++ b/tb/foix_elx_tb.sv
 @@ -965,12 +965,13 @@ module foix_elx_tb;
@@ -353,7 +353,7 @@ index c3cbc57..1b04808 100644
    // Raw writes that flip one or two bits of a code word, in its data or its check byte.
    task automatic inject_errors(input int mapping, input int errors_wanted);
      int set, w, g, address;
-@@ -1519,6 +1525,244 @@ module foix_elx_tb;
+@@ -1519,6 +1525,313 @@ module foix_elx_tb;
      for (int n = 0; n < 8; n++) commit_at(n, $urandom % (2 * slots));
    endtask
  
@@ -593,12 +593,81 @@ index c3cbc57..1b04808 100644
 +    read_error_register(REG_ERRORS, value, 0);
 +    expect_error_register(REG_CORRECTED, 8'h00);
 +    expect_error_register(REG_ERRORS, 8'h00);
++
++    // the limit cases run here too, to keep the bench within twelve runs
++    error_limits();
++  endtask
++
++
++  // Limit cases of the error stage: the first word of the first frame after rst_core_n (valid
++  // select), the first and last word of a set (set tag), and rst_core_n while errors flow.
++  task automatic error_limits();
++    logic [7:0] value;
++    int set;
++    int last;
++    setup_tables();
++    last = slots - 1;
++
++    // single error in word 0 only, first commit after rst_core_n, count read exactly
++    for (int i = 0; i < 3; i++) begin
++      apply_reset(0, 0);
++      send_reg_read(REG_STATUS);
++      wait_resets_high();
++      wait_idle();
++      load_mapping(4, SELECT_RANDOM);
++      add_errors(4, 8'b0000_0001, SINGLE_DATA);
++      commit_at(4, $urandom % slots);
++      wait_frames(1 + i);
++      stop_errors();
++      read_error_register(REG_CORRECTED, value, 1);
++      if (value == 0) bench_fail("word 0 of the first frame after rst_core_n not counted");
++      expect_error_register(REG_CORRECTED, 8'h00);
++      expect_error_register(REG_ERRORS, 8'h00);
++    end
++
++    // double error in the first or the last word of a mapping only, across both swaps
++    for (int i = 0; i < 4; i++) begin
++      set = model.standby_set();
++      load_mapping(3, SELECT_RANDOM);
++      add_errors(3, i % 2 ? 8'(1 << last) : 8'b0000_0001, DOUBLE_DATA);
++      commit_at(3, $urandom % slots);
++      wait_frames(2);
++      stop_errors();
++      expect_error_register(REG_ERRORS, set ? 8'h02 : 8'h01);
++      read_error_register(REG_CORRECTED, value, 1);
++    end
++
++    // rst_core_n while single and double errors are in every word
++    for (int i = 0; i < 3; i++) begin
++      load_mapping(2, SELECT_RANDOM);
++      add_errors(2, 8'hff, SINGLE_DATA, 1);
++      add_errors(2, 8'hff, DOUBLE_DATA, 6);
++      commit_at(2, $urandom % slots);
++      wait_frames(2);
++      repeat ($urandom % slots) @(posedge clk_core);
++      apply_reset(0, 0);
++      send_reg_read(REG_STATUS);
++      wait_resets_high();
++      wait_idle();
++      wait_frames(2);
++      expect_error_register(REG_ERRORS, 8'h00);
++      expect_error_register(REG_CORRECTED, 8'h00);
++      commit_at(7, $urandom % slots);
++      expect_error_register(REG_ERRORS, 8'h00);
++      expect_error_register(REG_CORRECTED, 8'h00);
++    end
++  endtask
++
++  task automatic test_eco2_limits();
++    traffic = TRAFFIC_FULL;
++    bring_up();
++    error_limits();
 +  endtask
 +
    // END OF RUN
  
    task automatic finish_run();
-@@ -1543,6 +1787,9 @@ module foix_elx_tb;
+@@ -1543,6 +1856,9 @@ module foix_elx_tb;
      $display("summary: smallest time from an old frame's first word to the commit answer %0.1f ns", model.answer_margin);
      $display("summary: commit positions (frame bits 1:0, slot) %08x, longest wait from a commit to its first frame %0.1f ns",
               model.commit_positions, model.take_wait_worst);
@@ -608,11 +677,12 @@ index c3cbc57..1b04808 100644
      finish_latency();
      if (model.errors != 0 || bench_errors != 0)
        $display("BENCH FAIL: %0d model and %0d testbench errors", model.errors, bench_errors);
-@@ -1581,6 +1828,7 @@ module foix_elx_tb;
+@@ -1581,6 +1897,8 @@ module foix_elx_tb;
        "downlink":   test_downlink();
        "random":     test_random();
        "eco1_swap":  test_eco1_swap();
 +      "eco2_errors": test_eco2_errors();
++      "eco2_limits": test_eco2_limits();
        default:      bench_fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();

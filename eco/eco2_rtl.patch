@@ -10,7 +10,7 @@
    ],
 --- a/rtl/cfg.sv
 +++ b/rtl/cfg.sv
-@@ -31,13 +31,17 @@
+@@ -31,13 +31,17 @@ module cfg #(
    output logic [2:0]      commit_mapping,
    output logic [15:0]     mode_next,
    output logic            status_read,
@@ -29,7 +29,7 @@
  );
  
    localparam logic [3:0] OP_TABLE_WRITE = 4'd1;
-@@ -59,6 +63,8 @@
+@@ -59,6 +63,8 @@ module cfg #(
    localparam logic [7:0] REG_MODE_LO = 8'h03;
    localparam logic [7:0] REG_MODE_HI = 8'h04;
    localparam logic [7:0] REG_SLOTS = 8'h05;
@@ -38,7 +38,7 @@
  
    typedef enum logic [2:0] {
      IDLE,
-@@ -179,7 +185,7 @@
+@@ -179,7 +185,7 @@ module cfg #(
        OP_RAW_WRITE: body_in_range = (argument <= 4'd4) & (in_entry[7:6] == 2'b00);
        OP_READBACK: body_in_range = (argument <= 4'd4) & (in_entry[7:6] == 2'b00);
        OP_REG_WRITE: body_in_range = (in_entry[7:0] == REG_MODE_NEXT_LO) | (in_entry[7:0] == REG_MODE_NEXT_HI);
@@ -47,7 +47,7 @@
      endcase
    end
  
-@@ -205,11 +211,15 @@
+@@ -205,11 +211,15 @@ module cfg #(
        REG_MODE_NEXT_HI: register_value = mode_next[15:8];
        REG_MODE_LO: register_value = mode_active[7:0];
        REG_MODE_HI: register_value = mode_active[15:8];
@@ -66,7 +66,7 @@
      if (core_clear) begin
 --- a/rtl/foix_elx.sv
 +++ b/rtl/foix_elx.sv
-@@ -60,6 +60,14 @@
+@@ -60,6 +60,14 @@ module foix_elx #(
    logic                 commit_request;
    logic [2:0]           commit_mapping;
    logic                 status_read;
@@ -74,14 +74,14 @@
 +  logic                 corrected_read;
 +  logic                 ecc_set;
 +  logic                 read_valid_next;
-+  logic [1:0]           group_single;
-+  logic [1:0]           group_double;
++  logic [7:0]           class_single;
++  logic [7:0]           class_double;
 +  logic [1:0]           double_seen;
 +  logic [7:0]           corrected;
  
    logic [31:0]          nibble;
    logic [32*SLOTS-1:0]  read_bits;
-@@ -145,7 +153,9 @@
+@@ -145,7 +153,9 @@ module foix_elx #(
      .pending            (pending),
      .running            (running),
      .commit_busy        (commit_busy),
@@ -92,14 +92,14 @@
    );
  
    // INGRESS AND STAGING
-@@ -220,7 +230,24 @@
+@@ -220,7 +230,24 @@ module foix_elx #(
      .capture_a        (capture_a),
      .capture_b        (capture_b),
      .corrected_select (corrected_select),
 -    .set_differ       (set_differ)
 +    .set_differ       (set_differ),
-+    .group_single     (group_single),
-+    .group_double     (group_double)
++    .class_single     (class_single),
++    .class_double     (class_double)
 +  );
 +
 +  // TABLE ERRORS
@@ -107,8 +107,8 @@
 +  table_errors u_errors (
 +    .clk             (clk_core),
 +    .clear           (core_clear),
-+    .group_single    (group_single),
-+    .group_double    (group_double),
++    .class_single    (class_single),
++    .class_double    (class_double),
 +    .ecc_set         (ecc_set),
 +    .read_valid_next (read_valid_next),
 +    .errors_read     (errors_read),
@@ -118,7 +118,7 @@
    );
  
    // CROSSBAR AND EGRESS
-@@ -273,13 +300,17 @@
+@@ -273,13 +300,17 @@ module foix_elx #(
      .commit_mapping  (commit_mapping),
      .mode_next       (mode_next),
      .status_read     (status_read),
@@ -139,18 +139,18 @@
    // DOWNLINK
 --- a/rtl/frame_ctrl.sv
 +++ b/rtl/frame_ctrl.sv
-@@ -23,7 +23,9 @@
+@@ -23,7 +23,9 @@ module frame_ctrl #(
    output logic            pending,
    output logic            running,
    output logic            commit_busy,
 -  output logic            disagreement
 +  output logic            disagreement,
 +  output logic            ecc_set,          // set read by the decoders
-+  output logic            read_valid_next   // egress valid of the word in the group registers
++  output logic            read_valid_next   // egress valid of the word in the class registers
  );
  
    localparam int STATE_BITS = 24;
-@@ -232,4 +234,7 @@
+@@ -232,4 +234,7 @@ module frame_ctrl #(
    // A commit stays busy until the table address reads the new set.
    assign commit_busy = voted_pending | (voted_table_set != voted_active_set);
  
@@ -160,14 +160,14 @@
  endmodule
 --- a/rtl/table_ecc.sv
 +++ b/rtl/table_ecc.sv
-@@ -5,18 +5,20 @@
+@@ -5,18 +5,20 @@ module table_ecc (
    input  logic [4:0][63:0] capture_a,
    input  logic [4:0][63:0] capture_b,
    output logic [255:0]    corrected_select,
 -  output logic            set_differ
 +  output logic            set_differ,
-+  output logic [1:0]      group_single,     // a code word of decoders 4g to 4g+3 had a single error
-+  output logic [1:0]      group_double
++  output logic [7:0]      class_single,     // decoder d's code word had an odd-weight syndrome
++  output logic [7:0]      class_double      // decoder d's code word had a nonzero even-weight syndrome
  );
  
    logic [4:0][63:0] word;
@@ -181,12 +181,12 @@
 -  /* verilator lint_on UNUSEDSIGNAL */
 +  logic [7:0]      single_error;
 +  logic [7:0]      double_error;
-+  logic [1:0]      group_single_q;
-+  logic [1:0]      group_double_q;
++  logic [7:0]      class_single_q;
++  logic [7:0]      class_double_q;
  
    // SET MULTIPLEXERS
    // Each channel loads its own three set select flops with what the controller copies load
-@@ -110,4 +112,26 @@
+@@ -110,4 +112,25 @@ module table_ecc (
  
    assign corrected_select = corrected_q;
  
@@ -198,32 +198,31 @@
 +    assign double_error[d] = (syndrome[d] != 8'd0) & ~single_error[d];
 +  end
 +
-+  // GROUP REGISTERS
-+  // Loaded at the edge that loads the corrected select register, because the syndromes hold for
-+  // one cycle only. Each group register must sit beside its decoders, or this path becomes
-+  // longer than the decoders' own.
++  // CLASS REGISTERS
++  // Each decoder's two classes are registered beside it, at the edge that loads the corrected
++  // select register, because the syndromes hold for one cycle only. The OR over the decoders
++  // follows in the next cycle, in the error registers' own cones, so only the classification
++  // follows the syndrome in this cycle.
 +  always_ff @(posedge clk) begin
-+    group_single_q[0] <= |single_error[3:0];
-+    group_single_q[1] <= |single_error[7:4];
-+    group_double_q[0] <= |double_error[3:0];
-+    group_double_q[1] <= |double_error[7:4];
++    class_single_q <= single_error;
++    class_double_q <= double_error;
 +  end
 +
-+  assign group_single = group_single_q;
-+  assign group_double = group_double_q;
++  assign class_single = class_single_q;
++  assign class_double = class_double_q;
 +
  endmodule
 --- /dev/null
 +++ b/rtl/table_errors.sv
-@@ -0,0 +1,54 @@
+@@ -0,0 +1,55 @@
 +// Double-error flags of the two table sets and the count of corrected reads.
 +module table_errors (
 +  input  logic       clk,
 +  input  logic       clear,
-+  input  logic [1:0] group_single,
-+  input  logic [1:0] group_double,
++  input  logic [7:0] class_single,        // classes of each decoder's word, registered beside it
++  input  logic [7:0] class_double,
 +  input  logic       ecc_set,             // set read by the decoders
-+  input  logic       read_valid_next,     // egress valid of the word in the group registers
++  input  logic       read_valid_next,     // egress valid of the word in the class registers
 +  input  logic       errors_read,
 +  input  logic       corrected_read,
 +  output logic [1:0] double_seen,         // set B on bit 1
@@ -243,8 +242,9 @@
 +  end
 +
 +  // WORD CLASSES
-+  assign corrected_word = read_valid_next & (group_single != 2'b00);
-+  assign double_word = read_valid_next & (group_double != 2'b00);
++  // The OR over the eight decoders sits between the class registers and these registers.
++  assign corrected_word = read_valid_next & (class_single != 8'd0);
++  assign double_word = read_valid_next & (class_double != 8'd0);
 +  assign double_set[0] = double_word & ~set_q;
 +  assign double_set[1] = double_word & set_q;
 +

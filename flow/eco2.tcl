@@ -146,12 +146,7 @@ proc eco2_register {name master clock q_name} {
         error "eco2: net $q_name of the new register $name exists already"
     }
     [$inst findITerm Q] connect [odb::dbNet_create $block $q_name]
-    set index [dict size $::eco2_registers]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] eco2_tie_$index]
-    set tie_net [odb::dbNet_create $block eco2_tie_net_$index]
-    [$tie findITerm L_HI] connect $tie_net
-    [$inst findITerm RESET_B] connect $tie_net
-    dict set ::eco2_registers $name [list $clock $tie]
+    dict set ::eco2_registers $name $clock
 }
 
 proc eco2_gate {name master pins} {
@@ -251,6 +246,92 @@ proc split_fanout {} {
             incr index
         }
     }
+}
+
+# RESET TIES
+# The new flops clear synchronously, so RESET_B is tied high. Flops on their leaves within 40 um
+# of each other share a tie, up to the kit's fanout limit of 8: one tie per flop took 15 of the
+# 300 cells in run 040.
+proc share_ties {flops} {
+    set block [ord::get_db_block]
+    set ties {}
+    foreach inst $flops {
+        lassign [centre $inst] x y
+        set tie NULL
+        foreach candidate $ties {
+            lassign [centre $candidate] tie_x tie_y
+            set net [[$candidate findITerm L_HI] getNet]
+            if {[load_count $net] < 8 && abs($tie_x - $x) + abs($tie_y - $y) <= [[ord::get_db_block] micronsToDbu 40]} {
+                set tie $candidate
+                break
+            }
+        }
+        if {$tie eq "NULL"} {
+            set index [llength $ties]
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] eco2_tie_$index]
+            [$tie findITerm L_HI] connect [odb::dbNet_create $block eco2_tie_net_$index]
+            lassign [$inst getLocation] flop_x flop_y
+            $tie setLocation $flop_x $flop_y
+            $tie setPlacementStatus PLACED
+            lappend ties $tie
+        }
+        [$inst findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
+    }
+    return [llength $ties]
+}
+
+# INPUT REGISTERS
+# A new register whose cone reads only existing nets goes to the mean place of those nets'
+# drivers, so that the stage ahead of it stays short and the next stage carries the distance. The
+# class registers of the error flags so sit beside their decoders, where a place between the
+# decoders and the error registers stretched the decoder's cycle (run 040, review row E1).
+proc cone_inputs {inst} {
+    set inputs {}
+    set seen {}
+    set nets [list [[$inst findITerm D] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        if {[$driver getPlacementStatus] ne "NONE"} {
+            lappend inputs $driver
+            continue
+        }
+        if {[[$driver getMaster] isSequential]} {
+            return {}
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    return $inputs
+}
+
+proc place_input_registers {flops} {
+    set placed {}
+    foreach inst $flops {
+        set inputs [cone_inputs $inst]
+        if {![llength $inputs]} continue
+        set sum_x 0
+        set sum_y 0
+        foreach driver $inputs {
+            lassign [centre $driver] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $inst setLocation [expr {$sum_x / [llength $inputs]}] [expr {$sum_y / [llength $inputs]}]
+        $inst setPlacementStatus PLACED
+        lappend placed $inst
+        puts "eco2: [plain_name $inst] placed at its [llength $inputs] input drivers"
+    }
+    return $placed
 }
 
 # PLACEMENT
@@ -507,23 +588,23 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "NONE"} continue
     if {[dict exists $::eco2_registers [$inst getName]]} {
         lappend flops $inst
-    } elseif {![string match eco2_tie_* [$inst getName]]} {
+    } else {
         lappend new_cells $inst
     }
 }
-place_new_cells [concat $flops $new_cells]
+set input_registers [place_input_registers $flops]
+set other_flops [lmap inst $flops {if {$inst in $input_registers} continue; set inst}]
+place_new_cells [concat $other_flops $new_cells]
 set listing [open $::env(REPORTS_DIR)/5_6_eco2_flops.txt w]
 set clocks {}
 foreach inst $flops {
-    lassign [dict get $::eco2_registers [$inst getName]] clock tie
+    set clock [dict get $::eco2_registers [$inst getName]]
     lassign [join_leaf $inst $clock] leaf distance
-    lassign [$inst getLocation] x y
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
     dict lappend clocks $clock $inst
     puts $listing "[plain_name $inst] leaf $leaf ([load_count [[$inst findITerm CLK] getNet]] sinks, $distance um from its old centre)"
 }
 close $listing
+puts "eco2: [share_ties $flops] ties for [llength $flops] new flops"
 set chains $chains_before
 dict for {clock members} $clocks {
     set chains [stitch_all $members $chains $clock]

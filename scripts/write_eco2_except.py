@@ -49,7 +49,7 @@ def main():
     moved = sorted(plain(name) for name, place in start.items()
                    if name in final and final[name] != place)
 
-    names = ['"u_errors.*"', '"u_ecc.group_*"'] + [f'"{name}"' for name in removed + moved]
+    names = ['"u_errors.*"', '"u_ecc.class_*"'] + [f'"{name}"' for name in removed + moved]
     lines = []
     for first in range(0, len(names), 8):
         lines.append(", ".join(names[first:first + 8]))

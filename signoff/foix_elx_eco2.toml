@@ -33,19 +33,17 @@ keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 # The gates removed with the old cones of the changed registers are those that flow/eco2.tcl lists
 # in 5_6_eco2_removed.txt, and the moved start cells those that stand elsewhere in the final DEF
 # than in the first revision's, written here by make eco2_except (scripts/write_eco2_except.py).
-# The removed gates are from ECO 2 on the base of run 033 (per-channel table voters), run 035; the
-# moved cells from ECO 2 of run 040. The list is written again whenever the base is synthesized or
-# ECO 2 run anew.
-except = ["u_errors.*", "u_ecc.group_*", "_44086_", "_44141_", "_44649_", "_44655_", "_44662_", "_44668_",
-          "_44675_", "_44682_", "_44689_", "_44079_", "_44085_", "_44133_", "_44131_", "_44130_",
-          "_44122_", "_44127_", "_44126_", "_44129_", "_44128_", "_44138_", "_44140_", "_44643_",
-          "_44648_", "_44644_", "_44645_", "_44646_", "_44647_", "_44651_", "_44650_", "_44652_",
-          "_44656_", "_44661_", "_44657_", "_44658_", "_44659_", "_44660_", "_44667_", "_44666_",
+# The removed gates and the moved cells are those of ECO 2 in run 041. The list is written again
+# whenever the base is synthesized or ECO 2 run anew.
+except = ["u_errors.*", "u_ecc.class_*", "_44086_", "_44141_", "_44649_", "_44655_", "_44662_", "_44668_",
+          "_44675_", "_44682_", "_44689_", "_44079_", "_44078_", "_44085_", "_44133_", "_44131_",
+          "_44130_", "_44122_", "_44127_", "_44126_", "_44129_", "_44128_", "_44138_", "_44140_",
+          "_44648_", "_44644_", "_44645_", "_44646_", "_44647_", "_44651_", "_44650_", "_44077_",
+          "_44652_", "_44661_", "_44657_", "_44658_", "_44659_", "_44660_", "_44667_", "_44666_",
           "_44664_", "_44663_", "_44665_", "_44674_", "_44670_", "_44671_", "_44672_", "_44673_",
-          "_44681_", "_44677_", "_44678_", "_44679_", "_44680_", "_44683_", "_44688_", "_44684_",
-          "_44685_", "_44686_", "_44687_", "_44064_", "u_ecc.u_dec1._304_", "u_ecc.u_dec1._326_", "u_ecc.u_dec1._356_", "u_ecc.u_dec6._382_",
-          "u_ecc.u_dec7._356_"]
-reason = "the error flags, the corrected-read count and the group registers are new flops on leaves with free sinks; the listed gates of synthesis names fed only the replaced cones of the changed registers, except the last six, which drive nets that the patch loads and which its sizing step resized (nor4_1 and inv_1 to the next drive), so the legalizer moved them by 0.5 to 15.1 um to fit the larger cell"
+          "_44681_", "_44677_", "_44678_", "_44679_", "_44680_", "_44688_", "_44684_", "_44685_",
+          "_44686_", "_44687_", "_44075_", "_44074_", "_44064_", "u_ecc.u_dec7._356_"]
+reason = "the error flags, the corrected-read count, the set tag and the class registers are new flops on leaves with free sinks; the listed gates of synthesis names fed only the replaced cones of the changed registers, except the last two, which drive nets that the patch loads and which its sizing step resized (nor4_1 and inv_1 to the next drive), so the legalizer moved them by 2.9 and 18.9 um to fit the larger cell"
 
 [[goal]]
 figure = "eco2_cells"

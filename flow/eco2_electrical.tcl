@@ -1,0 +1,86 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/mouths.tcl
+source $::env(FLOW_DIR)/eco.tcl
+source $::env(FLOW_DIR)/eco_netlist.tcl
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+
+# ELECTRICAL ROUND
+# The patch's wires couple onto long nets of the first revision that stood close to their load
+# limits. In run 041 the 1,066 um downlink input net behind input3663 (buf_1) rose from 282 to
+# 303 fF at the slow corner against 300, with its own wires unchanged. The driver of each net over
+# a slew or load limit on the patched layout's extraction takes the next drive of its cell, and
+# only those nets and the resized cells' other nets are routed again.
+read_extracted $::env(RESULTS_DIR)/5_6_eco2_after
+
+proc limit_violators {} {
+    set drivers {}
+    foreach check {-max_slew -max_capacitance} {
+        utl::redirectStringBegin
+        report_check_types $check -violators
+        set report [utl::redirectStringEnd]
+        foreach line [split $report \n] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+            set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin_name]]]
+            if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+                error "eco2: clock net [get_full_name $net] over a slew or load limit at $pin_name"
+            }
+            foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+                dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] $pin_name
+            }
+        }
+    }
+    return $drivers
+}
+
+proc next_drive {master} {
+    if {![regexp {^(sg13g2_\w+_)(\d+)$} $master -> family drive]} {
+        return {}
+    }
+    set best {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {[regexp "^${family}(\\d+)\$" $name -> size] && $size > $drive && ($best eq {} || $size < [lindex $best 1])} {
+                set best [list $name $size]
+            }
+        }
+    }
+    return [lindex $best 0]
+}
+
+set drivers [limit_violators]
+if {![dict size $drivers]} {
+    puts "eco2: no driver over a slew or load limit"
+    exit
+}
+
+eco_begin
+set block [ord::get_db_block]
+dict for {name pin_name} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set larger [next_drive $master]
+    if {$larger eq {}} {
+        error "eco2: no larger drive than $master for $name ($pin_name over its limit)"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    puts "eco2: $name from $master to $larger for $pin_name"
+}
+eco_finish 5_7_eco2_electrical
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Extraction rewrites the wires of nets on macro and port pins in a form that the detailed router
+# rejects (DRT-1010), so the layout is extracted only after it is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_6_eco2_after.spef
+read_extracted $::env(RESULTS_DIR)/5_6_eco2_after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+if {[dict size [limit_violators]]} {
+    error "eco2: drivers over a slew or load limit after the electrical round"
+}
