@@ -107,3 +107,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 040_spine_room,ECO 2 on ECO 1 (whole sign-off),-0.523,-1.426,0.100,,0,521482,52.2,SIGNOFF OPEN (slack only): 4 endpoints (group registers; review row E1); 281 cells (275 added; 6 moved); DRC and LVS clean; 72.1 mW
 040_spine_room,base: release run (signoff --release),0.156,0.00,0.100,0,0,518240,52.0,SIGNOFF PASS (30 groups; lock and record included; kit's extra DRC rules left out by the command for over 10000 cells)
 040_spine_room,ECO 2: release run (signoff --release),-0.523,-1.426,0.100,,0,521482,52.2,SIGNOFF FAIL on slack alone (30 groups pass; frozen included)
+041_class_registers,ECO 2: flow extraction after the route,0.131,0.00,,,0,,,class registers at the decoders; worst class register +0.278 ns; 278 cells added and 2 moved; electrical round sized input3663 to buf_2 (302.7 fF against 300 in the first sign-off run)
+041_class_registers,ECO 2: sign-off (whole run),0.131,0.00,0.099,,0,522101,52.2,SIGNOFF PASS (30 groups; lock and frozen included; eco2_cells 280)
+041_class_registers,base: sign-off (whole run; run 040's database),0.156,0.00,0.100,0,0,518240,52.0,SIGNOFF PASS (29 groups; lock included); figures equal to run 040's record
+041_class_registers,ECO 1: sign-off (whole run; run 040's database),0.156,0.00,0.100,,0,518247,52.0,SIGNOFF PASS (30 groups); figures equal to run 040's record
