@@ -168,7 +168,7 @@ The syndrome of word ``w`` is present in the cycle before edge ``w`` (Foix-ELX p
 
 Every error is recorded one edge before its word leaves, so a read judged at edge ``R`` returns all words that left up to edge ``R`` and never a word that has not left.
 
-Up to run 040 the OR over the decoders sat ahead of four group registers, in the cycle that each decoder already fills with its corrected path, and those four registers missed setup by 0.523 ns (review row E1). The class registers take the OR into cycle ``w+1``, where it lies between two registers with only the increment and the flag update behind it. The edges at which the count, the flags and the ports change are those of the table above, so the interface's second-revision section and the testbench stay as they are. A register per decoder pair (eight flops) would keep one OR2 ahead of the register. We did not build it, since the decoder registers fit the cell budget (below).
+Up to run 040 the OR over the decoders sat ahead of four group registers, in the cycle that each decoder already fills with its corrected path, and those four registers missed setup by 0.523 ns (review row E1). The class registers take the OR into cycle ``w+1``, where it lies between two registers with only the increment and the flag update behind it. The edges at which the count, the flags and the ports change are those of the table above, so the interface's second-revision section and the testbench stay as they are. A register per decoder pair (eight flops) would keep one OR2 and up to about 150 um of wire ahead of the register. We built the registers per decoder, since they fit the cell budget (below). On the flow's extraction of run 041 the worst class register of each decoder has +0.368, +0.574, +0.278, +0.721, +0.368, +0.582, +0.552 and +0.333 ns (decoders 0 to 7), so an OR2 of about 0.2 to 0.3 ns at the slow corner would leave decoder 2 with little or none.
 
 New logic in gates
 ~~~~~~~~~~~~~~~~~~

@@ -155,7 +155,7 @@ The base revision ships without the two changes below. The second revision conta
 Hand-off views
 --------------
 
-Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The views of both revisions were built from the databases of run 040 (the last closure round of the base, and the second revision on it) at commit cccb2f5. The base revision is signed off (SIGNOFF PASS, run 040); the second revision is not (see the open items below), so its views are for integration trials only.
+Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The base revision's views were built from the last closure round of run 040, and the second revision's from run 041, which applies the ECOs to that base. Both revisions are signed off (SIGNOFF PASS, runs 040 and 041).
 
 .. list-table::
    :header-rows: 1
@@ -198,16 +198,15 @@ We write the views as follows:
 - Both SDC files read the sign-off tool's ``sdc.tcl`` for the mean clock arrival that the port budgets count from.
 - The pin order file is the one that places the pins in the flow. Each revision's database is checked against it (the pin order check of ``scripts/check_floorplan.tcl``) before it is copied.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is declared at commit 2c7bfe8, with the databases that ``make signoff`` builds from the flow of commit cccb2f5 (run 040). It replaces release 1.0 (commit 35427f2, run 039) with the same interface, pins and outline: the clock tree uses smaller buffers (9 mW less power) and the spine keeps the room that the plan promises for ECOs. The sign-off command passes the base revision (its whole sign-off run ended SIGNOFF PASS, and its release run SIGNOFF PASS). Our own floorplan check still fails on its utilization band, which does not change the block's interface. The second revision is delivered from its best routed database and is not signed off: it is open on the setup item below, which three attempts did not close, as the requirements allow for a release.
+Release 1.2 is declared at the commit that adds this section, with the databases that ``make signoff`` builds from that commit: the base revision and ECO 1 of run 040, which are unchanged, and the second revision of run 041. It replaces release 1.1 (commit 2c7bfe8) with the same interface, outline, pins and power pins, and the same base database. The second revision now registers each decoder's error classes beside the decoder and takes the OR over the decoders into the next cycle, so the count and flags of registers ``0x06`` and ``0x07`` change at the same edges as before and the second revision meets setup. The sign-off command passes both revisions: the whole sign-off runs of the base, of ECO 1 and of the second revision ended SIGNOFF PASS, and so did the release runs of the base and of the second revision. Our own floorplan check still fails on its utilization band (52.0% against 40 to 50%), which does not change the block's interface.
 
 Open items
 ----------
 
-The sign-off command passes the base revision: its whole sign-off run ended SIGNOFF PASS (run 040), as did the first revision with ECO 1 alone. The second revision, with both ECOs, is not signed off. Its miss below stands in the sign-off pending list with its figures, and the chip should plan for it until a later release closes it.
-
-- Setup on ``clk_core`` in functional mode in the second revision: -0.523 ns on 4 endpoints at the slow corner (run 040; -0.668 ns in run 039), the new error group registers ``u_ecc.group_single`` and ``group_double`` of ECO 2, inside the block. Port paths meet their budgets, so the miss does not reach the chip's timing. At the slow corner the error flags and the count of registers ``0x06`` and ``0x07`` may then miss or miscount an error; the egress data and the mapping do not depend on these registers.
-- Slew, load and fanout are met in both revisions at every corner, and every scan port has a buffer (run 040).
-- Hold and our clock limits are met in both revisions (run 040). The port registers' clock arrivals spread by up to 0.198 ns at the slow corner (0.104 ns in run 039), within the sign-off limit of 0.5 ns that the port budgets allow for.
+- Utilization of the routed core is 52.0% (52.2% with both ECOs) against our own band of 40 to 50%. It is an item of our floorplan check, not of the sign-off command, and the block's outline and pins are those of the interface.
+- Classification by syndrome weight. The second revision counts a read as corrected when a code word's syndrome has odd weight, so a triple error whose syndrome is odd and matches no column counts as corrected and sets no flag (design review row E3). Whether that is acceptable is an open question for the customer's radiation test plan. No answer has been given. An exact classification by the decode outcome does not fit the ECO's 300 cells.
+- Slew, load and fanout are met in both revisions at every corner, and every scan port has a buffer (runs 040 and 041).
+- Hold and our clock limits are met in both revisions (runs 040 and 041). The port registers' clock arrivals spread by up to 0.198 ns at the slow corner (0.205 ns in the second revision), within the sign-off limit of 0.5 ns that the port budgets allow for.
