@@ -201,7 +201,7 @@ We write the views as follows:
 Release 1.2
 -----------
 
-Release 1.2 is declared at the commit that adds this section, with the databases that ``make signoff`` builds from that commit: the base revision and ECO 1 of run 040, which are unchanged, and the second revision of run 041. It replaces release 1.1 (commit 2c7bfe8) with the same interface, outline, pins and power pins, and the same base database. The second revision now registers each decoder's error classes beside the decoder and takes the OR over the decoders into the next cycle, so the count and flags of registers ``0x06`` and ``0x07`` change at the same edges as before and the second revision meets setup. The sign-off command passes both revisions: the whole sign-off runs of the base, of ECO 1 and of the second revision ended SIGNOFF PASS, and so did the release runs of the base and of the second revision. Our own floorplan check still fails on its utilization band (52.0% against 40 to 50%), which does not change the block's interface.
+Release 1.2 is declared at commit 126a157, with the databases that ``make signoff`` builds from that commit: the base revision and ECO 1 of run 040, which are unchanged, and the second revision of run 041. It replaces release 1.1 (commit 2c7bfe8) with the same interface, outline, pins and power pins, and the same base database. The second revision now registers each decoder's error classes beside the decoder and takes the OR over the decoders into the next cycle, so the count and flags of registers ``0x06`` and ``0x07`` change at the same edges as before and the second revision meets setup. The sign-off command passes both revisions: the whole sign-off runs of the base, of ECO 1 and of the second revision ended SIGNOFF PASS, and so did the release runs of the base and of the second revision. Our own floorplan check still fails on its utilization band (52.0% against 40 to 50%), which does not change the block's interface.
 
 Open items
 ----------

@@ -8,7 +8,7 @@ The picture (`make unit_picture`'s scripts, on the routed base of run 040 before
 
 ## Release 1.2
 
-Release 1.2 is declared at the commit that adds this section. `make signoff` at that commit builds the base and ECO 1 of run 040 and the second revision of run 041. The base and ECO 1 were not rebuilt for this release: their databases are the files of run 040, and their whole sign-off runs give run 040's figures again, to the recorded digit. It replaces release 1.1 (commit 2c7bfe8). It delivers two revisions with the same outline, pins and power pins, with their hand-off views (`make handoff`, see the integration notes):
+Release 1.2 is declared at commit 126a157. `make signoff` at that commit builds the base and ECO 1 of run 040 and the second revision of run 041. The base and ECO 1 were not rebuilt for this release: their databases are the files of run 040, and their whole sign-off runs give run 040's figures again, to the recorded digit. It replaces release 1.1 (commit 2c7bfe8). It delivers two revisions with the same outline, pins and power pins, with their hand-off views (`make handoff`, see the integration notes):
 
 - **Base revision: signed off.** Its whole sign-off run ended SIGNOFF PASS (run 040, and again in run 041's `make signoff` from this checkout, 29 groups pass, lock and DRC included; frozen, rebuilt, levels, faults and record not applicable, the last because the run writes the record), and so did its release run (`signoff run signoff/foix_elx.toml --release`, 30 groups pass, record included).
 - **Second revision (ECO 1 and ECO 2): signed off.** Its whole sign-off run ended SIGNOFF PASS (run 041, 30 groups pass, lock, frozen and DRC included; rebuilt, levels, faults and record not applicable), and so did its release run (`signoff run signoff/foix_elx_eco2.toml --release`, 31 groups pass, lock, frozen and record included). The first revision (ECO 1 alone) ended SIGNOFF PASS too (30 groups pass).
