@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 
 # INPUT DATES
 ifeq ($(MAKELEVEL),0)
-KEEP_DATES := $(shell python3 scripts/keep_dates.py $(FLOW_WORK)/input_dates.json rtl constraints flow design.json >&2)
+KEEP_DATES := $(shell python3 scripts/keep_dates.py $(FLOW_WORK)/input_dates.json rtl constraints flow design.json eco tb scripts tests >&2)
 endif
 
 .PHONY: synth floorplan place grt cts route final closure check_floorplan early picture clean_flow \
