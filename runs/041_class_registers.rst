@@ -117,4 +117,6 @@ Sign-off
 
 The base and ECO 1 runs wrote the same figures to ``runs/signoff.csv`` as run 040, to the last recorded digit, so their rows there did not change. ``make signoff`` still ends with an error, because our floorplan check fails its utilization item on both databases (52.0% and 52.2% against our band of 40 to 50%, in the pending list). Every other script of ours passed: scan shift on both final netlists (chains of 430 to 429 flops on ``clk_core`` in the second revision), the TopMetal2 check, the floorplan's other items (spine density 49.0% with both ECOs) and the clock check on both revisions (second revision: insertion 2.649 ns, skew 0.319 ns slow and 0.129 ns fast).
 
+A second ``make signoff``, without ``--record``, from a new clone of commit 9213302 on the same build folder rebuilt nothing and ended SIGNOFF PASS for ``foix_elx`` (29 groups), ``foix_elx_eco1`` (30) and ``foix_elx_eco2`` (30), the record group passing in each. The clone lies outside the project's folder, so its lock group was not applicable; the runs above judged it. Release runs from the project's checkout: ``foix_elx`` SIGNOFF PASS (30 groups), ``foix_elx_eco2`` SIGNOFF PASS (31 groups, lock, frozen and record included; the command leaves the kit's extra DRC rules out of a release over 10,000 cells, which the whole runs ran).
+
 Not done in this run: the hand-off views of the second revision were written again afterwards with ``make handoff_views``, outside the sign-off runs.

@@ -13,7 +13,7 @@ Release 1.2 is declared at commit 126a157. `make signoff` at that commit builds 
 - **Base revision: signed off.** Its whole sign-off run ended SIGNOFF PASS (run 040, and again in run 041's `make signoff` from this checkout, 29 groups pass, lock and DRC included; frozen, rebuilt, levels, faults and record not applicable, the last because the run writes the record), and so did its release run (`signoff run signoff/foix_elx.toml --release`, 30 groups pass, record included).
 - **Second revision (ECO 1 and ECO 2): signed off.** Its whole sign-off run ended SIGNOFF PASS (run 041, 30 groups pass, lock, frozen and DRC included; rebuilt, levels, faults and record not applicable), and so did its release run (`signoff run signoff/foix_elx_eco2.toml --release`, 31 groups pass, lock, frozen and record included). The first revision (ECO 1 alone) ended SIGNOFF PASS too (30 groups pass).
 
-Each sign-off run above was made from this checkout, so the lock group is judged in each. `make signoff` still exits nonzero, because our own floorplan check fails its utilization item (52.0% routed against our band of 40 to 50%), which stays in the pending list (see Open below). Every other script of ours passes on both revisions.
+Each sign-off run above was made from this checkout, so the lock group is judged in each. A `make signoff` from a new clone of commit 9213302 on the same build folder rebuilt nothing and ended SIGNOFF PASS for all three levels again, with the record group comparing each run's figures to `runs/signoff.csv` (in that clone, outside the project's folder, the lock group was not applicable). `make signoff` still exits nonzero, because our own floorplan check fails its utilization item (52.0% routed against our band of 40 to 50%), which stays in the pending list (see Open below). Every other script of ours passes on both revisions.
 
 ## Targets and results
 
