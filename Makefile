@@ -13,7 +13,15 @@ KEEP_DATES := $(shell python3 scripts/keep_dates.py $(FLOW_WORK)/input_dates.jso
 endif
 
 .PHONY: synth floorplan place grt cts route final closure check_floorplan early picture clean_flow \
-	scan_sim scan_sim_final check_no_topmetal2 check_final_floorplan check_clocks check_clocks_final power_sources layout_picture unit_picture signoff
+	scan_sim scan_sim_final check_no_topmetal2 check_final_floorplan check_clocks check_clocks_final check_ties check_ties_final \
+	check_cases power_sources layout_picture unit_picture signoff
+
+# AREA RECOVERY
+# The flow of release 1.2 unless AREA_RECOVERY is 1. The setting is kept in the build folder, so
+# that a change reruns placement and what follows.
+AREA_RECOVERY ?= 0
+export AREA_RECOVERY
+AREA_SETTING := $(shell mkdir -p $(FLOW_WORK) && (echo $(AREA_RECOVERY) | cmp -s - $(FLOW_WORK)/area_recovery || echo $(AREA_RECOVERY) > $(FLOW_WORK)/area_recovery))
 
 # SRAM VIEWS
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a pF library, which stops
@@ -28,8 +36,8 @@ $(FLOW_WORK)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 # the copy that synthesis makes, so they go back to synthesis.
 FLOORPLAN_SCRIPTS := flow/config.mk flow/setup.tcl flow/tracks.tcl flow/pins.tcl constraints/pin_order.txt \
                      flow/scan.tcl flow/floorplan.tcl flow/rows.tcl flow/capture.tcl flow/pdn.tcl
-PLACE_SCRIPTS     := flow/spine_room.tcl flow/scan_chains.tcl flow/detail_place.tcl flow/place.tcl flow/spares.tcl flow/set_rc.tcl
-CTS_SCRIPTS       := flow/clock_branches.tcl flow/clock.tcl
+PLACE_SCRIPTS     := flow/spine_room.tcl flow/scan_chains.tcl flow/ties.tcl flow/fanout.tcl $(FLOW_WORK)/area_recovery flow/detail_place.tcl flow/place.tcl flow/spares.tcl flow/set_rc.tcl
+CTS_SCRIPTS       := flow/clock_branches.tcl flow/clock.tcl flow/clock_sizing.tcl flow/clock_guard.tcl
 ROUTE_SCRIPTS     := flow/route.tcl flow/global_route.tcl flow/antennas.tcl flow/mouth_buffers.tcl \
                      flow/route_check.tcl flow/route_finish.tcl flow/drc_report.tcl flow/eco.tcl flow/repair.tcl \
                      flow/mouths.tcl
@@ -86,7 +94,8 @@ CLOSURE_ROUTE  := incremental
 # drive only. full also removes old buffer chains on failing paths, rebuffers and clones (runs
 # 029 to 033). On the base of run 038 one sizing round left -0.299 ns at sign-off, a second
 # -0.273 ns, both on o21ai_1 and nand3_1 gates driving long wires, which a rebuffer round takes on
-# (run 039).
+# (run 039). On the second base of run 042 a fourth round of sizing took the flow's reading from
+# +0.04 to -0.19 ns at sign-off, so the rebuffer round stays the last.
 CLOSURE_REPAIRS := sizing sizing rebuffer
 CLOSURE_ROUNDS := $(words $(CLOSURE_REPAIRS))
 # The setup margin of a rebuffer round, in ns: the nets that repair changes are timed on the
@@ -117,7 +126,7 @@ closure: final
 
 # Each round is a target of its own, so that a change to the last round's mode reruns only that
 # round. Round N writes the variant closureN, the last writes closure.
-CLOSURE_SCRIPTS := flow/closure.tcl flow/repair.tcl flow/eco.tcl flow/drc_report.tcl flow/mouths.tcl flow/spef_filter.py
+CLOSURE_SCRIPTS := flow/closure.tcl flow/repair.tcl flow/eco.tcl flow/drc_report.tcl flow/mouths.tcl flow/spef_filter.py flow/clock_guard.tcl
 closure_variant = $(if $(filter $(1),$(CLOSURE_ROUNDS)),closure,closure$(1))
 closure_start = $(if $(filter 1,$(1)),base,$(call closure_variant,$(shell expr $(1) - 1)))
 
@@ -126,7 +135,7 @@ $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/$(call closure_variant,$(1))/6_final.od
 		$(FLOW_WORK)/results/ihp-sg13g2/foix_elx/$(call closure_start,$(1))/6_final.odb $(CLOSURE_SCRIPTS)
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/foix_elx/$(call closure_variant,$(1))
 	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/$(call closure_variant,$(1))
-	$(ORFS) FLOW_VARIANT=$(call closure_variant,$(1)) NUM_CORES=8 CLOSURE_ROUND=$(1) \
+	$(ORFS) FLOW_VARIANT=$(call closure_variant,$(1)) NUM_CORES=8 CLOSURE_ROUND=$(1) CLOSURE_ROUNDS=$(CLOSURE_ROUNDS) \
 		CLOSURE_START=$(call closure_start,$(1)) CLOSURE_ROUTE=$(CLOSURE_ROUTE) \
 		CLOSURE_REPAIR=$(word $(1),$(CLOSURE_REPAIRS)) CLOSURE_DESIGN_MARGIN=$(CLOSURE_DESIGN_MARGIN) \
 		CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl \
@@ -172,17 +181,62 @@ unit_picture: signed
 check_floorplan: place
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
-# Skew and insertion delay of each clock at both corners, once the tree is built.
+# Skew and insertion delay of each clock at both corners, once the tree is built, and the slew on
+# the clock nets in both modes. The constraints of one mode are read per run, so shift runs apart.
 check_clocks: cts
-	DATABASE=$(RESULTS)/4_cts.odb openroad -no_init -threads 4 -exit scripts/check_clocks.tcl
+	status=0; \
+	for mode in func shift; do \
+		MODE=$$mode DATABASE=$(RESULTS)/4_cts.odb openroad -no_init -threads 4 -exit scripts/check_clocks.tcl || status=1; \
+	done; \
+	exit $$status
 
 # The flow extracts the routed layout once, with the kit's single RC model. Each corner reads it
 # with sign-off's capacitance scale (1.12 slow, 0.88 fast).
 check_clocks_final: signed
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(SIGNED)/6_final.spef > $(FLOW_WORK)/6_final_slow.spef
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(SIGNED)/6_final.spef > $(FLOW_WORK)/6_final_fast.spef
-	DATABASE=$(SIGNED)/6_final.odb SPEF_SLOW=$(FLOW_WORK)/6_final_slow.spef SPEF_FAST=$(FLOW_WORK)/6_final_fast.spef \
-		openroad -no_init -threads 4 -exit scripts/check_clocks.tcl
+	status=0; \
+	for mode in func shift; do \
+		MODE=$$mode DATABASE=$(SIGNED)/6_final.odb SPEF_SLOW=$(FLOW_WORK)/6_final_slow.spef \
+			SPEF_FAST=$(FLOW_WORK)/6_final_fast.spef openroad -no_init -threads 4 -exit scripts/check_clocks.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Tie sharing: fanout, reach, one unit, voter inputs, registers kept apart, code words and the
+# SRAM BIST enables.
+check_ties: place
+	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_ties.tcl
+
+check_ties_final: signed
+	DATABASE=$(SIGNED)/6_final.odb openroad -no_init -threads 4 -exit scripts/check_ties.tcl
+
+# BAD INPUTS
+# Each generator spoils a copy of the signed database, and its check must fail on the item that
+# the spoiled part belongs to. Not in CI, since it needs the routed database.
+CASES := build/cases
+
+check_cases: signed
+	rm -rf $(CASES)
+	mkdir -p $(CASES)
+	DATABASE=$(SIGNED)/6_final.odb OUTPUT=$(CASES)/share_tie_across_copies.odb \
+		openroad -no_init -exit tests/cases/share_tie_across_copies.tcl
+	if DATABASE=$(CASES)/share_tie_across_copies.odb openroad -no_init -threads 4 -exit scripts/check_ties.tcl \
+		> $(CASES)/check_ties.log; then exit 1; fi
+	grep '^FAIL units ' $(CASES)/check_ties.log
+	for rule in voter:voters write_word:code_words read_word:code_words bist:bist apart:apart; do \
+		DATABASE=$(SIGNED)/6_final.odb OUTPUT=$(CASES)/tie_$${rule%%:*}.odb RULE=$${rule%%:*} \
+			openroad -no_init -exit tests/cases/share_tie_rules.tcl || exit 1; \
+		if DATABASE=$(CASES)/tie_$${rule%%:*}.odb openroad -no_init -exit scripts/check_ties.tcl \
+			> $(CASES)/check_ties_$${rule%%:*}.log; then exit 1; fi; \
+		grep "^FAIL $${rule#*:} " $(CASES)/check_ties_$${rule%%:*}.log || exit 1; \
+	done
+	DATABASE=$(SIGNED)/6_final.odb OUTPUT=$(CASES)/weak_clock_buffer.odb \
+		openroad -no_init -exit tests/cases/weak_clock_buffer.tcl
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(SIGNED)/6_final.spef > $(CASES)/6_final_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(SIGNED)/6_final.spef > $(CASES)/6_final_fast.spef
+	if DATABASE=$(CASES)/weak_clock_buffer.odb SPEF_SLOW=$(CASES)/6_final_slow.spef SPEF_FAST=$(CASES)/6_final_fast.spef \
+		openroad -no_init -threads 4 -exit scripts/check_clocks.tcl > $(CASES)/check_clocks.log; then exit 1; fi
+	grep '^FAIL slow.func.slew ' $(CASES)/check_clocks.log
 
 check_final_floorplan: signed
 	DATABASE=$(SIGNED)/6_final.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
@@ -218,6 +272,7 @@ signoff: signed eco2
 	$(MAKE) --no-print-directory check_no_topmetal2 || status=1; \
 	$(MAKE) --no-print-directory check_final_floorplan || status=1; \
 	$(MAKE) --no-print-directory check_clocks_final || status=1; \
+	if [ "$(AREA_RECOVERY)" = 1 ]; then $(MAKE) --no-print-directory check_ties_final || status=1; fi; \
 	$(MAKE) --no-print-directory check_ecos || status=1; \
 	signoff run signoff/foix_elx.toml --out build/signoff_full -j 5 $(SIGNOFF_FLAGS) > build/signoff_full.log 2>&1 & base=$$!; \
 	signoff run signoff/foix_elx_eco1.toml --out build/signoff_eco1 -j 5 $(SIGNOFF_FLAGS) > build/signoff_eco1.log 2>&1 & eco1=$$!; \

@@ -111,7 +111,8 @@ scan_sim_eco2: eco2
 	SCAN_SHIFT_DIR=$(ECO2_DIR)/scan scripts/scan_shift.sh $(ECO2)/6_final.v $(ECO2)/scan_chains.txt
 
 # Our checks of both revisions: the scan shift of the ECO netlist, the floorplan with the pin
-# order on each database, and the clock check of the second revision on its extraction.
+# order and the ties on each database, and the clock check of the second revision on its
+# extraction in both modes.
 .PHONY: check_ecos
 
 check_ecos: eco2
@@ -122,6 +123,13 @@ check_ecos: eco2
 	done; \
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(ECO2)/6_final.spef > $(ECO2_DIR)/6_final_slow.spef; \
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(ECO2)/6_final.spef > $(ECO2_DIR)/6_final_fast.spef; \
-	DATABASE=$(ECO2)/6_final.odb SPEF_SLOW=$(ECO2_DIR)/6_final_slow.spef SPEF_FAST=$(ECO2_DIR)/6_final_fast.spef \
-		openroad -no_init -threads 4 -exit scripts/check_clocks.tcl || status=1; \
+	for mode in func shift; do \
+		MODE=$$mode DATABASE=$(ECO2)/6_final.odb SPEF_SLOW=$(ECO2_DIR)/6_final_slow.spef SPEF_FAST=$(ECO2_DIR)/6_final_fast.spef \
+			openroad -no_init -threads 4 -exit scripts/check_clocks.tcl || status=1; \
+	done; \
+	if [ "$(AREA_RECOVERY)" = 1 ]; then \
+		for database in $(ECO1)/6_final.odb $(ECO2)/6_final.odb; do \
+			DATABASE=$$database openroad -no_init -threads 4 -exit scripts/check_ties.tcl || status=1; \
+		done; \
+	fi; \
 	exit $$status

@@ -194,6 +194,81 @@ Before the class registers of run 041 went into the RTL patch, the change was re
      - Rows and the ECO design updated with run 041's figures. The claim now reads that only the classification follows the syndrome.
      - reading of this review and the ECO design
 
+Area recovery
+-------------
+
+Before the area recovery of run 042 went into a routed run, the tie rule, the tree sizing and the planned fan-out were read against the requirements, the plan, the interface and the ECO design in a review held apart from their design, hunting faults at limits, errors and mode changes. The review worked on trial databases after the tree stage, with read-only queries and the project's checks, and routed nothing. Cases worked without a fault were a ``RESET_B`` pulse on a shared tie in every unit with flops without reset (a controller copy is outvoted and takes the vote at the next edge, a set select copy loses one input of its voter, a written or captured word loses one bit) and in scan shift (bits of the pattern in flight), a pulse on a shared SRAM BIST tie while ``A_BIST_EN`` is low (the macro ignores every BIST input), a reset of either domain and ``test_mode`` (the synchronizers and bypass are untouched), the scan chains after the ties move (426 to 425 flops on each ``clk_core`` chain, 115 on ``clk_sc``, none ending on a synchronizer stage), hold with the smaller leaves in both modes at both corners, the SRAM clocks (never a sized leaf, early by 1.22 to 1.53 ns within the 0 to 2.0 ns window), and ECO 1 on the split spare ties. Every register that feeds a voter and every register bit of an ECC word was enumerated from the RTL. Rows A1 to A11 are what we found, and row A12 what our own check found in the first routed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The tie check failed in both modes. With area recovery, ties shared on global placement ended up to 131 um from their pins once legalization had spread the fence registers and the spine room step had moved cells. Without it, each spare cluster kept one tie for 21 inputs, over the fanout limit, so ``make signoff`` of release 1.2's flow failed the new check.
+     - high
+     - Ties are shared after detailed placement, and the tree stage and the last closure round move each tie with a load beyond 45 um back to the middle of its loads before their legalization (the second base of run 042 still had ties up to 79 um from select registers that spread after the tree). The spare step ties at most eight inputs to a tie.
+     - ``make check_ties_final`` and ``check_ecos`` (run 042)
+   * - A2
+     - Planned trees filled every group to eight, so every scan enable net was full and each new ECO 2 flop would need a new buffer (11 of run 041's 280 cells already were scan enable buffers).
+     - medium
+     - The scan enable's flops are grouped by seven.
+     - ECO 2's cell count (run 042)
+   * - A3
+     - Nine planned buffers drove gates of two or three controller copies (the voted slot bits, the commit request, the core clear), two of them inside copy 1's fence. Release 1.2's repair built 12 such buffers. The nets have one driver each, so no new single point was made, but a buffer inside one copy's fence that feeds the others undoes the copies' spacing.
+     - medium
+     - A net into two or more copies gets a tree for each copy's loads and one for the rest.
+     - planned fan-out log (0 nets over the limit at the driver); no check of the netlist for it (open)
+   * - A4
+     - Leaves sized to 0.25 ns on the placement estimate left 0.05 ns to the 0.30 ns target, against extracted leaf wires up to 1.28 times the estimate at the 95th percentile and ECO flops on the free slots of a tree that is frozen for the ECOs.
+     - medium
+     - A guard before the last legalization of the tree stage grows any tree buffer whose loads see more than the guard slew. With leaves sized to 0.22 ns (guard 0.24 ns) the first base of run 042 read 154 ps at the typical corner at 16 register clock pins against sign-off's 150 ps, and with 0.19 ns (guard 0.21 ns) the second read 164 ps at select registers that had spread after the tree, so the guard runs again on the extracted wires in the last closure round.
+     - clock check's slew item on both final revisions, both modes, both corners (run 042)
+   * - A5
+     - With repeaters 200 um apart the ``clk_sc`` tree is two levels, and the clones of its top buffer hang on the port net, so the port drives four buffers over 310 um (0.25 ns at the pins on the estimate, against 0.15 ns in run 040).
+     - low
+     - None in the flow. The port load goes into the integration notes.
+     - clock check's slew item (run 042)
+   * - A6
+     - Planned groups halve along one axis only, so 53 planned buffers have a load over 400 um away.
+     - low
+     - None. The repair buffers those wires (506 buffers in 435 nets against 5,960 in run 040).
+     - open
+   * - A7
+     - The tie check had no item for the pins kept apart other than the copies, its pattern items passed when nothing matched, and only the unit item had a bad input.
+     - low
+     - The voter, code word, kept-apart and BIST items require the counts that the RTL gives (15, 960, 43, 10). Bad inputs for each rule in ``tests/cases/share_tie_rules.tcl``. Fence membership is not checked, since the closure dissolves the mouth fences.
+     - ``make check_cases`` (each bad input fails its own item)
+   * - A8
+     - The floorplan check counts free leaf slots that ECO 2 cannot use (gated leaves, ``clk_sc`` leaves): mouth 0 counts 250 where 64 are usable. Every site still had at least 50 usable slots on the trial.
+     - low
+     - None.
+     - open
+   * - A9
+     - The plan still said the tree uses ``buf_4`` and ``buf_8`` with two free slots on every leaf, and described the first sizing bound, not the one built.
+     - low
+     - Plan updated (sections Clock tree and Area recovery).
+     - reading of the plan
+   * - A10
+     - The trial at the tree stage projected about 479,300 um² once routed, over the band before ECO 2.
+     - question
+     - Leaves sized under an arrival bound, the level above the leaves at ``buf_4``, dummy loads removed, and two bits of one read word allowed on a tie.
+     - the utilization item of our floorplan check on both final revisions (run 042)
+   * - A11
+     - Shared ties could clear several bits of the group modes (``u_ctrl.mode_active``) or of one FIFO Gray pointer at once, state that is neither voted nor coded: the modes of several groups until the next commit, or phantom FIFO entries.
+     - question
+     - Their bits take one tie each.
+     - tie check's kept-apart item and its bad input
+   * - A12
+     - Found by our floorplan check on the first base of run 042, not by the review: a buffer that the global route's repair named into controller copy 2 (``u_ctrl.u_copy2/rebuffer4872``) was placed inside copy 1's fence and joined it, so the copies stood 0 um apart against the plan's 50 um.
+     - medium
+     - A cell named into a controller copy joins that copy's fence at every legalization, wherever it stands.
+     - the copies item of our floorplan check on the final databases (75.6 um on the second base of run 042)
+
 Table voters per channel
 ------------------------
 

@@ -310,8 +310,8 @@ Clock tree
 - The SRAM clock pins of a channel and their capture registers share a branch.
 - The SRAM read path is the tightest in the block (5.15 to 5.46 ns from ``A_CLK`` to ``A_DOUT`` at the slow corner, against a 7.142 ns period). We allow useful skew there. The SRAM clocks may be early against the capture registers and against the address and write registers, which also helps hold at the SRAM inputs. The skew is taken from the capture-to-select margin.
 - Clock gates sit beside their registers. They gate the staging fill and read registers per group, the capture registers per macro, the downlink data flops on their incoming valid, and the configuration registers.
-- The tree uses ``buf_4`` and ``buf_8``. Left to choose, the tree builder took ``buf_16`` at every level, 53,000 um² of buffers in 1,174 cells and half of the cell growth after placement (run 039). The smaller buffers drive a leaf of six flops and the trunk within the slew limit, for 25,000 um² less, 9 mW less clock power and 0.27 ns more insertion on the routed base (run 040).
-- Every clock net keeps the fanout limit of eight. Leaves take six sinks, so every leaf keeps two free slots for the ECOs. A tree buffer that the tree builder gives more than eight sinks (the tops of the gated pair trees and of ``clk_sc``) is cloned.
+- The tree builder places ``buf_8`` throughout (``buf_16`` left to choose: 53,000 um² in 1,174 cells in run 039, and ``buf_8`` 25,000 um² less in run 040). With area recovery the leaves and the level above them are then sized down to the slew and arrival bounds of the section Area recovery.
+- Every clock net keeps the fanout limit of eight. Leaves are filled toward eight sinks, and the landing places of the ECOs keep at least 12 free slots within 150 um. A tree buffer that the tree builder gives more than eight sinks (the tops of the gated pair trees and of ``clk_sc``) is cloned.
 - The port registers of each interface are balanced among themselves, because the port budgets count from their mean clock arrival.
 - A clock gate drives at most 32 registers within 150 um. A gate whose registers spread further is split into parts, each at the centre of its registers, so that no gated tree is more than one or two buffers deep. The spine and east branches are cut into bands at the height of each channel, and a buffer at the ``clk_core`` pin with repeaters at most 150 um apart drives the wire up to the branch roots.
 - The tree builder balances each branch on its own. After it, the registers of ``clk_core`` are grouped by branch and by clock gate, and their rising-edge arrivals are balanced against a fixed target, coarse first (a buffer ahead of a branch's register tree or a gate) and then by leaf. On the routed base of run 030 this gives an insertion of 2.65 ns and a skew of 0.25 ns at the slow corner and 0.14 ns at the fast (limits 3.0, 0.45 and 0.25). The earlier tree, with gates of up to 80 registers and balancing ahead of the branch roots, reached 3.84 ns and 1.03 ns once routed (run 024).
@@ -347,10 +347,70 @@ ECO readiness
 Both ECOs land in the spine. The first changes the voted swap rule in the three controller copies and the set select that steers the table read, about 15 cells. The second adds a sticky double-error flag per set, a saturating 8-bit count of corrected reads and the read-back of registers ``0x06`` and ``0x07`` with clear on read, about 170 cells. It counts only reads of words that are sent with ``egress_valid`` high, so that unwritten SRAM before the first commit sets nothing, and it takes its inputs from the syndrome ports of the kept decoders.
 
 - The spine is kept at or below 50% local density. The channel-mouth fences hold their own logic and the cells that join them, so the figure is taken in 50 um windows of the spine that no fence of the floorplan overlaps, where new cells can go. The closure dissolves the mouth fences for its repair, so the check takes their outlines from the floorplan, not from the database.
-- Its clock leaves keep two free fanout slots, and within 150 um of each landing place at least 12 free slots are counted.
+- Within 150 um of each landing place at least 12 free clock leaf slots are counted.
 - Eight clusters of ten spare gates (NAND2, NOR2, XOR2 in pairs, MUX2, A21OI, AND2, INV) with inputs tied low are placed at the three controller copies, at the decoders of each data mouth and at the configuration read-back, and kept from repair.
 - New flops join the nearest existing leaf and ``clk_core`` chain.
 - Each ECO stays within 300 added or moved cells, with the clock tree and existing placement frozen.
+
+Area recovery
+-------------
+
+The routed base of release 1.2 holds 518,240 um² of standard cells, 52.0% of the core with the macros (run 040). Our band of 40 to 50% allows at most 478,300 um², and both revisions must fit, so the base needs about 44,000 um² less and ECO 2's 3,900 um² on top. Three costs of the placed and clock-tree databases of run 040 hold most of it, and each gets a rule of its own. The rules are on with ``AREA_RECOVERY = 1``; by default the flow is that of release 1.2 until a whole run of the new flow passes.
+
+.. list-table:: Cost and expected saving
+   :header-rows: 1
+   :widths: 20 28 22 30
+
+   * - item
+     - run 040
+     - expected saving
+     - measured at
+   * - tie cells
+     - 3,605 cells, 26,160 um²
+     - 17,000 to 19,000 um²
+     - global placement (our log line), final databases (``make check_ties``)
+   * - clock tree buffers
+     - 1,413 cells on clock nets, 29,980 um²
+     - about 15,000 um²
+     - the tree stage (our log line), insertion, skew and slew on the final databases
+   * - fan-out buffers
+     - 5,393 cells, 39,640 um²
+     - about 7,000 um²
+     - placement repair (our log line against the bound)
+
+Ties
+~~~~
+
+The kit's flops all have a reset pin, so each of the 2,194 flops without a reset has its ``RESET_B`` on a ``tiehi``, and each SRAM BIST input (``A_BIST_*``, 140 a macro) has a ``tielo``. The floorplan gives every pin a tie of its own. After detailed placement, where the registers of a fence have taken their spread-out places, the pins share ties:
+
+- A tie drives at most eight pins, the kit's fanout limit.
+- Its pins lie within 50 um of the pin that opens the cluster, and the tie is placed at their centre. On the final databases every pin is within 60 um of its tie, which allows for legalization and for the cells that later stages move.
+- Its pins belong to one unit (a top-level instance, each controller copy on its own, each SRAM, each spare cluster) and to one fence or none.
+- A transient on a tie reaches every pin that it drives, so three kinds of pins never share one. The registers that feed one voter (the set select copies ``set_q`` of each channel of the table read) each have their own, as do the three controller copies by the unit rule. No two bits of one code word share a tie on the table write path (``write_data_q`` of each pair and ``check_data_q``), since a word written with a double error keeps it until it is written again. Each SRAM's ``A_BIST_EN``, which switches the macro to its BIST inputs, has a tie of its own, so that a transient there never comes with one on the inputs that it selects.
+- The read capture registers of both sets may put at most two bits of one code word on a tie. A transient there clears at most two bits of the word, which the decoder flags as a double error and never miscorrects, and the active set's words are read again in the next cycle. Three or more bits could be miscorrected, which is why the limit is two and not eight.
+- The group modes (``u_ctrl.mode_active``) and the Gray pointers of the configuration FIFOs with their synchronizer stages are neither voted nor coded, and a clear of several of their bits does more harm than a clear of one (the modes of several groups until the next commit, a pointer jump across the clock crossing). Their bits take one tie each.
+- A spare cluster's inputs are tied low in groups of at most eight, by the spare step itself.
+
+The tree stage and the last closure round move a tie whose cells have since moved more than 45 um from it back to the middle of its loads before their legalization, since the registers of the select fence spread after the tree (ties up to 79 um from their pins on the second base of run 042). Each cluster is opened by the pin with the fewest free neighbours and takes its nearest neighbours that the rules allow. Bits of one word sit side by side along the SRAM pins, so the capture registers set most of the count: on run 040's global placement one bit of a read word per tie gave 1,190 ties, two bits 903, and no limit 765, in place of 3,600. ``scripts/check_ties.tcl`` checks every rule on a database and fails on ``tests/cases/share_tie_across_copies.tcl``, which joins two controller copies on one tie.
+
+Clock tree buffers
+~~~~~~~~~~~~~~~~~~
+
+Sign-off holds the slew at every register clock pin to 150 ps at the typical corner. Our clock check adds every other pin of the tree (buffer and gate pins, SRAM clocks) at 0.25 ns at the slow corner and 0.15 ns at the fast one, in both modes, on the extracted wires. The tree builder takes the largest buffer of its list at every level, and run 040's tree holds 838 leaf buffers (17,800 um²) and 575 above them (12,200 um²), most of the latter in a trunk 15 to 19 buffers deep.
+
+- The tree builder's dummy loads (unconnected inverters on some leaves) are removed, since the sizing and the balancing even out the leaves.
+- A leaf buffer (one that drives no other buffer) becomes the smallest of ``buf_1`` up to its own size whose loads see at most 0.19 ns at the slow corner on the placement estimate and behind which every register group (the registers of one clock gate, or of the leaf) keeps its mean rising arrival 0.05 ns under the balancing target, the latest subtree mean before sizing. Early leaves thus move toward the target, which does not move, and the latency balancing that follows has less to add. Two passes let each leaf see its siblings' new input load.
+- Every other buffer of ``clk_core`` with at most 500 registers behind it may then take ``buf_2`` or ``buf_4`` under the same bounds, the smallest subtrees first. This takes the tree builder's own delay buffers (``buf_8`` with one load, 109 of them) and the level above the leaves, while the trunk, which also feeds the latest groups, keeps its size. On run 040's tree, ``buf_4`` throughout added about 1 ns of insertion (3.51 ns mean at the slow corner, over the 3.0 ns limit), and ``buf_1`` leaves without the arrival bound pushed the balancing target from 2.5 to 6.0 ns with 2,040 delay buffers (trials of this work).
+- After balancing and repair, and again on the extracted wires in the last closure round, a guard grows any tree buffer whose loads see more than 0.21 ns at the slow corner. Leaves sized to 0.22 ns (guard 0.24 ns) read up to 154 ps at the typical corner once routed, over sign-off's 150 ps on 16 register pins (first base of run 042).
+- Repeaters on the trunk are at most 200 um apart (``CTS_BUF_DISTANCE``) in place of 100, which drops about 60 trunk buffers and lowers the balancing target from 2.83 to 2.72 ns.
+- Leaves are filled toward eight sinks within 100 um (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``). The builder still leaves many leaves part full, since most sit on gated nets of a few registers, and the ECO landing places keep their free slots: our floorplan check counts at least 12 within 150 um of each spare site (67 to 309 on the first base of run 042).
+
+The limits of insertion (3.0 ns), skew (0.45 ns slow, 0.25 ns fast) and the port register skew (0.5 ns) stay. ``scripts/check_clocks.tcl`` reads the slew at every pin of every clock net, per corner and per mode, and fails on ``tests/cases/weak_clock_buffer.tcl``, which gives one tree buffer of a 392 um net the kit's smallest size (0.426 ns at the slow corner).
+
+Fan-out buffers
+~~~~~~~~~~~~~~~
+
+Placement repair buffers every net over eight loads, and on run 040 it used 5,393 buffers where the least for the limit is about 4,370 (the sum over such nets of the loads beyond eight, seven more on each buffer). Most are in the crossbar, where one select bit drives the selectors of one egress bit and one staging bit drives all 32 selectors. Before the repair, every net that a cell drives into more than eight loads gets a tree planned from where its loads are: with ``b`` buffers the driver keeps its ``8 - b`` nearest loads and the rest are split into ``b`` groups of at most eight by halving along the wider side of their spread, ``b`` being the least that fits. Nets over 64 loads are grouped by eight first and the group buffers taken as the loads of the next level. The scan enable's flops are grouped by seven, so that every group keeps a slot for the flops of the ECOs. A net into two or more controller copies gets a tree for each copy's loads and one for the rest, so that no buffer drives two copies. On run 040's global placement this plans 4,419 buffers on 1,112 nets, against a least count of 4,365. The repair then sizes them and buffers only where slew, load or wire length need it.
 
 Timing closure
 --------------

@@ -191,6 +191,17 @@ if {$::env(CLOSURE_REPAIR) eq "full"} {
     repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) -sequence "sizeup"
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# CLOCK SLEW AND TIES
+# The last round grows the tree buffers that the extracted wires take over the guard slew, and
+# brings each tie with a load beyond 45 um back to the middle of its loads: in run 042 the
+# registers of the select fence spread after the tree, which left a buf_1 leaf at 164 ps at the
+# typical corner and ties up to 79 um from their pins on the routed base.
+if {$::env(AREA_RECOVERY) && $::env(CLOSURE_ROUND) == $::env(CLOSURE_ROUNDS)} {
+    source $::env(FLOW_DIR)/clock_guard.tcl
+    clock_slew_guard
+    puts "closure: ties moved back to their loads: [recentre_ties 45]"
+}
 join_copy_fences
 report_tns
 report_worst_slack -max

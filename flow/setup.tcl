@@ -172,6 +172,15 @@ proc join_fences {} {
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
         if {[[$inst getMaster] getType] ne "CORE"} continue
+
+        # A cell that repair names into a controller copy joins that copy's fence wherever it
+        # stands: a buffer of copy 2 that the global route's repair put inside copy 1's fence
+        # had joined it (run 042).
+        if {$::env(AREA_RECOVERY) && [regexp {^u_ctrl\.u_copy(\d)/} [$inst getName] -> copy]} {
+            [$block findGroup copy$copy] addInst $inst
+            incr joined
+            continue
+        }
         set bbox [$inst getBBox]
         set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
         set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
@@ -211,4 +220,40 @@ proc join_copy_fences {} {
             }
         }
     }
+}
+
+# Moves each tie with a load further than reach (um) to the middle of its loads, ahead of a
+# legalization, since the cells that it drives can move after the ties were shared. Returns the
+# number moved.
+proc recentre_ties {reach} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach tie [$block getInsts] {
+        set master [$tie getMaster]
+        if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+        set output [$tie findITerm [expr {[$master getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set box [$tie getBBox]
+        set tie_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set tie_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far 0
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $tie_x) + abs($y - $tie_y) > [dbu $reach]} {
+                set far 1
+            }
+            incr sum_x $x
+            incr sum_y $y
+            incr loads
+        }
+        if {!$far || !$loads} continue
+        $tie setLocation [expr {$sum_x / $loads - [$master getWidth] / 2}] [expr {$sum_y / $loads - [$master getHeight] / 2}]
+        incr moved
+    }
+    return $moved
 }

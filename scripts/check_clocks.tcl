@@ -1,4 +1,4 @@
-# Usage: [DATABASE=cts.odb] [SPEF_SLOW=slow.spef SPEF_FAST=fast.spef] openroad -no_init -threads 4 -exit scripts/check_clocks.tcl
+# Usage: [DATABASE=cts.odb] [SPEF_SLOW=slow.spef SPEF_FAST=fast.spef] [MODE=shift] openroad -no_init -threads 4 -exit scripts/check_clocks.tcl
 
 # LIMITS
 set insertion_limit(clk_core,slow) 3.0 ;# latest flop arrival, ns
@@ -11,6 +11,8 @@ set skew_limit(clk_sc,slow) 0.45       ;# flop spread, ns
 set skew_limit(clk_sc,fast) 0.25       ;# flop spread, ns
 set sram_early_min 0.0                 ;# A_CLK ahead of its capture registers, slow, ns
 set sram_early_max 2.0                 ;# A_CLK ahead of its capture registers, slow, ns
+set clock_slew_limit(slow) 0.25        ;# every pin of a clock net, ns
+set clock_slew_limit(fast) 0.15        ;# every pin of a clock net, ns
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set database $root/build/flow/results/ihp-sg13g2/foix_elx/base/4_cts.odb
@@ -22,6 +24,10 @@ if {[info exists ::env(FLOW_HOME)]} {
     set flow_home $::env(FLOW_HOME)
 }
 set platform $flow_home/platforms/ihp-sg13g2
+set mode func
+if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
+    set mode $::env(MODE)
+}
 set sram RM_IHPSG13_1P_64x64_c2_bm_bist
 
 set failures 0
@@ -37,6 +43,20 @@ proc stop {name detail} {
     result $name 0 $detail
     puts "clock check: stopped"
     exit 1
+}
+
+proc finish {} {
+    global failures
+    if {$failures} {
+        puts "clock check: $failures failed"
+        exit 1
+    }
+    puts "clock check: all passed"
+    exit 0
+}
+
+if {$mode ni {func shift}} {
+    stop mode "no mode $mode, func or shift"
 }
 
 # LIBRARIES
@@ -70,8 +90,8 @@ source $root/flow/setup.tcl
 
 # The constraints propagate the clocks only when the tree is built.
 set ::clock_tree_built 1
-if {[catch {read_sdc $root/constraints/func.sdc} message]} {
-    stop constraints "constraints/func.sdc: $message"
+if {[catch {read_sdc $root/constraints/$mode.sdc} message]} {
+    stop constraints "constraints/$mode.sdc: $message"
 }
 source $root/flow/set_rc.tcl
 
@@ -103,9 +123,64 @@ if {[dict size $spef]} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
-puts "clocks of $database in mode func"
+puts "clocks of $database in mode $mode"
 puts "parasitics $parasitics, late arrivals of the rising edge in ns"
 sta::find_timing
+
+# CLOCK SLEW
+# Late slew, the worse of rise and fall, at every pin of every net that the database marks as a
+# clock, drivers included. Each corner is read on its own, since the pin's slew property gives the
+# worst over corners only. A pin that timing does not know or gives no slew for counts against the
+# corner.
+set clock_pins {}
+set clock_terms 0
+foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "CLOCK"} continue
+    incr clock_terms [llength [$db_net getITerms]]
+    lappend clock_pins {*}[get_pins -quiet -of_objects $net]
+}
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set limit $clock_slew_limit($corner)
+    set worst {-1.0 -}
+    set over {}
+    set missing {}
+    foreach pin $clock_pins {
+        set slew 0.0
+        set complete [llength [$pin vertices]]
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set value [$vertex slew_scenes_string $edge [list $scene] max 0 4]
+                if {![string is double -strict $value] || $value <= 0.0} {
+                    set complete 0
+                } elseif {$value > $slew} {
+                    set slew $value
+                }
+            }
+        }
+        if {!$complete} {
+            lappend missing [get_full_name $pin]
+            continue
+        }
+        if {$slew > [lindex $worst 0]} {
+            set worst [list $slew [get_full_name $pin]]
+        }
+        if {$slew > $limit} {
+            lappend over [get_full_name $pin]
+        }
+    }
+    set unmatched [expr {$clock_terms - [llength $clock_pins]}]
+    result $corner.$mode.slew [expr {$clock_terms > 0 && !$unmatched && ![llength $missing] && ![llength $over]}] \
+        [string trim [format "worst %.3f at %s (at most %.2f), %d of %d pins over, %d without a slew, %d not in timing %s" \
+            {*}$worst $limit [llength $over] [llength $clock_pins] [llength $missing] $unmatched \
+            [join [lrange [concat $missing $over] 0 2] {, }]]]
+}
+
+# The tree's arrivals and skew are held in func, so shift mode stops at the slews.
+if {$mode eq "shift"} {
+    finish
+}
 
 # ARRIVALS
 # Late arrival at a pin from its clock port, as a dict from {corner clock} to ns. Every flop of the
@@ -291,8 +366,4 @@ foreach corner $corners {
     }
 }
 
-if {$failures} {
-    puts "clock check: $failures failed"
-    exit 1
-}
-puts "clock check: all passed"
+finish

@@ -442,12 +442,15 @@ foreach site $spare_sites {
         lappend spare_faults "no tie cell at $site"
         continue
     }
-    set low [[$tie findITerm L_LO] getNet]
     set gates 0
-    foreach iterm [expr {$low eq "NULL" ? {} : [$low getITerms]}] {
-        set inst [$iterm getInst]
-        if {$inst ne $tie && [$inst isDoNotTouch]} {
-            incr gates
+    foreach site_tie [$block getInsts] {
+        if {![string match spare_${site}_tie* [$site_tie getName]]} continue
+        set low [[$site_tie findITerm L_LO] getNet]
+        foreach iterm [expr {$low eq "NULL" ? {} : [$low getITerms]}] {
+            set inst [$iterm getInst]
+            if {$inst ne $site_tie && [$inst isDoNotTouch]} {
+                incr gates
+            }
         }
     }
     if {$gates < $spare_gates} {

@@ -70,6 +70,7 @@ Closed:
 Open:
 
 - Our floorplan check fails on utilization: 52.0% routed (52.2% with the ECOs) against our band of 40 to 50%, so `make signoff` exits nonzero. From the frozen netlist's 44.8%, scan replacement adds 2.3 points, repair buffers 2.5 (mostly fanout buffers in the crossbar region, where every staging bit drives 32 selectors under the kit's fanout limit of 8), the tree 1.6 and the rest 0.9. Three attempts missed the band (runs 039 and 040): the smaller tree buffers (kept, 53.3% to 52.0%), smaller repair margins (1,400 um² less, not kept), and the power recovery of the resizer on the routed base, which stops the tool (signal 11 in the global router) in each of three set-ups. The item stays in the pending list with this figure and cause.
+- Area recovery (run 042, doc/plan.rst section Area recovery): shared ties, a clock tree sized to its loads and planned fan-out, behind `AREA_RECOVERY=1` (the default stays release 1.2's flow, which the gated scripts reproduce to the same placed database). Its second routed base reads 49.8% utilization (474,700 um² of standard cells against 518,240) and passed sign-off's timing groups; the whole runs of both revisions had not ended at this commit, and our tie check (reach, 78.8 um against 60 on five select register pins) and clock check (skew 0.499 ns against 0.45 at the slow corner) still fail on it. See `runs/042_area_recovery.rst`.
 - Classification by syndrome weight counts a triple error whose syndrome is odd and matches no column as corrected (review row E3). Whether that is acceptable is an open question for the customer's radiation test plan, listed in the integration notes, with no answer yet.
 - The locked limits give `cells = 60000`, twice the specification's 30,000, so the sign-off size check is looser than the specification. The table above compares against the specification.
 
