@@ -111,3 +111,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 041_class_registers,ECO 2: sign-off (whole run),0.131,0.00,0.099,,0,522101,52.2,SIGNOFF PASS (30 groups; lock and frozen included; eco2_cells 280)
 041_class_registers,base: sign-off (whole run; run 040's database),0.156,0.00,0.100,0,0,518240,52.0,SIGNOFF PASS (29 groups; lock included); figures equal to run 040's record
 041_class_registers,ECO 1: sign-off (whole run; run 040's database),0.156,0.00,0.100,,0,518247,52.0,SIGNOFF PASS (30 groups); figures equal to run 040's record
+042_area_recovery,base 042a: sign-off timing groups only,-0.043,-0.04,0.100,0,0,474845,49.8,area recovery; clock slew 153.7 ps at typical (over 150); copies 0.0 um in our floorplan check
+042_area_recovery,base 042b: sign-off timing groups only,-0.194,-0.40,,0,0,474727,49.8,fourth closure round took +0.04 to -0.19 ns; clock slew 164.4 ps at typical
+042_area_recovery,base 042c: sign-off (whole run),0.046,0.00,0.085,0,0,474734,49.8,SIGNOFF PASS (29 groups); clock power 9.2 mW (14.7 in run 040); our tie reach and slow skew items fail
+042_area_recovery,ECO 1 on 042c: sign-off (whole run),0.046,0.00,0.085,,0,474741,49.8,SIGNOFF PASS (30 groups)
+042_area_recovery,ECO 2 on 042c: ECO route,,,,,102,,,102 Metal4 shorts of net _14320_ with the supplies in channel 3; not signed off
