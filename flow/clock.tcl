@@ -174,9 +174,7 @@ proc subtree_means {level} {
     return $means
 }
 
-if {$::env(AREA_RECOVERY)} {
-    source $::env(FLOW_DIR)/clock_sizing.tcl
-}
+source $::env(FLOW_DIR)/clock_sizing.tcl
 
 # The target stays at the latest mean of the first round. A buffer adds 0.12 to 0.2 ns, more than
 # the window, so a moving target would chase the groups that it has just delayed.
@@ -221,11 +219,9 @@ repair_timing_helper
 source $::env(FLOW_DIR)/spine_room.tcl
 make_spine_room 0.35 1
 join_copy_fences
-if {$::env(AREA_RECOVERY)} {
-    estimate_parasitics -placement
-    clock_slew_guard
-    puts "ties moved back to their loads: [recentre_ties 45]"
-}
+estimate_parasitics -placement
+clock_slew_guard
+puts "ties moved back to their loads and ties added: [recentre_ties 45]"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

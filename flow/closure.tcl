@@ -160,6 +160,19 @@ puts "closure: $removed repair buffers removed from the trees of failing paths"
 # The edited nets are left out of the extraction, which is read again.
 read_extracted [lsort -unique $edited]
 
+# CLOCK TRIM
+# Delay buffers that balancing put ahead of registers that the routed wires made the latest go
+# while the clk_core spread at the slow corner is over 0.40 ns (flow/clock_guard.tcl), before
+# repair sees the new arrivals.
+source $::env(FLOW_DIR)/clock_guard.tcl
+proc closure_retime {nets} {
+    global edited
+    read_extracted [lsort -unique [concat $edited $nets]]
+}
+set trimmed [clock_trim clk_core 0.40 4 closure_retime]
+puts "closure: [llength $trimmed] clock nets joined by the clock trim"
+lappend edited {*}$trimmed
+
 # REPAIR ON THE EXTRACTED WIRES
 # The kit's Liberty holds every net to a fanout of 8, which repair sees only from the SDC.
 # CLOSURE_REPAIR = full also rebuffers and clones on failing paths. On the rebuilt base of run
@@ -197,10 +210,9 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # brings each tie with a load beyond 45 um back to the middle of its loads: in run 042 the
 # registers of the select fence spread after the tree, which left a buf_1 leaf at 164 ps at the
 # typical corner and ties up to 79 um from their pins on the routed base.
-if {$::env(AREA_RECOVERY) && $::env(CLOSURE_ROUND) == $::env(CLOSURE_ROUNDS)} {
-    source $::env(FLOW_DIR)/clock_guard.tcl
+if {$::env(CLOSURE_ROUND) == $::env(CLOSURE_ROUNDS)} {
     clock_slew_guard
-    puts "closure: ties moved back to their loads: [recentre_ties 45]"
+    puts "closure: ties moved back to their loads and ties added: [recentre_ties 45]"
 }
 join_copy_fences
 report_tns

@@ -251,7 +251,7 @@ proc split_fanout {} {
 # RESET TIES
 # The new flops clear synchronously, so RESET_B is tied high. Flops on their leaves within 40 um
 # of each other share a tie, up to the kit's fanout limit of 8: one tie per flop took 15 of the
-# 300 cells in run 040. With area recovery, as in the base, only flops of one unit share a tie.
+# 300 cells in run 040. As in the base, only flops of one unit share a tie.
 proc share_ties {flops} {
     set block [ord::get_db_block]
     set ties {}
@@ -262,7 +262,7 @@ proc share_ties {flops} {
         regexp {^(u_[^./]*)[./]} [string map {\\ ""} [$inst getName]] -> unit
         set tie NULL
         foreach candidate $ties {
-            if {$::env(AREA_RECOVERY) && [dict get $units $candidate] ne $unit} continue
+            if {[dict get $units $candidate] ne $unit} continue
             lassign [centre $candidate] tie_x tie_y
             set net [[$candidate findITerm L_HI] getNet]
             if {[load_count $net] < 8 && abs($tie_x - $x) + abs($tie_y - $y) <= [[ord::get_db_block] micronsToDbu 40]} {

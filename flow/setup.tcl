@@ -176,7 +176,7 @@ proc join_fences {} {
         # A cell that repair names into a controller copy joins that copy's fence wherever it
         # stands: a buffer of copy 2 that the global route's repair put inside copy 1's fence
         # had joined it (run 042).
-        if {$::env(AREA_RECOVERY) && [regexp {^u_ctrl\.u_copy(\d)/} [$inst getName] -> copy]} {
+        if {[regexp {^u_ctrl\.u_copy(\d)/} [$inst getName] -> copy]} {
             [$block findGroup copy$copy] addInst $inst
             incr joined
             continue
@@ -223,11 +223,51 @@ proc join_copy_fences {} {
 }
 
 # Moves each tie with a load further than reach (um) to the middle of its loads, ahead of a
-# legalization, since the cells that it drives can move after the ties were shared. Returns the
-# number moved.
+# legalization, since the cells that it drives can move after the ties were shared. Where the
+# loads lie so far apart that a load is still beyond reach of their middle, they are halved
+# along the longer side of their spread until every part is within reach, and each further part
+# gets a tie of its own beside it, in the first tie's fence: in run 042 the select fence's
+# registers spread after the tree, and one tie stood 78.8 um from a pin on the routed base.
+# Splitting only takes pins off a tie, so the rule of the ties (unit, fence, pins kept apart)
+# still holds. Returns the number of ties moved and the number added.
+proc tie_parts {loads reach} {
+    set sum_x 0
+    set sum_y 0
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lassign $load iterm x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend xs $x
+        lappend ys $y
+    }
+    set count [llength $loads]
+    set mid_x [expr {$sum_x / $count}]
+    set mid_y [expr {$sum_y / $count}]
+    set far 0
+    foreach load $loads {
+        lassign $load iterm x y
+        if {abs($x - $mid_x) + abs($y - $mid_y) > [dbu $reach]} {
+            set far 1
+        }
+    }
+    if {!$far || $count == 1} {
+        return [list [list $mid_x $mid_y $loads]]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {$count / 2}]
+    return [concat [tie_parts [lrange $sorted 0 [expr {$half - 1}]] $reach] \
+                [tie_parts [lrange $sorted $half end] $reach]]
+}
+
 proc recentre_ties {reach} {
     set block [ord::get_db_block]
     set moved 0
+    set added 0
     foreach tie [$block getInsts] {
         set master [$tie getMaster]
         if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
@@ -238,22 +278,43 @@ proc recentre_ties {reach} {
         set tie_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set tie_y [expr {([$box yMin] + [$box yMax]) / 2}]
         set far 0
-        set sum_x 0
-        set sum_y 0
-        set loads 0
+        set loads {}
         foreach iterm [$net getITerms] {
             if {$iterm eq $output} continue
             lassign [$iterm getAvgXY] found x y
             if {abs($x - $tie_x) + abs($y - $tie_y) > [dbu $reach]} {
                 set far 1
             }
-            incr sum_x $x
-            incr sum_y $y
-            incr loads
+            lappend loads [list $iterm $x $y]
         }
-        if {!$far || !$loads} continue
-        $tie setLocation [expr {$sum_x / $loads - [$master getWidth] / 2}] [expr {$sum_y / $loads - [$master getHeight] / 2}]
+        if {!$far || ![llength $loads]} continue
+        set parts [tie_parts $loads $reach]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        lassign [lindex $parts 0] x y
+        $tie setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
         incr moved
+        foreach part [lrange $parts 1 end] {
+            lassign $part x y members
+            set name [$tie getName]_part[incr ::recentre_tie_parts]
+            while {[$block findInst $name] ne "NULL"} {
+                set name [$tie getName]_part[incr ::recentre_tie_parts]
+            }
+            set extra [odb::dbInst_create $block $master $name]
+            set extra_net [odb::dbNet_create $block ${name}_net]
+            [$extra findITerm [[$output getMTerm] getName]] connect $extra_net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $extra_net
+            }
+            $extra setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+            $extra setPlacementStatus PLACED
+            if {[$tie getGroup] ne "NULL"} {
+                [$tie getGroup] addInst $extra
+            }
+            incr added
+        }
     }
-    return $moved
+    return [list $moved $added]
 }
