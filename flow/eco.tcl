@@ -4,6 +4,12 @@
 
 source [file join [file dirname [info script]] drc_report.tcl]
 
+# Set by the functional ECOs: every touched net gets a new global route under its own name
+# (eco_global_route).
+if {![info exists ::eco_fresh_routes]} {
+    set ::eco_fresh_routes 0
+}
+
 proc eco_net_terms {net} {
     set terms {}
     foreach iterm [$net getITerms] {
@@ -214,6 +220,11 @@ proc eco_global_route {touched report_name} {
     # have guides, or the detailed router leaves it open.
     # The router knows only the nets that had a route when it started, so a net without one is
     # made again under its own name while it listens.
+    # With ::eco_fresh_routes set (the functional ECOs), every touched net is made again so. A net
+    # that kept its guides and gained pins before the router started got new guides without the
+    # new pins: on the run 042 base, 178 new pins of ECO 2 lay outside their nets' guides, among
+    # them the two new loads of the core clear, whose wire the detailed router then took across
+    # SRAM B3 into 85 to 102 Metal4 shorts with its supplies. Made again, every pin lay inside.
     global_connect
     sram_layer_adjustment
     global_route -start_incremental
@@ -222,7 +233,7 @@ proc eco_global_route {touched report_name} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        if {[llength [$net getGuides]]} {
+        if {[llength [$net getGuides]] && !$::eco_fresh_routes} {
             grt::add_net_to_route $net
             continue
         }

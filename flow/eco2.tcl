@@ -3,6 +3,7 @@ load_design ../eco1/6_final.odb ../eco1/6_final.sdc
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/mouths.tcl
 source $::env(FLOW_DIR)/eco.tcl
+set ::eco_fresh_routes 1
 source $::env(FLOW_DIR)/eco_netlist.tcl
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
@@ -246,6 +247,100 @@ proc split_fanout {} {
             incr index
         }
     }
+}
+
+# TREE TAPS
+# A net that gains new loads may be the root of a buffer tree that spreads it over the die, with
+# its driver far from the new loads. A new load in an enclosed area (a channel, the corridor, or
+# the open spine) where the root net has no pin of its own joins instead the tree net nearest to
+# it with a pin in that area and a free slot under the kit's fanout limit. The buffers of such a
+# tree are non-inverting, so the load sees the same value a few buffers later. On the run 042 base
+# the core clear's root net (_14320_) drives one repair buffer beside its driver in the corridor
+# below SRAM B3; two new gates in the spine beside channel 3 took the root net across the SRAM,
+# and its Metal4 wires shorted the SRAM's supplies (85 to 102 violations left by the ECO route).
+proc tree_nets {root new_cells} {
+    set tree [list $root]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $new_cells [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "SIGNAL" || $output in $tree} continue
+            lappend tree $output
+            lappend queue $output
+        }
+    }
+    return $tree
+}
+
+proc pin_place {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lassign [$iterm getAvgXY] ok x y
+        return [list $x $y]
+    }
+    return [centre $inst]
+}
+
+proc tap_trees {} {
+    set ::areas [enclosed_areas]
+    set new_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match eco2_* [$inst getName]] || [dict exists $::eco2_registers [$inst getName]]} {
+            dict set new_cells [$inst getName] 1
+        }
+    }
+    set tapped 0
+    dict for {name net} $::eco2_new_loads {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set new_loads {}
+        set own_areas {}
+        foreach iterm [$net getITerms] {
+            lassign [pin_place $iterm] x y
+            if {[$iterm isInputSignal] && [dict exists $new_cells [[$iterm getInst] getName]]} {
+                lappend new_loads $iterm
+            } else {
+                dict set own_areas [area_of $::areas [microns $x] [microns $y]] 1
+            }
+        }
+        if {![llength $new_loads]} continue
+        set tree [tree_nets $net $new_cells]
+        if {[llength $tree] == 1} continue
+        foreach iterm $new_loads {
+            lassign [pin_place $iterm] x y
+            set area [area_of $::areas [microns $x] [microns $y]]
+            if {[dict exists $own_areas $area]} continue
+            set best NULL
+            set best_distance inf
+            foreach other [lrange $tree 1 end] {
+                if {[load_count $other] >= 8} continue
+                foreach pin [$other getITerms] {
+                    if {[dict exists $new_cells [[$pin getInst] getName]]} continue
+                    lassign [pin_place $pin] pin_x pin_y
+                    if {[area_of $::areas [microns $pin_x] [microns $pin_y]] ne $area} continue
+                    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+                    if {$distance < $best_distance} {
+                        set best $other
+                        set best_distance $distance
+                    }
+                }
+            }
+            if {$best eq "NULL"} {
+                puts "eco2: no net of the tree of $name with a pin in $area for [[$iterm getInst] getName]"
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            dict set ::eco2_new_loads [$best getName] $best
+            puts "eco2: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] in $area joins [$best getName] of the tree of $name, [microns $best_distance] um away"
+            incr tapped
+        }
+    }
+    return $tapped
 }
 
 # RESET TIES
@@ -614,6 +709,7 @@ set chains $chains_before
 dict for {clock members} $clocks {
     set chains [stitch_all $members $chains $clock]
 }
+puts "eco2: [tap_trees] new loads moved to the buffer trees of their nets"
 split_fanout
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "NONE"} {

@@ -3,6 +3,7 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/mouths.tcl
 source $::env(FLOW_DIR)/eco.tcl
+set ::eco_fresh_routes 1
 source $::env(FLOW_DIR)/eco_netlist.tcl
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
