@@ -173,6 +173,49 @@ set trimmed [clock_trim clk_core 0.40 4 closure_retime]
 puts "closure: [llength $trimmed] clock nets joined by the clock trim"
 lappend edited {*}$trimmed
 
+# SMALLER BUFFERS WITH SLACK
+# The routed base of run 042c came out at 49.8% of the core, and ECO 2 took it to 50.0%, just
+# over our band. On its extracted wires 219 buf_8 and 7 buf_16 outside the clock tree had 0.5 ns
+# of setup slack or more. In the last round each data buffer of eight or sixteen drives whose
+# output has at least 0.8 ns of setup slack takes the next smaller drive, and keeps it if the
+# output still has 0.4 ns and its loads see at most 0.6 ns of slew at the slow corner. Port,
+# mouth and clock buffers keep their sizes. The repair below then sees the new sizes.
+proc downsize_buffers {min_slack slew_limit} {
+    set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
+    set count 0
+    set saved 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![dict exists $smaller [$master getName]] || [$inst isDoNotTouch]} continue
+        if {[regexp {^(input|output|clock|clkbuf|delaybuf|mouth)} [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set pin [get_pins -quiet [$inst getName]/X]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack < $min_slack} continue
+        set next [[ord::get_db] findMaster [dict get $smaller [$master getName]]]
+        $inst swapMaster $next
+        set slack [get_property $pin slack_max]
+        set slew 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
+        }
+        if {![string is double -strict $slack] || $slack < $min_slack / 2 || $slew > $slew_limit} {
+            $inst swapMaster $master
+            continue
+        }
+        incr count
+        set saved [expr {$saved + ([$master getWidth] - [$next getWidth]) * [$master getHeight] / 1e6}]
+    }
+    return [list $count $saved]
+}
+if {$::env(CLOSURE_ROUND) == $::env(CLOSURE_ROUNDS)} {
+    lassign [downsize_buffers 0.8 0.6] count saved
+    puts [format "closure: %d buffers take the next smaller drive, %.0f um2 less" $count $saved]
+}
+
 # REPAIR ON THE EXTRACTED WIRES
 # The kit's Liberty holds every net to a fanout of 8, which repair sees only from the SDC.
 # CLOSURE_REPAIR = full also rebuffers and clones on failing paths. On the rebuilt base of run
