@@ -214,6 +214,9 @@ proc downsize_buffers {min_slack slew_limit} {
 if {$::env(CLOSURE_ROUND) == $::env(CLOSURE_ROUNDS)} {
     lassign [downsize_buffers 0.8 0.6] count saved
     puts [format "closure: %d buffers take the next smaller drive, %.0f um2 less" $count $saved]
+    # New masters leave the parasitics out of step for repair (EST-0104 in run 043's first try of
+    # this round), so the extraction is read again.
+    closure_retime {}
 }
 
 # REPAIR ON THE EXTRACTED WIRES
