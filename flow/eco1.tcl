@@ -353,7 +353,7 @@ for {set copy 0} {$copy < 3} {incr copy} {
 }
 close $listing
 
-eco_finish 5_5_eco1
+eco_finish_released 5_5_eco1
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/../$::eco_start/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

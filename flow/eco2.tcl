@@ -828,7 +828,7 @@ close $listing
 puts "eco2: $far of [dict size $places] new cells legalized more than 20 um from their first places"
 eco2_repair
 
-eco_finish 5_6_eco2
+eco_finish_released 5_6_eco2
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/../eco1/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -162,7 +162,7 @@ dict for {name master} $setup_sizes {
     if {[dict exists $drivers $name]} continue
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
-eco_finish 5_7_eco2_electrical
+eco_finish_released 5_7_eco2_electrical
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 

@@ -47,3 +47,26 @@ proc load_count {net} {
     }
     return $count
 }
+
+# FINISH WITH HELD CELLS RELEASED
+# The functional ECOs make every touched net again under its own name for the global route, which
+# disconnects and connects again every pin of the net, and a don't-touch cell on such a net (a
+# spare cell on its tie net) stops that (ODB-0370, ECO 1 of run 043). Held cells are released for
+# the finish, where the legalizer locks every cell that the edit left alone, and held again after.
+proc eco_finish_released {args} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held [$inst getName]
+        }
+    }
+    eco_finish {*}$args
+    foreach name $held {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setDoNotTouch 1
+        }
+    }
+    puts "eco: [llength $held] don't-touch cells released for the finish and held again"
+}
