@@ -527,6 +527,10 @@ proc clock_leaves {root} {
                 set sinks_only_flops 0
             }
         }
+        # A leaf of the smallest buffer was sized to its own sinks, and two more flops took one to
+        # 0.287 ns at the slow corner against our 0.25 ns (run 043's first ECO 2).
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq "" || [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_1"} continue
         if {$sinks_only_flops && [load_count $net] < 8 && [clock_root $net] eq $root} {
             dict set leaves [$net getName] $net
         }
@@ -704,7 +708,6 @@ foreach inst $flops {
     puts $listing "[plain_name $inst] leaf $leaf ([load_count [[$inst findITerm CLK] getNet]] sinks, $distance um from its old centre)"
 }
 close $listing
-puts "eco2: [share_ties $flops] ties for [llength $flops] new flops"
 set chains $chains_before
 dict for {clock members} $clocks {
     set chains [stitch_all $members $chains $clock]
@@ -813,6 +816,10 @@ foreach inst [$block getInsts] {
 }
 split_at_mouths mouth_5_6_eco2 0
 eco_legalize
+# The new flops share their reset ties only once they stand legalized: in run 043's first ECO 2
+# the legalizer took flops in the crossbar up to 50 um from their leaves' sinks after the ties
+# were shared, and one tie stood 95.9 um from a pin.
+puts "eco2: [share_ties $flops] ties for [llength $flops] new flops"
 set far 0
 set listing [open $::env(REPORTS_DIR)/5_6_eco2_legalized.txt w]
 dict for {name place} $places {
