@@ -546,6 +546,11 @@ proc join_leaf {inst root} {
     dict for {name net} [clock_leaves $root] {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+            # A new flop is in no fence, so it takes no sink inside one: in run 043's first ECO 2
+            # the legalizer moved flops placed at select fence sinks up to 50 um, after their ties
+            # were shared (one tie then stood 95.9 um from a pin), and in the second, with leaves
+            # of buf_1 left out, it freed the whole select fence to place one (717 cells changed).
+            if {[[$iterm getInst] getGroup] ne "NULL"} continue
             lassign [centre [$iterm getInst]] sink_x sink_y
             if {[lsearch -exact $areas [area_of $::areas [microns $sink_x] [microns $sink_y]]] < 0} continue
             set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
@@ -708,6 +713,7 @@ foreach inst $flops {
     puts $listing "[plain_name $inst] leaf $leaf ([load_count [[$inst findITerm CLK] getNet]] sinks, $distance um from its old centre)"
 }
 close $listing
+puts "eco2: [share_ties $flops] ties for [llength $flops] new flops"
 set chains $chains_before
 dict for {clock members} $clocks {
     set chains [stitch_all $members $chains $clock]
@@ -816,10 +822,6 @@ foreach inst [$block getInsts] {
 }
 split_at_mouths mouth_5_6_eco2 0
 eco_legalize
-# The new flops share their reset ties only once they stand legalized: in run 043's first ECO 2
-# the legalizer took flops in the crossbar up to 50 um from their leaves' sinks after the ties
-# were shared, and one tie stood 95.9 um from a pin.
-puts "eco2: [share_ties $flops] ties for [llength $flops] new flops"
 set far 0
 set listing [open $::env(REPORTS_DIR)/5_6_eco2_legalized.txt w]
 dict for {name place} $places {
