@@ -19,6 +19,6 @@ ci_flow: place
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_placed.tcl
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_netlist.tcl
-	DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_ties.tcl
+	if [ "$(AREA_RECOVERY)" = 1 ]; then DATABASE=$(RESULTS)/3_place.odb openroad -no_init -threads 4 -exit scripts/check_ties.tcl; fi
 	$(MAKE) --no-print-directory scan_sim
 	signoff run signoff/foix_elx.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early -j 8

@@ -127,7 +127,9 @@ check_ecos: eco2
 		MODE=$$mode DATABASE=$(ECO2)/6_final.odb SPEF_SLOW=$(ECO2_DIR)/6_final_slow.spef SPEF_FAST=$(ECO2_DIR)/6_final_fast.spef \
 			openroad -no_init -threads 4 -exit scripts/check_clocks.tcl || status=1; \
 	done; \
-	for database in $(ECO1)/6_final.odb $(ECO2)/6_final.odb; do \
-		DATABASE=$$database openroad -no_init -threads 4 -exit scripts/check_ties.tcl || status=1; \
-	done; \
+	if [ "$(AREA_RECOVERY)" = 1 ]; then \
+		for database in $(ECO1)/6_final.odb $(ECO2)/6_final.odb; do \
+			DATABASE=$$database openroad -no_init -threads 4 -exit scripts/check_ties.tcl || status=1; \
+		done; \
+	fi; \
 	exit $$status

@@ -174,7 +174,9 @@ proc subtree_means {level} {
     return $means
 }
 
-source $::env(FLOW_DIR)/clock_sizing.tcl
+if {$::env(AREA_RECOVERY)} {
+    source $::env(FLOW_DIR)/clock_sizing.tcl
+}
 
 # The target stays at the latest mean of the first round. A buffer adds 0.12 to 0.2 ns, more than
 # the window, so a moving target would chase the groups that it has just delayed.
@@ -219,9 +221,11 @@ repair_timing_helper
 source $::env(FLOW_DIR)/spine_room.tcl
 make_spine_room 0.35 1
 join_copy_fences
-estimate_parasitics -placement
-clock_slew_guard
-puts "ties moved back to their loads and ties added: [recentre_ties 45]"
+if {$::env(AREA_RECOVERY)} {
+    estimate_parasitics -placement
+    clock_slew_guard
+    puts "ties moved back to their loads and ties added: [recentre_ties 45]"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -169,7 +169,7 @@ proc closure_retime {nets} {
     global edited
     read_extracted [lsort -unique [concat $edited $nets]]
 }
-set trimmed [clock_trim clk_core 0.40 4 closure_retime]
+set trimmed [expr {$::env(AREA_RECOVERY) ? [clock_trim clk_core 0.40 4 closure_retime] : {}}]
 puts "closure: [llength $trimmed] clock nets joined by the clock trim"
 lappend edited {*}$trimmed
 
@@ -211,7 +211,7 @@ proc downsize_buffers {min_slack slew_limit} {
     }
     return [list $count $saved]
 }
-if {$::env(CLOSURE_ROUND) == $::env(CLOSURE_ROUNDS)} {
+if {$::env(AREA_RECOVERY) && $::env(CLOSURE_ROUND) == $::env(CLOSURE_ROUNDS)} {
     lassign [downsize_buffers 0.8 0.6] count saved
     puts [format "closure: %d buffers take the next smaller drive, %.0f um2 less" $count $saved]
     # New masters leave the parasitics out of step for repair (EST-0104 in run 043's first try of
@@ -256,7 +256,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # brings each tie with a load beyond 45 um back to the middle of its loads: in run 042 the
 # registers of the select fence spread after the tree, which left a buf_1 leaf at 164 ps at the
 # typical corner and ties up to 79 um from their pins on the routed base.
-if {$::env(CLOSURE_ROUND) == $::env(CLOSURE_ROUNDS)} {
+if {$::env(AREA_RECOVERY) && $::env(CLOSURE_ROUND) == $::env(CLOSURE_ROUNDS)} {
     clock_slew_guard
     puts "closure: ties moved back to their loads and ties added: [recentre_ties 45]"
 }

@@ -35,6 +35,11 @@ export LOAD_ADDITIONAL_FILES = 0
 export NUM_CORES = 4
 export OR_SEED   = 1
 
+# AREA RECOVERY
+# Shared ties, a tree sized to its loads and planned fan-out (doc/plan.rst, section Area
+# recovery). Off, the flow is that of release 1.2.
+export AREA_RECOVERY ?= 0
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND    = slang
 export SYNTH_HIERARCHICAL    = 0
@@ -92,7 +97,9 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_chains.tcl
+ifeq ($(AREA_RECOVERY),1)
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/fanout.tcl
+endif
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
@@ -106,11 +113,16 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 # repeaters stand up to 200 um apart, which dropped about 60 trunk buffers and lowered the
 # balancing target by 0.11 ns in the trials of run 042.
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
+ifeq ($(AREA_RECOVERY),1)
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 100
 export CTS_BUF_DISTANCE       = 200
 export CLOCK_SIZING_SLEW      = 0.19
 export CLOCK_GUARD_SLEW       = 0.21
+else
+export CTS_CLUSTER_SIZE       = 6
+export CTS_BUF_DISTANCE       = 100
+endif
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_branches.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
@@ -121,7 +133,11 @@ export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 # Hold is repaired to 0.07 ns of margin. Run 040 repaired to 0.1 ns and signed off at +0.100 ns,
 # so the margin reached sign-off whole; the 0.03 ns given up saves hold buffers for the area band.
+ifeq ($(AREA_RECOVERY),1)
 export HOLD_SLACK_MARGIN      = 0.07
+else
+export HOLD_SLACK_MARGIN      = 0.1
+endif
 export SETUP_SLACK_MARGIN     = 0.25
 
 # ROUTING

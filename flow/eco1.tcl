@@ -6,7 +6,7 @@ load_design ../$::eco_start/6_final.odb ../$::eco_start/6_final.sdc
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/mouths.tcl
 source $::env(FLOW_DIR)/eco.tcl
-set ::eco_fresh_routes 1
+set ::eco_fresh_routes $::env(AREA_RECOVERY)
 source $::env(FLOW_DIR)/eco_netlist.tcl
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]

@@ -3,7 +3,7 @@ load_design ../eco1/6_final.odb ../eco1/6_final.sdc
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/mouths.tcl
 source $::env(FLOW_DIR)/eco.tcl
-set ::eco_fresh_routes 1
+set ::eco_fresh_routes $::env(AREA_RECOVERY)
 source $::env(FLOW_DIR)/eco_netlist.tcl
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
@@ -346,7 +346,7 @@ proc tap_trees {} {
 # RESET TIES
 # The new flops clear synchronously, so RESET_B is tied high. Flops on their leaves within 40 um
 # of each other share a tie, up to the kit's fanout limit of 8: one tie per flop took 15 of the
-# 300 cells in run 040. As in the base, only flops of one unit share a tie.
+# 300 cells in run 040. With area recovery, as in the base, only flops of one unit share a tie.
 proc share_ties {flops} {
     set block [ord::get_db_block]
     set ties {}
@@ -357,7 +357,7 @@ proc share_ties {flops} {
         regexp {^(u_[^./]*)[./]} [string map {\\ ""} [$inst getName]] -> unit
         set tie NULL
         foreach candidate $ties {
-            if {[dict get $units $candidate] ne $unit} continue
+            if {$::env(AREA_RECOVERY) && [dict get $units $candidate] ne $unit} continue
             lassign [centre $candidate] tie_x tie_y
             set net [[$candidate findITerm L_HI] getNet]
             if {[load_count $net] < 8 && abs($tie_x - $x) + abs($tie_y - $y) <= [[ord::get_db_block] micronsToDbu 40]} {
@@ -530,7 +530,7 @@ proc clock_leaves {root} {
         # A leaf of the smallest buffer was sized to its own sinks, and two more flops took one to
         # 0.287 ns at the slow corner against our 0.25 ns (run 043's first ECO 2).
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || $driver eq "" || [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_1"} continue
+        if {$::env(AREA_RECOVERY) && ($driver eq "NULL" || $driver eq "" || [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_1")} continue
         if {$sinks_only_flops && [load_count $net] < 8 && [clock_root $net] eq $root} {
             dict set leaves [$net getName] $net
         }
@@ -550,7 +550,7 @@ proc join_leaf {inst root} {
             # the legalizer moved flops placed at select fence sinks up to 50 um, after their ties
             # were shared (one tie then stood 95.9 um from a pin), and in the second, with leaves
             # of buf_1 left out, it freed the whole select fence to place one (717 cells changed).
-            if {[[$iterm getInst] getGroup] ne "NULL"} continue
+            if {$::env(AREA_RECOVERY) && [[$iterm getInst] getGroup] ne "NULL"} continue
             lassign [centre [$iterm getInst]] sink_x sink_y
             if {[lsearch -exact $areas [area_of $::areas [microns $sink_x] [microns $sink_y]]] < 0} continue
             set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
@@ -718,7 +718,9 @@ set chains $chains_before
 dict for {clock members} $clocks {
     set chains [stitch_all $members $chains $clock]
 }
-puts "eco2: [tap_trees] new loads moved to the buffer trees of their nets"
+if {$::env(AREA_RECOVERY)} {
+    puts "eco2: [tap_trees] new loads moved to the buffer trees of their nets"
+}
 split_fanout
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "NONE"} {

@@ -3,7 +3,7 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/mouths.tcl
 source $::env(FLOW_DIR)/eco.tcl
-set ::eco_fresh_routes 1
+set ::eco_fresh_routes $::env(AREA_RECOVERY)
 source $::env(FLOW_DIR)/eco_netlist.tcl
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
@@ -123,7 +123,7 @@ report_worst_slack -max
 set drivers [limit_violators]
 set worst [worst_setup]
 puts [format "eco2: %d drivers over a slew or load limit, worst setup slack %.3f ns" [dict size $drivers] [expr {$worst * 1e9}]]
-if {![dict size $drivers] && $worst >= $setup_margin * 1e-9} {
+if {![dict size $drivers] && (!$::env(AREA_RECOVERY) || $worst >= $setup_margin * 1e-9)} {
     puts "eco2: no driver over a slew or load limit and no path within the margin"
     exit
 }
@@ -133,7 +133,7 @@ if {![dict size $drivers] && $worst >= $setup_margin * 1e-9} {
 # internal assertion at its next query (trial of this step on run 042c's base).
 set block [ord::get_db_block]
 set setup_sizes {}
-if {$worst < $setup_margin * 1e-9} {
+if {$::env(AREA_RECOVERY) && $worst < $setup_margin * 1e-9} {
     foreach name [size_setup_paths $setup_margin 20] {
         set inst [$block findInst $name]
         dict set setup_sizes $name [[$inst getMaster] getName]

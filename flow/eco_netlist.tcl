@@ -54,6 +54,10 @@ proc load_count {net} {
 # spare cell on its tie net) stops that (ODB-0370, ECO 1 of run 043). Held cells are released for
 # the finish, where the legalizer locks every cell that the edit left alone, and held again after.
 proc eco_finish_released {args} {
+    if {!$::eco_fresh_routes} {
+        eco_finish {*}$args
+        return
+    }
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst isDoNotTouch]} {

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/spares.tcl
-source $::env(FLOW_DIR)/ties.tcl
+if {$::env(AREA_RECOVERY)} {
+    source $::env(FLOW_DIR)/ties.tcl
+}
 
 # The stock detailed placement step reads the platform's wire RC again.
 source $::env(LAYER_PARASITICS_FILE)

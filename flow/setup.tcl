@@ -176,7 +176,7 @@ proc join_fences {} {
         # A cell that repair names into a controller copy joins that copy's fence wherever it
         # stands: a buffer of copy 2 that the global route's repair put inside copy 1's fence
         # had joined it (run 042).
-        if {[regexp {^u_ctrl\.u_copy(\d)/} [$inst getName] -> copy]} {
+        if {$::env(AREA_RECOVERY) && [regexp {^u_ctrl\.u_copy(\d)/} [$inst getName] -> copy]} {
             [$block findGroup copy$copy] addInst $inst
             incr joined
             continue

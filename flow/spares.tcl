@@ -52,13 +52,24 @@ dict for {site insts} $sites {
     set index 0
     set ties 0
     set tied 0
+    if {!$::env(AREA_RECOVERY)} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_${site}_tie]
+        set low [odb::dbNet_create $block spare_${site}_low]
+        [$tie findITerm L_LO] connect $low
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        if {$group ne "NULL"} {
+            $group addInst $tie
+        }
+        set ties 1
+    }
     foreach name $spare_masters {
         set spare [odb::dbInst_create $block [[ord::get_db] findMaster $name] spare_${site}_$index]
         foreach iterm [$spare getITerms] {
             if {![$iterm isInputSignal]} continue
 
-            # A tie drives at most eight inputs, the kit's fanout limit.
-            if {$ties == 0 || $tied == 8} {
+            # With area recovery a tie drives at most eight inputs, the kit's fanout limit.
+            if {$ties == 0 || ($::env(AREA_RECOVERY) && $tied == 8)} {
                 set suffix [expr {$ties == 0 ? "" : "_$ties"}]
                 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_${site}_tie$suffix]
                 set low [odb::dbNet_create $block spare_${site}_low$suffix]
