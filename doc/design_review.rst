@@ -197,7 +197,7 @@ Before the class registers of run 041 went into the RTL patch, the change was re
 Area recovery
 -------------
 
-Before the area recovery of run 042 went into a routed run, the tie rule, the tree sizing and the planned fan-out were read against the requirements, the plan, the interface and the ECO design in a review held apart from their design, hunting faults at limits, errors and mode changes. The review worked on trial databases after the tree stage, with read-only queries and the project's checks, and routed nothing. Cases worked without a fault were a ``RESET_B`` pulse on a shared tie in every unit with flops without reset (a controller copy is outvoted and takes the vote at the next edge, a set select copy loses one input of its voter, a written or captured word loses one bit) and in scan shift (bits of the pattern in flight), a pulse on a shared SRAM BIST tie while ``A_BIST_EN`` is low (the macro ignores every BIST input), a reset of either domain and ``test_mode`` (the synchronizers and bypass are untouched), the scan chains after the ties move (426 to 425 flops on each ``clk_core`` chain, 115 on ``clk_sc``, none ending on a synchronizer stage), hold with the smaller leaves in both modes at both corners, the SRAM clocks (never a sized leaf, early by 1.22 to 1.53 ns within the 0 to 2.0 ns window), and ECO 1 on the split spare ties. Every register that feeds a voter and every register bit of an ECC word was enumerated from the RTL. Rows A1 to A11 are what we found, and row A12 what our own check found in the first routed run.
+Before the area recovery of run 042 went into a routed run, the tie rule, the tree sizing and the planned fan-out were read against the requirements, the plan, the interface and the ECO design in a review held apart from their design, hunting faults at limits, errors and mode changes. The review worked on trial databases after the tree stage, with read-only queries and the project's checks, and routed nothing. Cases worked without a fault were a ``RESET_B`` pulse on a shared tie in every unit with flops without reset (a controller copy is outvoted and takes the vote at the next edge, a set select copy loses one input of its voter, a written or captured word loses one bit) and in scan shift (bits of the pattern in flight), a pulse on a shared SRAM BIST tie while ``A_BIST_EN`` is low (the macro ignores every BIST input), a reset of either domain and ``test_mode`` (the synchronizers and bypass are untouched), the scan chains after the ties move (426 to 425 flops on each ``clk_core`` chain, 115 on ``clk_sc``, none ending on a synchronizer stage), hold with the smaller leaves in both modes at both corners, the SRAM clocks (never a sized leaf, early by 1.22 to 1.53 ns within the 0 to 2.0 ns window), and ECO 1 on the split spare ties. Every register that feeds a voter and every register bit of an ECC word was enumerated from the RTL. Rows A1 to A11 are what we found, row A12 what our own check found in the first routed run, and rows A13 to A15 what our checks and the failed ECO 2 found on the signed base of run 042c.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ Before the area recovery of run 042 went into a routed run, the tie rule, the tr
      - The tie check failed in both modes. With area recovery, ties shared on global placement ended up to 131 um from their pins once legalization had spread the fence registers and the spine room step had moved cells. Without it, each spare cluster kept one tie for 21 inputs, over the fanout limit, so ``make signoff`` of release 1.2's flow failed the new check.
      - high
      - Ties are shared after detailed placement, and the tree stage and the last closure round move each tie with a load beyond 45 um back to the middle of its loads before their legalization (the second base of run 042 still had ties up to 79 um from select registers that spread after the tree). The spare step ties at most eight inputs to a tie.
-     - ``make check_ties_final`` and ``check_ecos`` (run 042)
+     - ``make check_ties_final`` and ``check_ecos`` (runs 042 and 043)
    * - A2
      - Planned trees filled every group to eight, so every scan enable net was full and each new ECO 2 flop would need a new buffer (11 of run 041's 280 cells already were scan enable buffers).
      - medium
@@ -231,8 +231,8 @@ Before the area recovery of run 042 went into a routed run, the tie rule, the tr
    * - A5
      - With repeaters 200 um apart the ``clk_sc`` tree is two levels, and the clones of its top buffer hang on the port net, so the port drives four buffers over 310 um (0.25 ns at the pins on the estimate, against 0.15 ns in run 040).
      - low
-     - None in the flow. The port load goes into the integration notes.
-     - clock check's slew item (run 042)
+     - None in the flow. The port load (94 fF in the typical Liberty view written from run 043's base) goes into the integration notes when the area recovery is released.
+     - clock check's slew item (runs 042 and 043)
    * - A6
      - Planned groups halve along one axis only, so 53 planned buffers have a load over 400 um away.
      - low
@@ -268,6 +268,21 @@ Before the area recovery of run 042 went into a routed run, the tie rule, the tr
      - medium
      - A cell named into a controller copy joins that copy's fence at every legalization, wherever it stands.
      - the copies item of our floorplan check on the final databases (75.6 um on the second base of run 042)
+   * - A13
+     - Found by our tie check on the signed base of run 042c: a tie of the select fence stood 78.8 um from one of its pins (limit 60 um), since its registers had spread after the tree so far that no single place was within reach of them all; moving the tie to their middle could not help.
+     - medium
+     - Where a load is still beyond 45 um of the middle of its tie's loads, the loads are halved along the longer side of their spread until every part is within reach, and each further part gets a tie of its own in the first tie's fence. On run 042c's signed database: 12 ties moved, 7 added, furthest pin 44.7 um.
+     - ``make check_ties_final`` and ``check_ecos`` (run 043)
+   * - A14
+     - Found by our clock check on the signed base of run 042c: the slow-corner spread of ``clk_core`` registers was 0.499 ns against our 0.45 ns. Five leaves of ``clk_core_east1`` read 0.2 ns later than every other register once routed, behind three single-load delay buffers that latency balancing had put there on the placement estimate.
+     - medium
+     - Each closure round takes out a balancing or tree-builder delay buffer with one load on the latest register's clock path while the spread, worked out from that buffer's delay, narrows by 10 ps or more and is over 0.40 ns. On run 042c's signed database one buffer took it to 0.388 ns.
+     - clock check's skew item on both final revisions (run 043)
+   * - A15
+     - ECO 2 did not route on the signed base of run 042c (85 to 102 Metal4 shorts of the core clear with SRAM B3's supplies). The incremental global route kept the old guides of nets that had gained pins before it started, so 178 new pins of ECO 2 lay outside their nets' guides, and the detailed router's own path for the clear crossed the SRAM. The clear's root also stands in the corridor below SRAM B3, far from the new gates in the spine, since the base now plans a buffer tree for it.
+     - high
+     - The functional ECOs make every touched net again under its own name for the incremental global route (every pin then lay inside its guides), and ECO 2 hangs a new load whose net's root has no pin in its area on the nearest net of that tree there with a free slot. ECO 2 on run 042c's base then routed without a violation.
+     - the ECO route's own stop on any violation left, and ECO 2's sign-off (run 043)
 
 Table voters per channel
 ------------------------

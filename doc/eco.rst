@@ -197,7 +197,7 @@ An exact classification by the decode outcome (a single error only when the synd
 Cell count
 ~~~~~~~~~~
 
-The budget is 300 added and moved cells. Resized cells are counted apart (``cells_resized``). Run 040 used 281 with four group registers. Before building the class registers we counted from that figure: the four group flops and their four ties go, and so does the OR ahead of them, which reappears after the class registers with about the same gates. Sixteen class flops come in. With one tie per flop, as in run 040, that is 12 + 12 = 24 cells more, 305 in all. A tie may drive up to eight ``RESET_B`` pins under the kit's fanout limit, so the script now shares a tie among new flops within 40 um of each other, which gave an estimate of about 290. No clock load cell is removed: the new flops join leaves with free sinks, which count the load cells as sinks.
+The budget is 300 added and moved cells. Resized cells are counted apart (``cells_resized``). Run 040 used 281 with four group registers. Before building the class registers we counted from that figure: the four group flops and their four ties go, and so does the OR ahead of them, which reappears after the class registers with about the same gates. Sixteen class flops come in. With one tie per flop, as in run 040, that is 12 + 12 = 24 cells more, 305 in all. A tie may drive up to eight ``RESET_B`` pins under the kit's fanout limit, so the script now shares a tie among new flops of one unit within 40 um of each other, which gave an estimate of about 290. With area recovery, since run 043, a new flop takes no sink inside a fence, since the legalizer had moved flops placed at select fence sinks up to 50 um after their ties were shared (a tie then stood 95.9 um from a pin). No clock load cell is removed: the new flops join leaves with free sinks, which count the load cells as sinks.
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +238,19 @@ The budget is 300 added and moved cells. Resized cells are counted apart (``cell
 
 Synthesis maps the OR over the eight class registers with fewer gates than the two OR trees ahead of the group registers. The sizing step resized 5 start cells in run 041 (14 in run 040), and 2 of them moved. Eleven of the 14 fanout buffers carry scan enables, since each new flop takes the ``scan_en`` net of its chain neighbour and most of those nets already had 8 loads. 58 gates of the old cones were removed (57 in run 040).
 
+Loads on buffer trees and the ECO route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With area recovery (``AREA_RECOVERY = 1``) the base plans a buffer tree for every net over eight loads, so a net that the cones name is often only the root of a tree whose driver stands far from the new gates. A new load in an enclosed area (a data channel, the corridor or the open spine) where its net's root has no pin of its own joins the nearest net of that tree with a pin in the same area and a free slot under the kit's fanout limit. The tree's buffers do not invert, so the gate sees the same value a few buffers later, and equivalence with the patched RTL still holds. On the base of run 042 the core clear (``_14320_``) is driven from the corridor below SRAM B3, and the two new ``a21oi`` gates in the spine beside channel 3 that take it joined two of its tree nets 75 and 87 um away.
+
+With area recovery the incremental global route of the ECO makes every touched net again under its own name while the router listens, as it did before only for nets without a route. A net that kept its old guides and gained pins before the router started got guides without the new pins: on the run 042 base, 178 new pins of ECO 2 lay outside their nets' guides, and the detailed router's own path for the core clear crossed SRAM B3 on Metal4 into 85 to 102 shorts with its supplies, which the clean-up passes made worse. With the nets made again every pin lay inside its guides, and the same ECO routed without a violation. The closure rounds and the antenna step of the base keep the old way, which their routes have not shown to fail.
+
+The patch's new wires couple onto nets of the first revision that they pass. On the base of run 042c this took a staging fan-out into ``u_xbar.egress_data[19]`` from +0.046 to -0.011 ns, and on run 043's base the second revision read -0.102 ns after its route in the flow's extraction, none of the paths' own nets touched. With area recovery the round after the route therefore also sizes for setup: while the worst path is within 0.03 ns of failing, the buffer or inverter of its slowest stage takes the next drive, kept only where the worst slack improves. In run 043 five cells (four fan-out buffers and one inverter) took it to +0.084 ns, and their ten nets were routed again. A resized cell counts apart from the added and moved cells unless the legalizer moves it. With area recovery the functional ECOs release their don't-touch cells (the spares) while they finish and hold them again after, since making a touched net again moves every pin of it, a spare's too.
+
 Clock leaves and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every new flop is an ``sg13g2_sdfrbpq_1`` with ``RESET_B`` tied high, like the other synchronously cleared flops. The script joins each to the nearest ``clk_core`` register leaf with fewer than 8 sinks, moves it to that leaf's sinks and stitches it into a chain between two neighbours, with ``SCE`` on the ``scan_en`` net of the flop before it. The seven ``clk_core`` chains are filled to within one flop of each other. In run 041:
+Every new flop is an ``sg13g2_sdfrbpq_1`` with ``RESET_B`` tied high, like the other synchronously cleared flops. The script joins each to the nearest ``clk_core`` register leaf with fewer than 8 sinks whose buffer is larger than ``buf_1`` where the area recovery is on (since run 043, where a ``buf_1`` leaf sized to its own sinks took two new flops to 0.287 ns of slew at the slow corner), moves it to that leaf's sinks and stitches it into a chain between two neighbours, with ``SCE`` on the ``scan_en`` net of the flop before it. The seven ``clk_core`` chains are filled to within one flop of each other. In run 041:
 
 .. list-table::
    :header-rows: 1

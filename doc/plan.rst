@@ -248,7 +248,7 @@ Inside the spine and the channels we place by fences and rows:
 - The three controller copies have fences just east of the spine, at least 50 um apart.
 - The placer pulls about 90 staging registers of the first groups into the foot of the spine, toward the clock and reset pins there. After global placement every staging, crossbar and gearbox cell in the spine moves east of it, keeping its order. The foot of the spine is then about a quarter full, but the downlink's second stage and the configuration registers sit in heaps that the tree and repair filled to 60 to 80% of a 50 um window (run 039). Cells in the spine outside the fences are therefore moved from the fullest window into its emptiest open neighbour until no window is over 25% after global placement, 30% before detailed placement and 35% after the tree, where cells on a clock net stay (run 040).
 
-Over the core the utilization is 45% at the start. Outside the macros and blockages the cells fill about 25% on average, about 30% in the east region, and the spine is held at or below 50% for the ECOs. The routed utilization is 52.0% (run 040). From the frozen netlist's 44.8%, scan replacement adds 2.3 points before placement (45,900 um²), repair buffers 2.5 (48,200 um²), the tree 1.6 (31,000 um²) and the rest 0.9. Our band for it stays 40 to 50%, and the miss is listed with its attempts (runs 039 and 040).
+Over the core the utilization is 45% at the start. Outside the macros and blockages the cells fill about 25% on average, about 30% in the east region, and the spine is held at or below 50% for the ECOs. The routed utilization was 52.0% in release 1.2 (run 040): from the frozen netlist's 44.8%, scan replacement added 2.3 points before placement (45,900 um²), repair buffers 2.5 (48,200 um²), the tree 1.6 (31,000 um²) and the rest 0.9. With the area recovery below (``AREA_RECOVERY = 1``) it is 49.7% in the base and 49.9% with both ECOs (472,909 and 476,842 um² of standard cells, run 043), within our band of 40 to 50%, but that base missed setup at sign-off by 0.010 ns, so the default flow stays release 1.2's and the miss stays listed.
 
 Signal routing uses Metal1 to Metal5. Pins sit on Metal2 on the north and south edges and on Metal3 on the west and east edges.
 
@@ -355,7 +355,7 @@ Both ECOs land in the spine. The first changes the voted swap rule in the three 
 Area recovery
 -------------
 
-The routed base of release 1.2 holds 518,240 um² of standard cells, 52.0% of the core with the macros (run 040). Our band of 40 to 50% allows at most 478,300 um², and both revisions must fit, so the base needs about 44,000 um² less and ECO 2's 3,900 um² on top. Three costs of the placed and clock-tree databases of run 040 hold most of it, and each gets a rule of its own. The rules are on with ``AREA_RECOVERY = 1``; by default the flow is that of release 1.2 until a whole run of the new flow passes.
+The routed base of release 1.2 held 518,240 um² of standard cells, 52.0% of the core with the macros (run 040). Our band of 40 to 50% allows at most 478,300 um², and both revisions must fit, so the base needs about 44,000 um² less and ECO 2's 3,900 um² on top. Three costs of the placed and clock-tree databases of run 040 hold most of it, and each gets a rule of its own. The rules are on with ``AREA_RECOVERY = 1``; by default the flow is that of release 1.2 until a whole run of the new flow passes.
 
 .. list-table:: Cost and expected saving
    :header-rows: 1
@@ -391,7 +391,7 @@ The kit's flops all have a reset pin, so each of the 2,194 flops without a reset
 - The group modes (``u_ctrl.mode_active``) and the Gray pointers of the configuration FIFOs with their synchronizer stages are neither voted nor coded, and a clear of several of their bits does more harm than a clear of one (the modes of several groups until the next commit, a pointer jump across the clock crossing). Their bits take one tie each.
 - A spare cluster's inputs are tied low in groups of at most eight, by the spare step itself.
 
-The tree stage and the last closure round move a tie whose cells have since moved more than 45 um from it back to the middle of its loads before their legalization, since the registers of the select fence spread after the tree (ties up to 79 um from their pins on the second base of run 042). Each cluster is opened by the pin with the fewest free neighbours and takes its nearest neighbours that the rules allow. Bits of one word sit side by side along the SRAM pins, so the capture registers set most of the count: on run 040's global placement one bit of a read word per tie gave 1,190 ties, two bits 903, and no limit 765, in place of 3,600. ``scripts/check_ties.tcl`` checks every rule on a database and fails on ``tests/cases/share_tie_across_copies.tcl``, which joins two controller copies on one tie.
+The tree stage and the last closure round move a tie whose cells have since moved more than 45 um from it back to the middle of its loads before their legalization, since the registers of the select fence spread after the tree (ties up to 79 um from their pins on the second base of run 042). Where a load is still more than 45 um from the middle of its tie's loads, the loads are halved along the longer side of their spread until every part is within reach, and each further part gets a tie of its own beside it, in the first tie's fence. Splitting only takes pins off a tie, so every rule above still holds. On the signed closure database of run 042c this moved 12 ties and added 7, and the furthest pin came to 44.7 um from its tie (78.8 um before). Each cluster is opened by the pin with the fewest free neighbours and takes its nearest neighbours that the rules allow. Bits of one word sit side by side along the SRAM pins, so the capture registers set most of the count: on run 040's global placement one bit of a read word per tie gave 1,190 ties, two bits 903, and no limit 765, in place of 3,600. ``scripts/check_ties.tcl`` checks every rule on a database and fails on ``tests/cases/share_tie_across_copies.tcl``, which joins two controller copies on one tie.
 
 Clock tree buffers
 ~~~~~~~~~~~~~~~~~~
@@ -405,12 +405,19 @@ Sign-off holds the slew at every register clock pin to 150 ps at the typical cor
 - Repeaters on the trunk are at most 200 um apart (``CTS_BUF_DISTANCE``) in place of 100, which drops about 60 trunk buffers and lowers the balancing target from 2.83 to 2.72 ns.
 - Leaves are filled toward eight sinks within 100 um (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``). The builder still leaves many leaves part full, since most sit on gated nets of a few registers, and the ECO landing places keep their free slots: our floorplan check counts at least 12 within 150 um of each spare site (67 to 309 on the first base of run 042).
 
-The limits of insertion (3.0 ns), skew (0.45 ns slow, 0.25 ns fast) and the port register skew (0.5 ns) stay. ``scripts/check_clocks.tcl`` reads the slew at every pin of every clock net, per corner and per mode, and fails on ``tests/cases/weak_clock_buffer.tcl``, which gives one tree buffer of a 392 um net the kit's smallest size (0.426 ns at the slow corner).
+- Latency balancing works on the placement estimate, and the routed wires can leave a balanced group late: on the signed base of run 042c five leaves of ``clk_core_east1`` (controller copies and some select registers) read 0.2 ns later than every other register, behind a chain of three single-load delay buffers that balancing had put there, and the slow-corner spread was 0.499 ns against our 0.45 ns. Each closure round, on the extracted wires, looks at the latest ``clk_core`` register, and a balancing or tree-builder delay buffer (``clock_delay_*``, ``delaybuf_*``) that drives one load on its clock path is taken out where the spread, worked out from that buffer's delay over the registers below it, comes out at least 10 ps narrower; the nearest such buffer to the register goes first, until the spread is 0.40 ns or less, at most four a round (``clock_trim`` in ``flow/clock_guard.tcl``). On run 042c's signed base one buffer took the spread from 0.499 to 0.388 ns. Repair in the same round then sees the new arrivals.
+
+The limits of insertion (3.0 ns), skew (0.45 ns slow, 0.25 ns fast) and the port register skew (0.5 ns) stay. On the routed base of run 043 the tree holds 1,302 buffers on clock nets (15,134 um²: 411 ``buf_1``, 466 ``buf_2``, 246 ``buf_4``, 173 ``buf_8``, 6 ``buf_16``), against 1,413 (29,980 um²) in release 1.2, and our clock check reads an insertion of 2.77 ns at most and a skew of 0.407 ns at the slow corner and 0.150 ns at the fast one, with the worst clock pin slew 0.208 ns slow and 0.129 ns fast. ``scripts/check_clocks.tcl`` reads the slew at every pin of every clock net, per corner and per mode, and fails on ``tests/cases/weak_clock_buffer.tcl``, which gives one tree buffer of a 392 um net the kit's smallest size (0.426 ns at the slow corner).
 
 Fan-out buffers
 ~~~~~~~~~~~~~~~
 
 Placement repair buffers every net over eight loads, and on run 040 it used 5,393 buffers where the least for the limit is about 4,370 (the sum over such nets of the loads beyond eight, seven more on each buffer). Most are in the crossbar, where one select bit drives the selectors of one egress bit and one staging bit drives all 32 selectors. Before the repair, every net that a cell drives into more than eight loads gets a tree planned from where its loads are: with ``b`` buffers the driver keeps its ``8 - b`` nearest loads and the rest are split into ``b`` groups of at most eight by halving along the wider side of their spread, ``b`` being the least that fits. Nets over 64 loads are grouped by eight first and the group buffers taken as the loads of the next level. The scan enable's flops are grouped by seven, so that every group keeps a slot for the flops of the ECOs. A net into two or more controller copies gets a tree for each copy's loads and one for the rest, so that no buffer drives two copies. On run 040's global placement this plans 4,419 buffers on 1,112 nets, against a least count of 4,365. The repair then sizes them and buffers only where slew, load or wire length need it.
+
+Buffers with slack
+~~~~~~~~~~~~~~~~~~
+
+ECO 2 adds about 3,900 um², which took run 042c's base (49.8%) to 50.02% of the core, just over the band. The last closure round therefore gives each data buffer of eight or sixteen drives (not port, mouth or clock buffers) whose output has at least 0.8 ns of setup slack on the extracted wires the next smaller drive, kept where the output still has 0.4 ns and its loads see at most 0.6 ns of slew at the slow corner; repair in the same round then sees the new sizes. On run 042c's signed base this gave 203 buffers and 1,842 um² with the worst slack unchanged, and in run 043 199 buffers and 1,805 um². The smaller buffers' nets are routed again with the round's other changes, and run 043's base, whose last round read +0.03 ns before that route, missed setup at sign-off by 0.010 ns on one crossbar endpoint.
 
 Timing closure
 --------------

@@ -116,3 +116,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 042_area_recovery,base 042c: sign-off (whole run),0.046,0.00,0.085,0,0,474734,49.8,SIGNOFF PASS (29 groups); clock power 9.2 mW (14.7 in run 040); our tie reach and slow skew items fail
 042_area_recovery,ECO 1 on 042c: sign-off (whole run),0.046,0.00,0.085,,0,474741,49.8,SIGNOFF PASS (30 groups)
 042_area_recovery,ECO 2 on 042c: ECO route,,,,,102,,,102 Metal4 shorts of net _14320_ with the supplies in channel 3; not signed off
+043_release_1_3,base: sign-off (whole run),-0.0097,-0.01,0.090,0,0,472909,49.7,SIGNOFF FAIL on slack alone (1 endpoint of 7724; 28 groups pass); clock power 9.2 mW; every own check passes
+043_release_1_3,ECO 1: sign-off (whole run),-0.0098,-0.01,0.090,,0,472916,49.7,SIGNOFF FAIL on slack alone (same endpoint; 29 groups pass)
+043_release_1_3,ECO 2: sign-off (whole run),0.030,0.00,0.079,,0,476842,49.9,SIGNOFF PASS (30 groups); eco2_cells 287; block power 66.0 mW
