@@ -25,7 +25,7 @@ The RTL was frozen at commit 7c32cde (run 018), and has one change after the fre
 | `clk_sc` | 25 ns (40 MHz) | met | met |
 | scan shift | 40 ns (25 MHz) | met | met |
 | port budgets | 3.6 ns ingress, 2.9 ns egress, 3.2 ns downlink, 10 ns configuration | met (port register skew 0.198 ns, at most 0.5) | met (port register skew 0.205 ns) |
-| cells | about 30,000 | 28,961 in the synthesized netlist; 518,240 um² of standard cells routed (fill excluded) | ECO 1 reused six spare cells and added one gate (sign-off counts 1); ECO 2 added 278 and moved 2 (sign-off counts 280, at most 300), resized 6 and removed 58 |
+| cells | about 30,000 | 28,961 in the synthesized netlist, 25,682 of them logic cells without buffers and ties, which sign-off's size check holds to 1.5 times the locked 30,000 (45,000); 518,240 um² of standard cells routed (fill excluded) | ECO 1 reused six spare cells and added one gate (sign-off counts 1); ECO 2 added 278 and moved 2 (sign-off counts 280, at most 300), resized 6 and removed 58 |
 | SRAMs | ten 64x64 | ten `RM_IHPSG13_1P_64x64_c2_bm_bist` | the same |
 | payload rate | 32 bits per cycle | 32 (bench run `workload`) | 32 |
 | latency, last ingress cycle to first egress word | at most 5 cycles, every mapping | 2 cycles for every frame, mappings 0 to 7 in both sets (bench assertion, runs `mappings`, `sweep`) | the same; the swap rule of ECO 1 in bench run `eco1_swap` |
@@ -72,7 +72,6 @@ Open:
 - Our floorplan check fails on utilization: 52.0% routed (52.2% with the ECOs) against our band of 40 to 50%, so `make signoff` exits nonzero. From the frozen netlist's 44.8%, scan replacement adds 2.3 points, repair buffers 2.5 (mostly fanout buffers in the crossbar region, where every staging bit drives 32 selectors under the kit's fanout limit of 8), the tree 1.6 and the rest 0.9. Three attempts missed the band (runs 039 and 040): the smaller tree buffers (kept, 53.3% to 52.0%), smaller repair margins (1,400 um² less, not kept), and the power recovery of the resizer on the routed base, which stops the tool (signal 11 in the global router) in each of three set-ups. The item stays in the pending list with this figure and cause.
 - Area recovery (runs 042 and 043, doc/plan.rst section Area recovery, `runs/042_area_recovery.rst`, `runs/043_release_1_3.rst`): ties shared under a rule that keeps voter inputs, code word bits, group modes, FIFO pointers and SRAM BIST enables apart and split where their loads spread, a clock tree sized to its loads with late balancing buffers taken out on the extracted wires, planned fan-out, smaller buffers where the extracted wires leave 0.8 ns of slack, and ECO routes that make every touched net again, behind `AREA_RECOVERY=1`. The default stays release 1.2's flow. Run 043 built it whole from an empty build folder: the base reads 472,909 um² against 518,240 (49.7%; 49.9% with both ECOs, within our band), 913 ties against 3,605, 15,134 um² of clock buffers against 29,980, block power 65.8 against 71.9 mW and clock power 9.2 against 14.7 mW, and every script of ours passes on the base, ECO 1 and the second revision (our tie check's reach and our clock check's slow skew, which failed on run 042c, now pass: 57.0 um and 0.407 ns). But the base's whole sign-off run ended SIGNOFF FAIL on setup alone, by 0.010 ns on one crossbar endpoint (`u_staging.g_group[1].read_q[11]` to `u_xbar.egress_data[14]`), and ECO 1 on the same path, so release 1.3 is not declared. The second revision on that base ended SIGNOFF PASS (30 groups; setup +0.030 ns, hold +0.079 ns, 287 ECO cells, 49.9%), since ECO 2's setup round after its route sizes that fan-out. The design review's rows A1 to A15 hold the review of the change and what runs 042 and 043 found.
 - Classification by syndrome weight counts a triple error whose syndrome is odd and matches no column as corrected (review row E3). Whether that is acceptable is an open question for the customer's radiation test plan, listed in the integration notes, with no answer yet.
-- The locked limits give `cells = 60000`, twice the specification's 30,000, so the sign-off size check is looser than the specification. The table above compares against the specification.
 
 ## Building and testing
 
