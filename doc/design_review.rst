@@ -136,8 +136,8 @@ The swap rule held in every case we worked. We put a commit at each slot of fram
    * - E3
      - Classing by syndrome weight counts an uncorrected read as corrected. A raw write that flips data bits 0, 1 and 4 of code word 0 gives syndrome ``0x1f`` (``07 ^ 0b ^ 13``), of weight 5. The decoder matches no column and egress bit 0 takes its bit from a select with three wrong bits, yet ``CORRECTED`` goes up and no ``ERRORS`` flag is set. The requirement asks for a count of reads with a corrected error.
      - medium
-     - None in this revision. The interface states the rule. Whether it is acceptable is an open question for the customer's radiation test plan, listed in the integration notes, and nobody outside this project has answered it. Classing by decode outcome costs about 413 cells and does not fit.
-     - bench run ``+test=eco2_errors``, this triple error raw-written and the documented count and flags checked
+     - Classing by decode outcome (Foix-ELX interface, section Table error flags). A syndrome that equals a column or has one bit set is a single error, and any other nonzero syndrome is an uncorrectable error, which sets the double-error flag of its set. This triple error therefore sets the flag of its set and is not counted.
+     - bench run ``+test=eco2_uncorrectable``, this triple error raw-written and the flag and count checked. The give-back of a read whose answer a reset drops is covered by bench run ``+test=eco2_lost_read``.
    * - E4
      - The cell count of the second ECO is short. Each synchronously cleared flop of the database has its own ``tiehi`` on ``RESET_B`` (2,207 ties, none shared), so the 15 new flops add 15 cells that the table leaves out. The table also removes three clock load cells, while the leaf table keeps ``clkload5`` on leaf 4. The recount is about 211 cells, and 275 with the 64 ``inv_2`` resizes, which sit inside decoder fences that are 94 to 96% full, so their neighbours move and count too. That leaves at most about 25 cells for the repair of E1.
      - low

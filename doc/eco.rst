@@ -160,7 +160,7 @@ The syndrome of word ``w`` is present in the cycle before edge ``w`` (Foix-ELX p
    * - edge
      - step
    * - ``w``
-     - each decoder's syndrome is classed (odd weight, nonzero even weight) and registered beside the decoder in ``class_single_q[d]`` and ``class_double_q[d]``. ``voted[0]`` is registered as ``set_q``.
+     - each decoder's syndrome is classed (single error when it equals a column or has one bit set, uncorrectable for any other nonzero syndrome) and registered beside the decoder in ``class_single_q[d]`` and ``class_double_q[d]``. ``voted[0]`` is registered as ``set_q``.
    * - ``w+1``
      - the count and the flags load from the OR of the eight class registers, ``set_q`` and the valid of word ``w``, with the clears of a register read in the same edge
    * - ``w+2``
@@ -179,7 +179,7 @@ New logic in gates
 
    * - part
      - where
-   * - weight classification, 8 decoders (7 XOR, 2 NOR4, 1 AOI each)
+   * - classification by decode outcome, 8 decoders
      - beside each decoder, outside its fence
    * - class registers (8 decoders x 2)
      - on the nearest free register leaf of each decoder
@@ -192,7 +192,7 @@ New logic in gates
    * - read path in ``u_cfg`` (two cases in the read multiplexer, address decode, range limit 0x07, two read strobes)
      - beside ``answer_value``
 
-An exact classification by the decode outcome (a single error only when the syndrome is a column or has one bit set) maps to 42 cells per decoder against 10, and the ECO to 413 cells before the read path. It does not fit in 300 cells, so the interface classes by syndrome weight and says so.
+The standalone mapping of the classification by decode outcome gives 42 cells per decoder, and the ECO 413 cells before the read path.
 
 Cell count
 ~~~~~~~~~~
@@ -290,7 +290,7 @@ Each class register stands 45 to 103 um from the farthest syndrome driver of its
 RTL change
 ~~~~~~~~~~
 
-- ``table_ecc.sv``: weight classification of each syndrome and the sixteen class registers as new outputs.
+- ``table_ecc.sv``: classification of each syndrome by decode outcome and the sixteen class registers as new outputs.
 - New ``table_errors.sv``: ``set_q``, the OR over the class registers, the flags and the saturating count, with clear on read and ``core_clear``, in that order of priority (clear, then event over read clear).
 - ``frame_ctrl.sv``: two new outputs, the voted ECC set and the valid of the word one cycle ahead (``voted_last_slot ? voted_running : voted_read_valid``).
 - ``cfg.sv``: ``REG_ERRORS`` and ``REG_CORRECTED``, two cases in ``register_value``, the read range raised to 0x07, strobes ``errors_read`` and ``corrected_read`` built like ``status_read``, and the two registers as inputs. The write range stays at 0x01 and 0x02.
@@ -308,14 +308,12 @@ Hazards
 - The new state is not triplicated. It never steers the mapping, and its inputs (set and valid) come from voted nets, so an upset in one controller copy cannot reach it. An upset of a count flop shifts the count until the next read, and an upset of a flag flop reports a false double error. Triplication would need about 30 more flops on leaves that have no room.
 - The count and flags run on ``clk_core``, and a read answer crosses to ``clk_sc`` in the existing outbound FIFO, so there is no new crossing and no new synchronizer.
 - The clear is ``core_clear``, so ``rst_core_n`` clears and ``rst_sc_n`` alone keeps. The egress register clears at once on ``rst_core_n`` while the counter clears up to three edges later, so words in between may still count, and the clear then removes them.
-- A register read clears in the edge that judges it, before its answer has left. A reset of the configuration path after that edge drops the answer and the value is lost, as for ``STATUS`` bits 0 and 1.
+- A register read clears in the edge that judges it, before its answer has left. When a reset of the configuration path then drops the answer, the returned flags and count are given back at the reset's release in ``clk_core`` (Foix-ELX interface, section Table error flags). A read of ``STATUS``, ``ERRORS`` or ``CORRECTED`` waits until the answer of the previous one has been taken or dropped, so there is never more than one read to give back.
 - After a commit the first read of the new set can coincide with the read of ``ERRORS``, which is why each error is tagged with ``set_q`` of its own word and not with the set at the time of the register read.
 
 Open questions
 --------------
 
-- Is classification by syndrome weight, under which a triple error with an odd syndrome that matches no column counts as corrected, acceptable for the customer's radiation test plan? The exact classification needs about 413 cells. The question stands in the integration notes and has no answer yet.
 - Should ``rst_core_n`` keep the flags and count? We clear them, because the set roles restart with set A after that reset.
-- Should a read whose answer is lost to a reset keep its values? That needs the clear to wait for the answer to leave, a change of the parser.
 - Does the chain balance limit of one flop apply to the ECO revision? The script keeps it (run 041: 430 to 429 flops).
 - Should the count and flags be triplicated for the radiation test, at the cost of moving registers that today have no free clock sinks?

@@ -61,7 +61,7 @@ Clocks
      - 25 MHz (40 ns)
      - configuration stream, asynchronous to ``clk_core``
 
-The block is timed with a setup uncertainty of 3% of each period and a hold uncertainty of 50 ps. The two clocks need no phase relation, since the configuration path crosses between them through asynchronous FIFOs. The clock insertion delay to the port registers is in the Liberty view.
+The block is timed with a setup uncertainty of 3% of each period and a hold uncertainty of 50 ps. The functional frequencies and the free phase of the two clocks are those of the Foix-ELX interface, section Ports. The configuration path crosses between the clocks through asynchronous FIFOs. The clock insertion delay to the port registers is in the Liberty view.
 
 Resets
 ------
@@ -70,7 +70,7 @@ Resets
 
 - ``rst_core_n`` clears the table controller, the group modes, the frame counter, the egress and the downlink valids. The tables are kept. ``egress_valid`` then stays low until the first frame after the next commit.
 - ``rst_sc_n`` clears only the configuration path. Traffic on egress and downlink continues with the same tables and mapping.
-- Either reset drops the configuration packet and answer in flight. ``cfg_in_ready`` is low during the reset and rises within 4 ``clk_sc`` cycles after both resets are high.
+- Either reset drops the configuration packets and answers in flight. ``cfg_in_ready`` is low during the reset and rises within 4 ``clk_sc`` cycles after both resets are high.
 
 ``test_mode`` bypasses the reset synchronizers, so that the reset pins act directly in test. It and ``scan_en`` must be low in functional operation.
 
@@ -136,12 +136,13 @@ Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 
 Configuration host
 ------------------
 
-Every packet gets exactly one answer. A host that misses an answer, or gets the answer ``0x0D``, or knows that a reset occurred, should do the following:
+Every packet gets exactly one answer, except that a reset drops each packet whose last byte was taken and whose answer was not taken in full, with the rest of that answer. Such a packet was carried out whole or not at all. A host that misses an answer, or gets the answer ``0x0D``, or knows that a reset occurred, should do the following:
 
 - Send a register read of ``STATUS`` (0x00). If a reset occurred and no packet has been answered since, this first packet is discarded and answered ``0x0D``, so send it again.
 - Bit 0 tells that a reset reached the configuration path. It is cleared by that read.
-- While bit 6 (commit pending) is set, read again until it clears.
-- Bits 2 and 5:3 give the active set and mapping. Compare them with what was last committed to learn whether a commit whose answer was lost took effect, and do not send that commit again if it did.
+- Bits 2 and 5:3 give the active set and mapping. Compare them with what was last committed to learn whether a commit whose answer was lost took effect.
+- A commit makes active whatever the standby set holds. If a write sent before a commit got ``0x0D`` or no answer, write that mapping again in full into the standby set and commit again, whether or not the first commit took effect.
+- Otherwise send the commit again only if it did not take effect.
 - If bit 7 (egress running) is low, the core was reset or nothing has been committed since power-up. Set A is then active and set B is standby, and ``MODE_NEXT_LO`` and ``MODE_NEXT_HI`` are back to 0. Write the wanted mapping into the standby set in full, write the modes, and commit.
 
 Revisions
@@ -150,7 +151,7 @@ Revisions
 The base revision ships without the two changes below. The second revision contains both, applied as ECOs on the routed base database, with the same outline, pins and power pins.
 
 - The swap rule. A commit is taken only at a frame boundary where bits 1:0 of the new frame's number are zero, so the first frame mapped by the new set has ``egress_frame`` equal to 0. A commit and its answer can then wait up to three more frames.
-- Table error flags. Register ``0x06`` (``ERRORS``) holds a sticky double-error flag for each set and register ``0x07`` (``CORRECTED``) a saturating 8-bit count of table reads with a corrected error. Only reads of words sent with ``egress_valid`` high count. Reading a register clears it. In the base revision both addresses answer with code 3.
+- Table error flags. Register ``0x06`` (``ERRORS``) holds a sticky double-error flag for each set, set by an uncorrectable error, and register ``0x07`` (``CORRECTED``) a saturating 8-bit count of table reads with a corrected error. Only reads of words sent with ``egress_valid`` high count. Reading a register clears it, and a read whose answer a reset drops gives back what it returned. In the base revision both addresses answer with code 3.
 
 Hand-off views
 --------------
@@ -207,6 +208,6 @@ Open items
 ----------
 
 - Utilization of the routed core is 52.0% (52.2% with both ECOs) against our own band of 40 to 50%. It is an item of our floorplan check, not of the sign-off command, and the block's outline and pins are those of the interface.
-- Classification by syndrome weight. The second revision counts a read as corrected when a code word's syndrome has odd weight, so a triple error whose syndrome is odd and matches no column counts as corrected and sets no flag (design review row E3). Whether that is acceptable is an open question for the customer's radiation test plan. No answer has been given. An exact classification by the decode outcome does not fit the ECO's 300 cells.
+- Table error classes. The second revision classes table errors by decode outcome (Foix-ELX interface, section Table error flags), so the triple error of design review row E3 sets the double-error flag of its set and is not counted as corrected. The database and views of run 041 still class by syndrome weight and give nothing back for a read whose answer a reset drops, and the second revision's figures in these notes are theirs.
 - Slew, load and fanout are met in both revisions at every corner, and every scan port has a buffer (runs 040 and 041).
 - Hold and our clock limits are met in both revisions (runs 040 and 041). The port registers' clock arrivals spread by up to 0.198 ns at the slow corner (0.205 ns in the second revision), within the sign-off limit of 0.5 ns that the port budgets allow for.

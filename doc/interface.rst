@@ -21,7 +21,7 @@ Every input is sampled on the rising edge of its clock and every output changes 
    * - ``clk_core``
      - in
      -
-     - core clock, 140 MHz
+     - core clock
    * - ``rst_core_n``
      - in
      - async
@@ -29,7 +29,7 @@ Every input is sampled on the rising edge of its clock and every output changes 
    * - ``clk_sc``
      - in
      -
-     - slow-control clock, 40 MHz, asynchronous to ``clk_core``
+     - slow-control clock
    * - ``rst_sc_n``
      - in
      - async
@@ -101,7 +101,7 @@ Every input is sampled on the rising edge of its clock and every output changes 
    * - ``cfg_out_valid``
      - out
      - sc
-     - an answer byte is offered
+     - an answer byte is offered, held, with ``cfg_out_data`` and ``cfg_out_last``, until the byte is taken
    * - ``cfg_out_ready``
      - in
      - sc
@@ -123,7 +123,7 @@ Every input is sampled on the rising edge of its clock and every output changes 
      -
      - scan chain outputs, low in the RTL until chains are inserted
 
-``scan_en`` and ``test_mode`` are held low in every functional test.
+In functional mode ``clk_core`` runs at 140 MHz and ``clk_sc`` at 40 MHz, at any phase to each other. Other frequencies are outside this specification. ``scan_en`` and ``test_mode`` are held low in every functional test.
 
 Frame and ingress
 -----------------
@@ -205,7 +205,7 @@ The table contents are never changed by a read. The SRAMs power up with unknown 
 Configuration packets
 ---------------------
 
-Packets arrive on ``cfg_in_*`` and answers leave on ``cfg_out_*``. A packet is a run of bytes ending with ``cfg_in_last`` high, and an answer is a run of bytes ending with ``cfg_out_last`` high. Every packet gets exactly one answer, and answers leave in the order of their packets. The first byte of a packet is the header, with the opcode in bits 7:4 and an argument in bits 3:0.
+Packets arrive on ``cfg_in_*`` and answers leave on ``cfg_out_*``. A packet is a run of bytes ending with ``cfg_in_last`` high, and an answer is a run of bytes ending with ``cfg_out_last`` high. Every packet gets exactly one answer, except that a reset drops each packet whose last byte was taken and whose answer was not taken in full, with the rest of that answer. Such a packet was carried out whole or not at all. Answers leave in the order of their packets. The first byte of a packet is the header, with the opcode in bits 7:4 and an argument in bits 3:0.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ Registers
    * - 0x00
      - ``STATUS``
      - read
-     - [0] reset seen, [1] copy disagreement, [2] active set, [5:3] active mapping, [6] commit pending, [7] egress running (a commit has been taken since ``rst_core_n``). Bits 0 and 1 are sticky and cleared by the read that returns them.
+     - [0] reset seen, [1] copy disagreement, [2] active set, [5:3] active mapping, [6] commit pending (reads 0, since a read waits for a pending commit), [7] egress running (a commit has been taken since ``rst_core_n``). Bits 0 and 1 are sticky and cleared by the read that returns them. A read whose answer a reset drops therefore loses bit 1, while bit 0 is set again by the reset.
    * - 0x01
      - ``MODE_NEXT_LO``
      - read, write
@@ -317,7 +317,7 @@ A commit makes the standby set active and names its mapping. The controller take
 
 The commit's answer is sent once the table read has switched to the new set. From then on the configuration packets reach the new standby set, which is the set that was active. The parser takes no other packet between the commit and its answer.
 
-A commit reaches the controller a few cycles after its last byte is taken, through the clock crossing. A host can rely only on this order: every frame whose first word leaves after the last byte of the commit's answer is taken is mapped by the new set, and every frame whose first word leaves before the commit's first byte is offered is mapped by the old one. Frames in between are each mapped wholly by one of them, and once a frame is mapped by the new set, no later frame goes back.
+When the parser is idle, the controller takes a commit at the first frame boundary that comes at least six ``clk_core`` cycles after the commit's last byte is taken. The host can also rely on this order: every frame whose first word leaves after the last byte of the commit's answer is taken is mapped by the new set, and every frame whose first word leaves before the commit's first byte is offered is mapped by the old one. Frames in between are each mapped wholly by one of them, and once a frame is mapped by the new set, no later frame goes back.
 
 Concurrent requests
 -------------------
@@ -363,17 +363,19 @@ Both resets are asserted asynchronously and released synchronously in their own 
    * - reset
      - effect
    * - ``rst_core_n`` alone
-     - clears the controller (set A active, mapping 0, no commit pending), the active and standby modes, the frame counter, the staging registers and the egress register. ``egress_valid`` stays low until the first frame after the next commit. ``downlink_out_valid`` goes low and the downlink pipeline restarts. The configuration path drops the packet and answer in flight and sets reset seen. The table contents are kept.
+     - clears the controller (set A active, mapping 0, no commit pending), ``STATUS`` bit 1, the active and standby modes, the frame counter, the staging registers and the egress register. ``egress_valid`` stays low until the first frame after the next commit. ``downlink_out_valid`` goes low and the downlink pipeline restarts. The configuration path drops the packets and answers in flight and sets reset seen. The table contents are kept.
    * - ``rst_sc_n`` alone
-     - the configuration path drops the packet and answer in flight and sets reset seen. The controller, the modes, the tables and the traffic on egress and downlink are kept. A commit already taken by the controller still completes, and its answer is dropped.
+     - the configuration path drops the packets and answers in flight and sets reset seen. The controller, the modes, ``STATUS`` bit 1, the tables and the traffic on egress and downlink are kept. A commit already taken by the controller still completes, and its answer is dropped.
    * - both
      - the union of the two rows above
 
-After either reset the parser drops bytes up to and including the next ``cfg_in_last`` and answers them with a single byte of code 13 (``0x0D``), so a host always gets a reply and can read ``STATUS`` and send the packet again. ``cfg_in_ready`` is low while the configuration path is in reset, and ``cfg_out_valid`` is low while it is in reset.
+After either reset the parser drops bytes up to and including the next ``cfg_in_last`` and answers them with a single byte of code 13 (``0x0D``), so the host gets a reply and can read ``STATUS`` and send the packet again. ``cfg_in_ready`` is low while the configuration path is in reset, and ``cfg_out_valid`` is low while it is in reset.
 
 A table write is never cut by a reset. A reset that falls while a table write or commit is being issued either lets the whole write or commit happen or none of it, because the assertion is synchronized into ``clk_core`` before it clears the parser, the table-write registers and the commit request. The registers that drive the SRAM inputs have no asynchronous reset.
 
 Each reset must stay low for at least 8 ``clk_sc`` cycles (200 ns) with both clocks running. That covers the two-stage synchronizers of both domains and the synchronized assertion in ``clk_core``, with margin. ``cfg_in_ready`` rises within 4 ``clk_sc`` cycles after both resets are high.
+
+Slot 0 of frame 0 and the first downlink input that passes are sampled at the third ``clk_core`` edge after ``rst_core_n`` rises. That is the fourth edge when the rise falls inside the synchronizer's window, and the first with ``test_mode`` high.
 
 Downlink
 --------
@@ -416,7 +418,7 @@ A commit now waits up to four frames (``4*SLOTS`` = 32 ``clk_core`` cycles) in t
 Table error flags
 ~~~~~~~~~~~~~~~~~
 
-Each table read of the active set is checked through the syndromes of its eight code words (section Error correction). A code word is classed by the number of ones in its syndrome.
+Each table read of the active set is checked through the syndromes of its eight code words (section Error correction). A code word is classed by its syndrome.
 
 .. list-table::
    :header-rows: 1
@@ -426,16 +428,14 @@ Each table read of the active set is checked through the syndromes of its eight 
      - class
    * - zero
      - no error
-   * - odd number of ones
-     - single error
-   * - nonzero, even number of ones
-     - double error
+   * - equal to the column of a data bit, or exactly one bit set
+     - single error (the code word is corrected, section Error correction)
+   * - any other nonzero syndrome
+     - uncorrectable error
 
 A read counts only when its word is sent with ``egress_valid`` high. Reads before the first commit after ``rst_core_n``, whose words leave with ``egress_valid`` low, set nothing, so unwritten SRAM contents never reach the flags or the count. Read-backs of the standby set are not decoded and set nothing.
 
-A read with a single error in at least one of its code words is a corrected read and adds one to the count, however many of its code words have a single error. A read with a double error in at least one code word sets the double-error flag of the set that the word was read from, which is the active set of its frame. A read with both classes in different code words does both.
-
-The classes follow the syndrome weight and not the decode outcome. A code word with three or more errors whose syndrome has an odd weight but matches no column is counted as a corrected read, although its data is used as read.
+A read with a single error in at least one of its code words is a corrected read and adds one to the count, however many of its code words have a single error. A read with an uncorrectable error in at least one code word sets the double-error flag of the set that the word was read from, which is the active set of its frame. A read with both classes in different code words does both. A code word with three or more errors whose syndrome equals a column or has one bit set is miscorrected and counted as a corrected read.
 
 A transient in the address logic of one table channel, which reads that channel's macro at another word than the other four, can also add to the count or set a double-error flag, although the stored words are intact.
 
@@ -450,7 +450,7 @@ A transient in the address logic of one table channel, which reads that channel'
    * - 0x06
      - ``ERRORS``
      - read
-     - [0] double error seen in set A, [1] double error seen in set B, [7:2] zero. Both flags are sticky and are cleared by the read that returns them.
+     - [0] double-error flag of set A, [1] double-error flag of set B, [7:2] zero. Both flags are sticky and are cleared by the read that returns them.
    * - 0x07
      - ``CORRECTED``
      - read
@@ -458,7 +458,7 @@ A transient in the address logic of one table channel, which reads that channel'
 
 Both registers are read-only, so a register write to either address answers code 3 and changes nothing. Addresses from 0x08 up answer code 3. A read of ``ERRORS`` leaves ``CORRECTED`` unchanged and a read of ``CORRECTED`` leaves the flags unchanged.
 
-A read returns the register as it stood before the read, and the clear takes effect at the same time. An error recorded in the cycle of the clear is kept, so no error is lost between two reads. Seen from the ports, every word that leaves before the first byte of the read packet is offered is counted by that read or an earlier one, and every word that leaves after the last byte of its answer is taken is counted by a later read. Words in between are counted by this read or the next one, and which of the two is free. Each corrected read is counted by exactly one read of ``CORRECTED`` as long as the count stays below 255.
+A read of ``STATUS``, ``ERRORS`` or ``CORRECTED`` returns the register as it stood before the read, and the clear takes effect at the same time. An error recorded in the cycle of the clear is kept, so no error is lost between two reads. A read of one of these three registers is carried out only once the answer of the previous read of one of them has been taken in full or dropped by a reset. Until then it waits, and the packets behind it wait with it. Seen from the ports, every word that leaves before the first byte of the read packet is offered is counted by that read or an earlier one, and every word that leaves after the last byte of its answer is taken is counted by a later read. Words in between are counted by this read or the next one, and which of the two is free. Each corrected read is counted by exactly one read of ``CORRECTED`` as long as the count stays below 255.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +468,7 @@ A read returns the register as it stood before the read, and the clear takes eff
      - outcome
    * - read of ``CORRECTED`` in the cycle the count goes up
      - returns the count without that read's increment. The count is 1 afterwards.
-   * - read of ``ERRORS`` in the cycle a new double error is recorded
+   * - read of ``ERRORS`` in the cycle a new uncorrectable error is recorded
      - returns the flags without the new one, which stays set afterwards
    * - count at 255 and a further corrected read
      - the count stays 255 and the read is not counted
@@ -476,14 +476,14 @@ A read returns the register as it stood before the read, and the clear takes eff
      - returns 255. The count is 1 afterwards.
    * - single errors in several code words of one read
      - the count goes up by one
-   * - single error and double error in different code words of one read
+   * - single error and uncorrectable error in different code words of one read
      - the count goes up by one and the flag of the set is set
    * - commit and register read
      - the parser carries out no read while a commit is pending, so a read queued behind a commit waits for its answer. Every read is recorded against the set of its own frame, so frames before and after the swap reach the flags of their own sets.
    * - raw write of a standby word
      - sets nothing until the word is read by the egress path after a commit
    * - read whose answer is lost to a reset
-     - the read has cleared what it returned, and those flags and counts are lost. ``STATUS`` bit 0 tells the host that a reset was seen.
+     - when ``rst_sc_n`` alone drops the answer before its last byte is taken, what the read returned is given back when the configuration path's reset is released in ``clk_core``, before ``cfg_in_ready`` rises. The returned flags (``ERRORS`` bits and ``STATUS`` bit 1) are set again, and the returned count is added to the reads counted since, stopping at 255. ``STATUS`` bit 0 tells the host that a reset was seen.
 
 .. list-table:: Reset values of ``ERRORS`` and ``CORRECTED``
    :header-rows: 1
