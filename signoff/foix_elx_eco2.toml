@@ -77,8 +77,13 @@ from = ["u_cfg.u_fifo_in.read_gray", "u_cfg.u_fifo_in.write_gray", "u_cfg.u_fifo
 reason = "Gray pointers of the two configuration FIFOs into their sync_2ff; synthesis merged each pointer's top bit with the equal top bit of its binary count"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.held", "u_cfg.u_fifo_out.taken"]
+reason = "handshake of a clearing read's answer: the held level into the sync_2ff of clk_sc and the taken flag back into the sync_2ff of clk_core, each a flop output that changes only after the other side has seen the last change"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_cfg.u_fifo_in.entry", "u_cfg.u_fifo_out.entry"]
+from = ["u_cfg.u_fifo_in.entry", "u_cfg.u_fifo_out.entry", "u_cfg.u_fifo_out.entry_marked"]
 reason = "FIFO words are read only at entries that the synchronised write pointer shows written, and are not written again until the synchronised read pointer has passed them"
 
 [[crossing]]

@@ -6,6 +6,7 @@ module valid_props (
   input logic [2:0]  commit_mapping,
   input logic [15:0] mode_next,
   input logic        status_read,
+  input logic        disagreement_given,
   input logic        set_differ
 );
   logic [2:0]      read_valid_copy;
@@ -15,7 +16,7 @@ module valid_props (
   logic            started = 1'b0;
   logic            valid_next_q;
 
-  frame_ctrl dut (.clk, .clear, .commit_request, .commit_mapping, .mode_next, .status_read, .set_differ,
+  frame_ctrl dut (.clk, .clear, .commit_request, .commit_mapping, .mode_next, .status_read, .disagreement_given, .set_differ,
     .slot(), .first_word(), .table_word(), .table_set_copy(), .table_mapping_copy(),
     .ecc_set_next_copy, .read_frame_copy(), .read_valid_copy, .mode_active(), .active_set(),
     .active_mapping(), .pending(), .running(), .commit_busy(), .disagreement(),
