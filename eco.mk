@@ -66,7 +66,7 @@ $(ECO2_SYNTH)/1_2_yosys.v: $(ECO2_SRC)/design.json $(SRAM_LIBS) constraints/flow
 # the synthesis above, the new flops on clock leaves and scan chains, a round that gives the next
 # drive to any driver over a slew or load limit on the patched layout's extraction, then the stock
 # final report and GDS.
-$(ECO2)/6_final.gds: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_2_yosys.v $(SRAM_LIBS) flow/eco2.tcl flow/eco2_electrical.tcl flow/eco_cones.py flow/spef_filter.py \
+$(ECO2)/6_final.gds: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_2_yosys.v $(SRAM_LIBS) flow/eco2.tcl flow/eco2_electrical.tcl flow/sizing.tcl flow/eco_cones.py flow/spef_filter.py \
 		flow/eco.tcl flow/eco_netlist.tcl flow/drc_report.tcl flow/mouths.tcl flow/setup.tcl
 	rm -rf $(ECO2)
 	mkdir -p $(ECO2)

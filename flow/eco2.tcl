@@ -3,7 +3,7 @@ load_design ../eco1/6_final.odb ../eco1/6_final.sdc
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/mouths.tcl
 source $::env(FLOW_DIR)/eco.tcl
-set ::eco_fresh_routes $::env(AREA_RECOVERY)
+set ::eco_fresh_routes 1
 source $::env(FLOW_DIR)/eco_netlist.tcl
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
@@ -530,7 +530,7 @@ proc clock_leaves {root} {
         # A leaf of the smallest buffer was sized to its own sinks, and two more flops took one to
         # 0.287 ns at the slow corner against our 0.25 ns (run 043's first ECO 2).
         set driver [$net getFirstOutput]
-        if {$::env(AREA_RECOVERY) && ($driver eq "NULL" || $driver eq "" || [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_1")} continue
+        if {$driver eq "NULL" || $driver eq "" || [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_1"} continue
         if {$sinks_only_flops && [load_count $net] < 8 && [clock_root $net] eq $root} {
             dict set leaves [$net getName] $net
         }
@@ -550,7 +550,7 @@ proc join_leaf {inst root} {
             # the legalizer moved flops placed at select fence sinks up to 50 um, after their ties
             # were shared (one tie then stood 95.9 um from a pin), and in the second, with leaves
             # of buf_1 left out, it freed the whole select fence to place one (717 cells changed).
-            if {$::env(AREA_RECOVERY) && [[$iterm getInst] getGroup] ne "NULL"} continue
+            if {[[$iterm getInst] getGroup] ne "NULL"} continue
             lassign [centre [$iterm getInst]] sink_x sink_y
             if {[lsearch -exact $areas [area_of $::areas [microns $sink_x] [microns $sink_y]]] < 0} continue
             set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
@@ -718,9 +718,7 @@ set chains $chains_before
 dict for {clock members} $clocks {
     set chains [stitch_all $members $chains $clock]
 }
-if {$::env(AREA_RECOVERY)} {
-    puts "eco2: [tap_trees] new loads moved to the buffer trees of their nets"
-}
+puts "eco2: [tap_trees] new loads moved to the buffer trees of their nets"
 split_fanout
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "NONE"} {

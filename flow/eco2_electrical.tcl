@@ -3,8 +3,10 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/mouths.tcl
 source $::env(FLOW_DIR)/eco.tcl
-set ::eco_fresh_routes $::env(AREA_RECOVERY)
+set ::eco_fresh_routes 1
 source $::env(FLOW_DIR)/eco_netlist.tcl
+source $::env(FLOW_DIR)/sizing.tcl
+set ::sizing_tag eco2
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
@@ -36,94 +38,19 @@ proc limit_violators {} {
     return $drivers
 }
 
-proc next_drive {master} {
-    if {![regexp {^(sg13g2_\w+_)(\d+)$} $master -> family drive]} {
-        return {}
-    }
-    set best {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach candidate [$lib getMasters] {
-            set name [$candidate getName]
-            if {[regexp "^${family}(\\d+)\$" $name -> size] && $size > $drive && ($best eq {} || $size < [lindex $best 1])} {
-                set best [list $name $size]
-            }
-        }
-    }
-    return [lindex $best 0]
-}
-
 # SETUP
 # The patch's wires also couple onto nets of near-critical paths of the first revision. On the
 # base of run 042c the staging fan-out into egress_data[19] gained 10 fF on one buffer net whose
 # own wires had not changed (fanout5003), and setup fell from +0.046 to -0.011 ns in the flow's
-# reading. While the worst path is within 0.03 ns of failing, the buffer or inverter of its slowest stage
-# takes the next drive, and keeps it only if the worst slack improves, at most 20 cells.
-# repair_timing's own sizing stopped the tool here (signal 11 on the routed database). A resized
-# cell counts apart from the added and moved cells unless the legalizer moves it.
+# reading. The round sizes at most 20 cells on paths within 0.03 ns of failing (flow/sizing.tcl).
+# A resized cell counts apart from the added and moved cells unless the legalizer moves it.
 set setup_margin 0.03
-proc worst_setup {} {
-    return [sta::worst_slack_cmd max]
-}
-
-set ::setup_originals {}
-proc size_setup_paths {margin limit} {
-    set sized {}
-    set tried {}
-    while {[llength $sized] < $limit} {
-        set worst [worst_setup]
-        if {$worst >= $margin * 1e-9} break
-        set best ""
-        set best_delay 0
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -slack_max $margin] {
-            # The path's pins come from its endpoint back to the clock port, so a cell's output
-            # pin stands just before its input pin. Cells on clock nets are left alone.
-            set pins [[$path_end path] pins]
-            for {set k 0} {$k < [llength $pins] - 1} {incr k} {
-                set pin [lindex $pins $k]
-                if {[get_property $pin direction] ne "output"} continue
-                set net [get_nets -quiet -of_objects $pin]
-                if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-                set cell [get_cells -quiet -of_objects $pin]
-                if {$cell eq ""} continue
-                set inst [sta::sta_to_db_inst $cell]
-                set name [$inst getName]
-                set master [[$inst getMaster] getName]
-                if {![regexp {^sg13g2_(buf|inv)_} $master] || [dict exists $tried $name] || [next_drive $master] eq {}} continue
-                set input [lindex $pins [expr {$k + 1}]]
-                set delay [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) -
-                                 max([get_property $input arrival_max_rise], [get_property $input arrival_max_fall])}]
-                if {$delay > $best_delay} {
-                    set best $inst
-                    set best_delay $delay
-                }
-            }
-        }
-        if {$best eq ""} break
-        set name [$best getName]
-        dict set tried $name 1
-        set master [[$best getMaster] getName]
-        $best swapMaster [[ord::get_db] findMaster [next_drive $master]]
-        set after [worst_setup]
-        if {$after <= $worst} {
-            $best swapMaster [[ord::get_db] findMaster $master]
-            puts [format "eco2: %s stays %s (worst slack %.3f ns with the next drive)" $name $master [expr {$after * 1e9}]]
-            continue
-        }
-        lappend sized $name
-        if {![dict exists $::setup_originals $name]} {
-            dict set ::setup_originals $name $master
-        }
-        puts [format "eco2: %s from %s to %s for setup, worst slack %.3f to %.3f ns" $name $master \
-            [[$best getMaster] getName] [expr {$worst * 1e9}] [expr {$after * 1e9}]]
-    }
-    return $sized
-}
 
 report_worst_slack -max
 set drivers [limit_violators]
 set worst [worst_setup]
 puts [format "eco2: %d drivers over a slew or load limit, worst setup slack %.3f ns" [dict size $drivers] [expr {$worst * 1e9}]]
-if {![dict size $drivers] && (!$::env(AREA_RECOVERY) || $worst >= $setup_margin * 1e-9)} {
+if {![dict size $drivers] && $worst >= $setup_margin * 1e-9} {
     puts "eco2: no driver over a slew or load limit and no path within the margin"
     exit
 }
@@ -133,7 +60,7 @@ if {![dict size $drivers] && (!$::env(AREA_RECOVERY) || $worst >= $setup_margin 
 # internal assertion at its next query (trial of this step on run 042c's base).
 set block [ord::get_db_block]
 set setup_sizes {}
-if {$::env(AREA_RECOVERY) && $worst < $setup_margin * 1e-9} {
+if {$worst < $setup_margin * 1e-9} {
     foreach name [size_setup_paths $setup_margin 20] {
         set inst [$block findInst $name]
         dict set setup_sizes $name [[$inst getMaster] getName]
