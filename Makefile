@@ -154,17 +154,6 @@ $(foreach round,$(shell seq $(CLOSURE_ROUNDS)),$(eval $(call closure_round,$(rou
 $(CLOSED)/6_final.gds: $(CLOSED)/6_final.odb
 	$(ORFS) FLOW_VARIANT=closure do-gds
 
-# With area recovery the last round's routed result gets a setup round of its own, which sizes
-# buffers on near-failing paths on its extraction and routes their nets again (run 044).
-ifeq ($(AREA_RECOVERY),1)
-$(CLOSED)/6_final.gds: $(CLOSED)/setup_round.done
-endif
-
-$(CLOSED)/setup_round.done: $(CLOSED)/6_final.odb flow/closure_setup.tcl flow/sizing.tcl
-	$(ORFS) FLOW_VARIANT=closure NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/closure_setup.tcl RUN_LOG_NAME_STEM=4_3_closure_setup
-	$(ORFS) FLOW_VARIANT=closure do-6_report
-	touch $@
-
 # Trial global route of the placed design, with congestion and slow-corner timing reports.
 grt: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trial_route.tcl RUN_LOG_NAME_STEM=3_6_trial_route
