@@ -338,8 +338,8 @@ The parser handles one packet at a time, in order of arrival, and starts the nex
      - the earlier packet completes first, so a read-back after a write returns the written word
    * - two commits back to back
      - each swaps the sets. The second is taken at a later frame boundary than the first, and both answers are sent in order.
-   * - commit arriving in the last cycle before a frame boundary
-     - taken at that boundary when the request reaches the controller by that edge, otherwise at the next one. Either way no frame is split.
+   * - commit whose last byte is taken fewer than six ``clk_core`` cycles before a frame boundary
+     - taken at the next boundary after that one, with the parser idle. No frame is split.
    * - read-back answer still waiting on ``cfg_out_ready`` when a commit follows
      - the commit is not taken until the whole read-back answer has entered the outbound FIFO, so the answer keeps the requested word
    * - select at or above ``32*SLOTS``
@@ -404,8 +404,8 @@ A commit now waits up to four frames (``4*SLOTS`` = 32 ``clk_core`` cycles) in t
      - outcome
    * - commit pending at a boundary whose new frame number is not a multiple of four
      - the commit stays pending and the frame is mapped by the old set
-   * - commit arriving in the last cycle before an eligible boundary
-     - taken at that boundary when the base revision would take it there, otherwise four frames later
+   * - commit whose last byte is taken fewer than six ``clk_core`` cycles before an eligible boundary
+     - taken at the next eligible boundary, four frames later
    * - two commits back to back
      - the second is taken at an eligible boundary at least four frames after the first. Both swap the sets and both answers are sent in order.
    * - ``rst_core_n`` while a commit is pending

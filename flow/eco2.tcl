@@ -139,7 +139,7 @@ proc eco2_net {reference} {
     return $net
 }
 
-proc eco2_register {name master clock q_name} {
+proc eco2_register {name master clock q_name reset} {
     set block [ord::get_db_block]
     set scan_master [string map {sg13g2_dfrbpq sg13g2_sdfrbpq} $master]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master] $name]
@@ -147,6 +147,9 @@ proc eco2_register {name master clock q_name} {
         error "eco2: net $q_name of the new register $name exists already"
     }
     [$inst findITerm Q] connect [odb::dbNet_create $block $q_name]
+    if {[llength $reset]} {
+        [$inst findITerm RESET_B] connect [eco2_net $reset]
+    }
     dict set ::eco2_registers $name $clock
 }
 
@@ -344,7 +347,7 @@ proc tap_trees {} {
 }
 
 # RESET TIES
-# The new flops clear synchronously, so RESET_B is tied high. Flops on their leaves within 40 um
+# A new flop without an asynchronous reset has RESET_B tied high. Flops on their leaves within 40 um
 # of each other share a tie, up to the kit's fanout limit of 8: one tie per flop took 15 of the
 # 300 cells in run 040. With area recovery, as in the base, only flops of one unit share a tie.
 proc share_ties {flops} {
@@ -352,6 +355,7 @@ proc share_ties {flops} {
     set ties {}
     set units {}
     foreach inst $flops {
+        if {[[$inst findITerm RESET_B] getNet] ne "NULL"} continue
         lassign [centre $inst] x y
         set unit top
         regexp {^(u_[^./]*)[./]} [string map {\\ ""} [$inst getName]] -> unit
@@ -538,7 +542,7 @@ proc clock_leaves {root} {
     return $leaves
 }
 
-proc join_leaf {inst root} {
+proc join_leaf {inst root {anywhere 0}} {
     lassign [centre $inst] x y
     set areas [lsort -unique [lmap place [neighbour_places $inst] {lindex $place 2}]]
     set best NULL
@@ -552,7 +556,7 @@ proc join_leaf {inst root} {
             # of buf_1 left out, it freed the whole select fence to place one (717 cells changed).
             if {[[$iterm getInst] getGroup] ne "NULL"} continue
             lassign [centre [$iterm getInst]] sink_x sink_y
-            if {[lsearch -exact $areas [area_of $::areas [microns $sink_x] [microns $sink_y]]] < 0} continue
+            if {!$anywhere && [lsearch -exact $areas [area_of $::areas [microns $sink_x] [microns $sink_y]]] < 0} continue
             set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
             if {$distance < $best_distance} {
                 set best $net
@@ -560,6 +564,12 @@ proc join_leaf {inst root} {
                 set best_sink [$iterm getInst]
             }
         }
+    }
+    # A synchroniser placed between its two domains may see no leaf of its own clock in the areas
+    # of its logic: the clk_sc leaves all lie in the corridor. It then takes the nearest free sink.
+    if {$best eq "NULL" && !$anywhere} {
+        puts "eco2: no leaf of $root in the areas $areas of [plain_name $inst], nearest free sink taken"
+        return [join_leaf $inst $root 1]
     }
     if {$best eq "NULL"} {
         error "eco2: no leaf of $root with a free sink for [$inst getName]"

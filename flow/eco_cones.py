@@ -477,6 +477,18 @@ def main():
     for register in targets:
         copy_cone(new.cells[new.registers[register]]["connections"]["D"][0])
 
+    # A new register with an asynchronous reset keeps it. The others get a tie in the layout.
+    resets = {}
+    for register in new_registers:
+        bit = new.cells[new.registers[register]]["connections"].get("RESET_B", ["1"])[0]
+        driver = None if isinstance(bit, str) else new.cells[new.driver[bit][0]]["type"]
+        if bit == "1" or (driver or "").startswith("sg13g2_tiehi"):
+            continue
+        if isinstance(bit, str) or driver.startswith("sg13g2_tielo"):
+            sys.exit(f"eco_cones: new register {register} is held in reset")
+        copy_cone(bit)
+        resets[register] = bit
+
     # The outputs of gates with several outputs all get nets.
     for name in order:
         cell = new.cells[name]
@@ -497,9 +509,13 @@ def main():
             cell = new.cells[cell_name]
             clock = new.names.get(cell["connections"]["CLK"][0], ["?"])[0]
             q_bit = cell["connections"]["Q"][0]
+            # A register that synthesis of the database merged with an equal one left its name on
+            # that register's output net (u_cfg.answer_length[3] on answer_readback).
             names = sorted(new.public_names(q_bit), key=lambda name: not name.startswith(register.split(".")[0]))
+            names = [name for name in names if db_name(name) not in db_nets]
             q_name = names[0] if names else f"{register}_q"
-            out.write(f"eco2_register {{{db_name(cell_name)}}} {cell['type']} {{{clock}}} {{{db_name(q_name)}}}\n")
+            reset = reference(resets[register]) if register in resets else ""
+            out.write(f"eco2_register {{{db_name(cell_name)}}} {cell['type']} {{{clock}}} {{{db_name(q_name)}}} {{{reset}}}\n")
         for name in order:
             cell = new.cells[name]
             pins = " ".join(f"{pin} {{{reference(bits[0])}}}" for pin, bits in sorted(cell["connections"].items()))
@@ -512,7 +528,7 @@ def main():
 
     print(f"eco_cones: {len(restructured)} register pins built differently with the same logic")
     changed = [register for register in targets if register not in new_registers]
-    print(f"eco_cones: {len(new_registers)} new registers, {len(changed)} changed registers, {len(order)} gates")
+    print(f"eco_cones: {len(new_registers)} new registers ({len(resets)} with an asynchronous reset), {len(changed)} changed registers, {len(order)} gates")
     for register in changed:
         print(f"eco_cones: changed {register}")
     for register in new_registers:
