@@ -1,23 +1,27 @@
-diff --git a/design.json b/design.json
-index 794aa9a..00fcf8f 100644
 --- a/design.json
 +++ b/design.json
-@@ -43,8 +43,8 @@
+@@ -37,14 +37,14 @@
+               "+test=mappings +seed=2",
+               "+test=ecc +seed=3",
+               "+test=commits +seed=4",
+-              "+test=packets +seed=5",
+               "+test=reset_core +seed=6",
+               "+test=reset_sc +seed=7",
                "+test=reset_mix +seed=8",
-               "+test=downlink +seed=9",
+-              "+test=downlink +seed=9",
                "+test=random +seed=10",
 -              "+test=sweep +seed=12",
 -              "+test=eco1_swap +seed=13"
 +              "+test=eco1_swap +seed=13",
-+              "+test=eco2_errors +seed=14"
++              "+test=eco2_errors +seed=14",
++              "+test=eco2_uncorrectable +seed=15",
++              "+test=eco2_lost_read +seed=16"
              ]},
    "spec": "doc/interface.rst",
    "model": "tb/foix_elx_model.sv",
-diff --git a/tb/foix_elx_model.sv b/tb/foix_elx_model.sv
-index 70d1a01..bc61698 100644
 --- a/tb/foix_elx_model.sv
 +++ b/tb/foix_elx_model.sv
-@@ -38,6 +38,8 @@ class foix_elx_model;
+@@ -38,6 +38,8 @@
    localparam int K_STATUS_READ = 7;
    localparam int K_SLOTS_READ  = 8;
    localparam int K_DISCARD     = 9;
@@ -26,7 +30,7 @@ index 70d1a01..bc61698 100644
  
    // A commit reaches the controller within this time after the parser can start it, and
    // is taken at most four frames later.
-@@ -59,6 +61,11 @@ class foix_elx_model;
+@@ -59,6 +61,11 @@
    realtime    answer_margin       = 1.0e9; // least time from an old frame's first word to a commit answer
    logic [31:0] commit_positions   = '0;    // slot and frame number bits 1:0 of the egress frame at a commit
    realtime    take_wait_worst     = 0.0;   // longest time from a commit reaching the parser to its first frame
@@ -38,24 +42,25 @@ index 70d1a01..bc61698 100644
  
    function void fail(input string what);
      errors++;
-@@ -91,6 +98,8 @@ class foix_elx_model;
+@@ -91,6 +98,8 @@
    realtime     config_start   [MAX_CONFIGS];   // when the parser could start the commit
    realtime     config_discard [MAX_CONFIGS];   // first answer of code 13 after its answer was lost
    bit          config_timed   [MAX_CONFIGS];   // its first frame has been seen
-+  bit          word_single    [MAX_CONFIGS][8]; // a code word of the read has an odd syndrome
-+  bit          word_double    [MAX_CONFIGS][8]; // a code word of the read has a nonzero even syndrome
++  bit          word_single    [MAX_CONFIGS][8]; // a code word of the read has a corrected error
++  bit          word_double    [MAX_CONFIGS][8]; // a code word of the read has an uncorrectable error
  
    // EXPECTED ANSWERS
    int          exp_head, exp_tail;
-@@ -110,6 +119,7 @@ class foix_elx_model;
+@@ -110,6 +119,8 @@
    logic [63:0] eff_new_value [QUEUE];
    logic [7:0]  eff_new_mask  [QUEUE];
    logic [7:0]  eff_new_check [QUEUE][2];
 +  longint      eff_offer     [QUEUE][3];
++  bit          eff_waits     [QUEUE];          // a clearing read behind another one's answer
  
    // PACKET BEING RECEIVED AND ANSWER BEING RETURNED
    logic [7:0] in_bytes [MAX_PACKET];
-@@ -154,6 +164,25 @@ class foix_elx_model;
+@@ -154,6 +165,23 @@
    realtime      core_period;
    realtime      frame_start_time;          // edge that sampled slot 0 of the frame being sent
  
@@ -68,8 +73,6 @@ index 70d1a01..bc61698 100644
 +  longint       cleared_low [3];           // events taken by the reads so far, as a range
 +  longint       cleared_high [3];
 +  longint       offer_sure  [3];           // event_sure before the packet in progress was offered
-+  realtime      lost_read_until;           // a read whose answer was lost may still clear up to here
-+  bit           lost_read [3];
 +  int           settle_count;              // answered reads waiting for the next core edge
 +  int           settle_kind  [4];
 +  logic [7:0]   settle_value [4];
@@ -81,7 +84,7 @@ index 70d1a01..bc61698 100644
    // DOWNLINK TRACKING
    logic [79:0]  downlink_last;
    bit           downlink_last_known;
-@@ -194,6 +223,18 @@ class foix_elx_model;
+@@ -194,6 +222,16 @@
        downlink_data_hist[h] = '0;
        downlink_valid_hist[h] = 0;
      end
@@ -91,16 +94,14 @@ index 70d1a01..bc61698 100644
 +      cleared_low[r] = 0;
 +      cleared_high[r] = 0;
 +      offer_sure[r] = 0;
-+      lost_read[r] = 0;
 +      read_low[r] = 0;
 +      read_high[r] = 0;
 +    end
-+    lost_read_until = 0.0;
 +    settle_count = 0;
      clear_core_state();
      for (int i = 0; i < 2; i++) begin
        mode_next[i] = '0;
-@@ -308,9 +349,12 @@ class foix_elx_model;
+@@ -308,9 +346,12 @@
    function bit snapshot(input int c, input int set, input int mapping);
      bit exact;
      exact = 1;
@@ -114,17 +115,16 @@ index 70d1a01..bc61698 100644
      for (int w = 0; w < slots; w++) begin
        int address;
        address = mapping * 8 + w;
-@@ -327,6 +371,9 @@ class foix_elx_model;
+@@ -327,6 +368,8 @@
          syndrome = check ^ hsiao_check(data);
          if (corrected != data) corrected_words++;
          else if (syndrome != 0 && $countones(syndrome) != 1) uncorrectable_words++;
-+        // classed by the weight of the syndrome, not by what the decoder does
-+        if ($countones(syndrome) % 2 == 1) word_single[c][w] = 1;
++        if (syndrome != 0 && hsiao_correctable(syndrome)) word_single[c][w] = 1;
 +        else if (syndrome != 0) word_double[c][w] = 1;
          for (int k = 0; k < 4; k++)
            config_select[c][w][4*g + k] = corrected[8*k +: 8];
        end
-@@ -545,7 +592,7 @@ class foix_elx_model;
+@@ -545,12 +588,13 @@
  
        OP_REG_READ: begin
          if (n != 2) expect_code(opcode, CODE_LENGTH);
@@ -133,13 +133,20 @@ index 70d1a01..bc61698 100644
          else begin
            case (in_bytes[1])
              REG_STATUS: begin
-@@ -593,6 +640,13 @@ class foix_elx_model;
+               expect_begin(K_STATUS_READ);
+               eff_config[cur] = last;
++              eff_waits[cur] = clearing_read_ahead();
+               a = expect_alt();
+               expect_byte(a, {opcode, CODE_DONE}, 8'hff);
+               expect_byte(a, status_byte(last, 0), status_care(last));
+@@ -593,6 +637,14 @@
                  expect_byte(a, config_modes[last-1][8*r +: 8], 8'hff);
                end
              end
 +            REG_ERRORS, REG_CORRECTED: begin
 +              expect_begin(in_bytes[1] == REG_ERRORS ? K_ERRORS_READ : K_COUNT_READ);
 +              for (int r = 0; r < 3; r++) eff_offer[cur][r] = offer_sure[r];
++              eff_waits[cur] = clearing_read_ahead();
 +              a = expect_alt();
 +              expect_byte(a, {opcode, CODE_DONE}, 8'hff);
 +              expect_byte(a, 8'h00, in_bytes[1] == REG_ERRORS ? 8'hfc : 8'h00);
@@ -147,7 +154,7 @@ index 70d1a01..bc61698 100644
              default: begin
                expect_begin(K_SLOTS_READ);
                a = expect_alt();
-@@ -696,6 +750,14 @@ class foix_elx_model;
+@@ -696,6 +748,14 @@
                remove_last_config();
              end
            end
@@ -162,41 +169,37 @@ index 70d1a01..bc61698 100644
          K_DISCARD: begin
            int c;
            c = config_count - 1;
-@@ -723,6 +785,7 @@ class foix_elx_model;
+@@ -710,6 +770,7 @@
+         default: ;
+       endcase
+     end
++    if (is_clearing(exp_kind[e])) release_waiting_read();
+     exp_head++;
+     rx_count = 0;
+ 
+@@ -722,7 +783,10 @@
+   // CONFIGURATION PATH RESET
  
    // Packets whose answer was lost may or may not have acted, so their effects become alternatives.
++  // A read of ERRORS or CORRECTED whose answer is lost gives back what it returned when the reset
++  // is released, so it leaves the registers as if never carried out, and rst_core_n clears them.
    function void config_path_reset(input bit core);
 +    settle_reads(1);
      for (int i = exp_head; i < exp_tail; i++) begin
        int e;
        e = i % QUEUE;
-@@ -762,6 +825,13 @@ class foix_elx_model;
-         K_COMMIT:
-           if (!core && config_state[eff_config[e]] == CERTAIN && config_done[eff_config[e]] == NEVER)
-             config_state[eff_config[e]] = MAYBE;
-+        K_ERRORS_READ, K_COUNT_READ: begin
-+          // The read may have cleared its register up to the synchronized clear of the parser.
-+          for (int r = 0; r < 3; r++)
-+            if ((r == 0) == (exp_kind[e] == K_COUNT_READ)) lost_read[r] = 1;
-+          lost_read_until = now + 8 * core_period;
-+          widen_lost_reads();
-+        end
-         default: ;
-       endcase
-     end
-@@ -773,6 +843,11 @@ class foix_elx_model;
+@@ -773,6 +837,10 @@
    endfunction
  
    function void core_reset();
 +    for (int r = 0; r < 3; r++) begin
 +      cleared_low[r] = event_sure[r];
 +      cleared_high[r] = event_maybe[r];
-+      lost_read[r] = 0;
 +    end
      for (int r = 0; r < 2; r++)
        if (!mode_next_unsure[r]) mode_next[r] = '0;
        else if (mode_next_alt[r] == 0) mode_next_unsure[r] = 0;
-@@ -844,6 +919,10 @@ class foix_elx_model;
+@@ -844,6 +912,10 @@
          end
        end
      end
@@ -207,7 +210,7 @@ index 70d1a01..bc61698 100644
    endfunction
  
    // CORE SIDE, SAMPLED ON CLK_CORE
-@@ -1000,6 +1079,7 @@ class foix_elx_model;
+@@ -1000,6 +1072,7 @@
                 egress_data == cand_word[k][w];
          if (!ok) cand_mask[k] = 0;
        end
@@ -215,7 +218,7 @@ index 70d1a01..bc61698 100644
      if (cand_mask == 0) begin
        string text;
        text = "";
-@@ -1017,6 +1097,96 @@ class foix_elx_model;
+@@ -1017,6 +1090,117 @@
      end
    endfunction
  
@@ -253,9 +256,30 @@ index 70d1a01..bc61698 100644
 +    if (all[2]) double_sent[1]++;
 +  endfunction
 +
-+  function void widen_lost_reads();
-+    for (int r = 0; r < 3; r++)
-+      if (lost_read[r] && cleared_high[r] < event_maybe[r]) cleared_high[r] = event_maybe[r];
++  function bit is_clearing(input int kind);
++    return kind == K_STATUS_READ || kind == K_ERRORS_READ || kind == K_COUNT_READ;
++  endfunction
++
++  // A read of STATUS, ERRORS or CORRECTED is carried out only once the answer of the one before
++  // it is taken, so every word sent before that answer is counted by this read or an earlier one.
++  function bit clearing_read_ahead();
++    for (int i = exp_head; i < exp_tail - 1; i++)
++      if (is_clearing(exp_kind[i % QUEUE])) return 1;
++    return 0;
++  endfunction
++
++  function void release_waiting_read();
++    for (int i = exp_head + 1; i < exp_tail; i++) begin
++      int e;
++      e = i % QUEUE;
++      if (is_clearing(exp_kind[e])) begin
++        if (eff_waits[e])
++          for (int r = 0; r < 3; r++)
++            if (eff_offer[e][r] < event_sure[r]) eff_offer[e][r] = event_sure[r];
++        eff_waits[e] = 0;
++        return;
++      end
++    end
 +  endfunction
 +
 +  // Checks one register against the events since the previous read's clear, then narrows the
@@ -312,20 +336,17 @@ index 70d1a01..bc61698 100644
    function void check_downlink();
      longint k;
      bit reset_between, uncertain, expected;
-@@ -1069,6 +1239,8 @@ class foix_elx_model;
+@@ -1069,6 +1253,7 @@
        check_egress();
        check_downlink();
      end
-+    if (now <= lost_read_until) widen_lost_reads();
 +    settle_reads(0);
    endfunction
  
  endclass
-diff --git a/tb/foix_elx_tb.sv b/tb/foix_elx_tb.sv
-index c3cbc57..c527654 100644
 --- a/tb/foix_elx_tb.sv
 +++ b/tb/foix_elx_tb.sv
-@@ -965,12 +965,13 @@ module foix_elx_tb;
+@@ -965,12 +965,13 @@
      traffic = TRAFFIC_FULL;
      commit_at($urandom % 8, 3);
      wait_frames(3);
@@ -341,7 +362,7 @@ index c3cbc57..c527654 100644
      for (int j = 0; j < 32; j++) begin
        load_sweep(j % 8, j);
        commit_at(j % 8, j % slots);
-@@ -985,6 +986,11 @@ module foix_elx_tb;
+@@ -985,6 +986,11 @@
      end
    endtask
  
@@ -353,18 +374,51 @@ index c3cbc57..c527654 100644
    // Raw writes that flip one or two bits of a code word, in its data or its check byte.
    task automatic inject_errors(input int mapping, input int errors_wanted);
      int set, w, g, address;
-@@ -1519,6 +1525,313 @@ module foix_elx_tb;
+@@ -1145,9 +1151,14 @@
+   endtask
+ 
+   task automatic test_packets();
+-    logic [7:0] value;
+     traffic = TRAFFIC_GAPS;
+     bring_up();
++    packet_checks();
++  endtask
++
++  task automatic packet_checks();
++    logic [7:0] value;
++    traffic = TRAFFIC_GAPS;
+     // registers
+     for (int a = 0; a < 8; a++) read_reg(8'(a), value);
+     for (int i = 0; i < 6; i++) begin
+@@ -1350,9 +1361,14 @@
+   endtask
+ 
+   task automatic test_downlink();
+-    logic [7:0] value;
+     traffic = TRAFFIC_GAPS;
+     bring_up();
++    downlink_rounds();
++  endtask
++
++  task automatic downlink_rounds();
++    logic [7:0] value;
++    traffic = TRAFFIC_GAPS;
+     for (int round = 0; round < 3; round++) begin
+       downlink_pattern = DOWNLINK_SINGLE;
+       repeat (200) @(posedge clk_core);
+@@ -1519,6 +1535,584 @@
      for (int n = 0; n < 8; n++) commit_at(n, $urandom % (2 * slots));
    endtask
  
 +  // SECOND REVISION, TABLE ERROR FLAGS
 +
-+  localparam int SINGLE_DATA  = 0;
-+  localparam int SINGLE_CHECK = 1;
-+  localparam int DOUBLE_DATA  = 2;
-+  localparam int DOUBLE_CHECK = 3;
-+  localparam int DATA_CHECK   = 4;
-+  localparam int TRIPLE_DATA  = 5;
++  localparam int SINGLE_DATA   = 0;
++  localparam int SINGLE_CHECK  = 1;
++  localparam int DOUBLE_DATA   = 2;
++  localparam int DOUBLE_CHECK  = 3;
++  localparam int DATA_CHECK    = 4;
++  localparam int MISCORRECTED  = 5;
++  localparam int UNCORRECTABLE = 6;
 +
 +  // Bits 31:0 flip data bits of a code word and bits 39:32 its check bits.
 +  function automatic logic [39:0] error_pattern(input int kind);
@@ -377,6 +431,8 @@ index c3cbc57..c527654 100644
 +      DOUBLE_DATA:  return (40'(1) << first) | (40'(1) << second);
 +      DOUBLE_CHECK: return (40'(1) << (32 + first % 8)) | (40'(1) << (32 + (first + 1 + second % 7) % 8));
 +      DATA_CHECK:   return (40'(1) << first) | (40'(1) << (32 + second % 8));
++      // data bits 0, 1 and 5 give syndrome 0x19, the column of data bit 7
++      MISCORRECTED: return 40'h23;
 +      // data bits 0, 1 and 4 give syndrome 0x1f, which matches no column
 +      default:      return 40'h13;
 +    endcase
@@ -467,13 +523,13 @@ index c3cbc57..c527654 100644
 +    expect_error_register(REG_ERRORS, 8'h00);
 +    expect_error_register(REG_CORRECTED, 8'h00);
 +
-+    // single errors in data and check bits, in several code words of one read, and the triple error
++    // single errors in data and check bits, in several code words of one read, and a miscorrected triple
 +    load_mapping(2, SELECT_RANDOM);
 +    add_errors(2, 8'b0000_0101, SINGLE_DATA);
 +    add_errors(2, 8'b0001_0000, SINGLE_CHECK);
 +    add_errors(2, 8'b0100_0000, SINGLE_DATA, 1);
 +    add_errors(2, 8'b0100_0000, SINGLE_CHECK, 6);
-+    add_errors(2, 8'b1000_0000, TRIPLE_DATA, 0);
++    add_errors(2, 8'b1000_0000, MISCORRECTED, 0);
 +    commit_at(2, $urandom % slots);
 +    for (int i = 0; i < 3; i++) begin
 +      wait_frames(3);
@@ -664,10 +720,278 @@ index c3cbc57..c527654 100644
 +    error_limits();
 +  endtask
 +
++  // SECOND REVISION, UNCORRECTABLE CODE WORDS AND LOST READS
++
++  function automatic logic [7:0] flip_syndrome(input logic [39:0] flips);
++    return hsiao_check(flips[31:0]) ^ flips[39:32];
++  endfunction
++
++  // Several bits of one code word flipped, drawn until the syndrome falls in the wanted class.
++  function automatic logic [39:0] random_flips(input int kind);
++    logic [39:0] flips;
++    logic [7:0]  syndrome;
++    bit          done;
++    do begin
++      flips = '0;
++      case (kind)
++        0: while ($countones(flips) < 3 + 2 * ($urandom % 2)) flips[$urandom % 32] = 1'b1;
++        1: while ($countones(flips) < 3) flips[$urandom % 32] = 1'b1;
++        2: while ($countones(flips) < 3) flips[32 + $urandom % 8] = 1'b1;
++        default: while ($countones(flips) < 3 + $urandom % 4) flips[$urandom % 40] = 1'b1;
++      endcase
++      syndrome = flip_syndrome(flips);
++      case (kind)
++        0: done = $countones(syndrome) % 2 == 1 && !hsiao_correctable(syndrome);
++        1: done = hsiao_correctable(syndrome);
++        default: done = syndrome != 0;
++      endcase
++    end while (!done);
++    return flips;
++  endfunction
++
++  // Every nonzero syndrome of one class reaches every decoder through the check bytes of mapping
++  // 3. In pass p, code word g of word w gets entry 8p + w + g of the class's list.
++  task automatic syndrome_sweep(input bit single);
++    logic [7:0] list [256];
++    logic [7:0] value;
++    int         count;
++    count = 0;
++    for (int s = 1; s < 256; s++)
++      if (hsiao_correctable(8'(s)) == single) begin
++        list[count] = 8'(s);
++        count++;
++      end
++    for (int p = 0; p < (count + 7) / 8; p++) begin
++      int set;
++      set = model.standby_set();
++      if (p < 2) load_mapping(3, SELECT_RANDOM);
++      for (int w = 0; w < slots; w++) begin
++        logic [63:0] check;
++        for (int g = 0; g < 8; g++) begin
++          logic [63:0] data;
++          data = model.stored_word(set, g / 2, 8 * 3 + w);
++          check[8*g +: 8] = hsiao_check(data[32 * (g % 2) +: 32]) ^ list[(8 * p + w + g) % count];
++        end
++        send_raw_write(CHECK_MACRO, 8 * 3 + w, 8'hff, check);
++      end
++      wait_idle();
++      commit_at(3, $urandom % slots);
++      if (single) begin
++        expect_error_register(REG_ERRORS, 8'h00);
++        read_error_register(REG_CORRECTED, value, 0);
++        if (value == 0) bench_fail($sformatf("no corrected read in pass %0d of the syndrome sweep", p));
++      end else begin
++        expect_error_register(REG_CORRECTED, 8'h00);
++        read_error_register(REG_ERRORS, value, 0);
++        if (!value[set]) bench_fail($sformatf("no uncorrectable read in pass %0d of the syndrome sweep", p));
++      end
++    end
++    stop_errors();
++    read_error_register(REG_CORRECTED, value, 0);
++    read_error_register(REG_ERRORS, value, 0);
++  endtask
++
++  task automatic test_eco2_uncorrectable();
++    logic [7:0]  value;
++    logic [63:0] word;
++    logic [39:0] flips;
++    traffic = TRAFFIC_FULL;
++    bring_up();
++
++    // set A active, mapping 3 of set B written, data bits 0, 1 and 4 of word {3, 0} flipped
++    load_mapping(3, SELECT_RANDOM);
++    send_read_back(0, 8'h18);
++    wait_idle();
++    for (int k = 0; k < 8; k++) word[8*k +: 8] = last_answer[1 + k];
++    flips = error_pattern(UNCORRECTABLE);
++    send_raw_write(0, 8'h18, 8'h01, word ^ 64'(flips[31:0]));
++    wait_idle();
++    expect_error_register(REG_CORRECTED, 8'h00);
++    commit_at(3, $urandom % slots, 0);
++    wait_idle();
++    wait_frames(20);
++    expect_error_register(REG_CORRECTED, 8'h00);
++    expect_error_register(REG_ERRORS, 8'h02);
++
++    // clean mapping 7 in both sets
++    load_mapping(7, SELECT_RANDOM);
++    commit_at(7, $urandom % slots);
++    read_error_register(REG_ERRORS, value, 0);
++    expect_error_register(REG_ERRORS, 8'h00);
++    expect_error_register(REG_CORRECTED, 8'h00);
++    load_mapping(7, SELECT_PERMUTATION);
++
++    syndrome_sweep(1);
++    syndrome_sweep(0);
++
++    // odd syndromes off the columns, miscorrected triples, check-bit triples and random patterns
++    for (int i = 0; i < 12; i++) begin
++      int set;
++      bit single;
++      if (i % 4 == 0 && i > 0) stop_errors();
++      set = model.standby_set();
++      flips = random_flips(i % 4);
++      single = hsiao_correctable(flip_syndrome(flips));
++      load_mapping(3, SELECT_RANDOM);
++      flip_code_word(8 * 3 + $urandom % slots, $urandom % 8, flips);
++      commit_at(3, $urandom % slots);
++      stop_errors();
++      read_error_register(REG_CORRECTED, value, 1);
++      if ((value != 0) != single)
++        bench_fail($sformatf("CORRECTED reads %02x after flips %010x, syndrome %02x", value, flips, flip_syndrome(flips)));
++      expect_error_register(REG_ERRORS, single ? 8'h00 : (set ? 8'h02 : 8'h01));
++    end
++  endtask
++
++  // Holds the answer of a read in the outbound FIFO and drops it with a reset 200 ns after the
++  // read's last byte is taken. The host then sends one packet, which is discarded.
++  task automatic lose_read(input logic [7:0] address, input int which);
++    int start, received;
++    wait_idle();
++    out_ready_mode = READY_LOW;
++    start = tx_taken;
++    received = answers_received;
++    send_reg_read(address);
++    wait_taken(start + 2);
++    #200.0;
++    if (!cfg_out_valid) bench_fail($sformatf("answer of the read of register %02x not waiting", address));
++    reset_extra_ns = 0.0;
++    apply_reset(which, 0);
++    wait_resets_high();
++    out_ready_mode = READY_HIGH;
++    send_reg_read(REG_STATUS);
++    wait_idle();
++    if (answers_received != received + 1 || last_answer[0] !== ANSWER_DISCARDED)
++      bench_fail($sformatf("read of register %02x answered across the reset", address));
++  endtask
++
++  // Mapping 4 of the standby set with single errors in the chosen words and, if asked, a double
++  // error in word 2, then committed.
++  task automatic start_errors(input bit with_double, input logic [7:0] words = 8'hff);
++    load_mapping(4, SELECT_RANDOM);
++    add_errors(4, words, SINGLE_DATA, 3);
++    if (with_double) add_errors(4, 8'b0000_0100, DOUBLE_DATA, 6);
++    commit_at(4, $urandom % slots);
++  endtask
++
++  task automatic test_eco2_lost_read();
++    logic [7:0] value;
++    traffic = TRAFFIC_FULL;
++    bring_up();
++
++    // ERRORS bit 1 set by mapping 2 of set B, then clean mapping 5 of set A
++    load_mapping(2, SELECT_RANDOM);
++    flip_code_word(8 * 2 + $urandom % slots, 0, 40'h03);
++    commit_at(2, $urandom % slots);
++    wait_frames(10);
++    load_mapping(5, SELECT_RANDOM);
++    commit_at(5, $urandom % slots);
++    lose_read(REG_ERRORS, 1);
++    expect_error_register(REG_ERRORS, 8'h02);
++    expect_error_register(REG_ERRORS, 8'h00);
++    expect_error_register(REG_CORRECTED, 8'h00);
++
++    // clean mapping 7 in both sets
++    load_mapping(7, SELECT_RANDOM);
++    commit_at(7, $urandom % slots);
++    load_mapping(7, SELECT_PERMUTATION);
++
++    // a count lost while corrected reads go on, then both flags and STATUS lost with none flowing
++    for (int i = 0; i < 4; i++) begin
++      int set;
++      if (i == 1 || i == 3) stop_errors();
++      set = model.standby_set();
++      start_errors(1);
++      wait_frames(1 + i * 3);
++      stop_errors();
++      read_error_register(REG_CORRECTED, value, 1);
++      start_errors(0, 8'(8'h01 << i) | 8'h22);
++      wait_frames(i);
++      repeat ($urandom % slots) @(posedge clk_core);
++      lose_read(REG_CORRECTED, 1);
++      stop_errors();
++      read_error_register(REG_CORRECTED, value, 1);
++      if (value == 0) bench_fail("count given back as zero");
++      expect_error_register(REG_CORRECTED, 8'h00);
++      read_reg(REG_STATUS, value);
++      lose_read(REG_ERRORS, 1);
++      expect_error_register(REG_ERRORS, set ? 8'h02 : 8'h01);
++      lose_read(REG_STATUS, 1);
++      read_reg(REG_STATUS, value);
++      if (value[1:0] !== 2'b01) bench_fail($sformatf("STATUS reads %02x after a lost read of STATUS", value));
++      expect_error_register(REG_ERRORS, 8'h00);
++      expect_error_register(REG_CORRECTED, 8'h00);
++    end
++
++    // reads of the other registers lost, with low bits set in every value
++    write_reg(REG_MODE_NEXT_LO, 8'b10_01_00_11);
++    write_reg(REG_MODE_NEXT_HI, 8'b01_00_10_11);
++    commit_at(7, $urandom % slots);
++    write_reg(REG_MODE_NEXT_LO, 8'b00_10_01_11);
++    write_reg(REG_MODE_NEXT_HI, 8'b10_01_00_11);
++    for (int r = REG_MODE_NEXT_LO; r <= REG_SLOTS; r++) lose_read(8'(r), 1);
++    expect_error_register(REG_ERRORS, 8'h00);
++    expect_error_register(REG_CORRECTED, 8'h00);
++    read_reg(REG_STATUS, value);
++    write_reg(REG_MODE_NEXT_LO, 8'h00);
++    write_reg(REG_MODE_NEXT_HI, 8'h00);
++    commit_at(7, $urandom % slots);
++
++    // a count at 255 lost while corrected reads go on during the reset
++    start_errors(0);
++    wait_frames(40);
++    lose_read(REG_CORRECTED, 1);
++    expect_error_register(REG_CORRECTED, 8'hff);
++    lose_read(REG_CORRECTED, 1);
++    stop_errors();
++    read_error_register(REG_CORRECTED, value, 0);
++    expect_error_register(REG_CORRECTED, 8'h00);
++    expect_error_register(REG_ERRORS, 8'h00);
++    read_reg(REG_STATUS, value);
++
++    // reads held behind a clearing read's answer, then a chain of them lost
++    start_errors(1);
++    out_ready_mode = READY_LOW;
++    send_reg_read(REG_CORRECTED);
++    send_reg_read(REG_CORRECTED);
++    send_reg_read(REG_ERRORS);
++    repeat (40) @(sc_sampled);
++    out_ready_mode = READY_HIGH;
++    wait_idle();
++    repeat (2) @(posedge clk_core);
++    out_ready_mode = READY_LOW;
++    send_reg_read(REG_STATUS);
++    send_reg_read(REG_CORRECTED);
++    send_reg_read(REG_ERRORS);
++    repeat (30) @(sc_sampled);
++    reset_extra_ns = 0.0;
++    apply_reset(1, 0);
++    send_reg_read(REG_STATUS);
++    recover();
++    stop_errors();
++    read_error_register(REG_CORRECTED, value, 0);
++    read_error_register(REG_ERRORS, value, 0);
++    expect_error_register(REG_CORRECTED, 8'h00);
++    expect_error_register(REG_ERRORS, 8'h00);
++
++    // rst_core_n alone and both resets drop the answer and clear both registers
++    for (int which = 0; which < 3; which += 2) begin
++      start_errors(1);
++      wait_frames(2);
++      stop_errors();
++      lose_read($urandom % 2 ? REG_CORRECTED : REG_ERRORS, which);
++      expect_error_register(REG_ERRORS, 8'h00);
++      expect_error_register(REG_CORRECTED, 8'h00);
++      commit_at(7, $urandom % slots);
++      expect_error_register(REG_ERRORS, 8'h00);
++      expect_error_register(REG_CORRECTED, 8'h00);
++    end
++  endtask
++
    // END OF RUN
  
    task automatic finish_run();
-@@ -1543,6 +1856,9 @@ module foix_elx_tb;
+@@ -1543,6 +2137,9 @@
      $display("summary: smallest time from an old frame's first word to the commit answer %0.1f ns", model.answer_margin);
      $display("summary: commit positions (frame bits 1:0, slot) %08x, longest wait from a commit to its first frame %0.1f ns",
               model.commit_positions, model.take_wait_worst);
@@ -677,20 +1001,31 @@ index c3cbc57..c527654 100644
      finish_latency();
      if (model.errors != 0 || bench_errors != 0)
        $display("BENCH FAIL: %0d model and %0d testbench errors", model.errors, bench_errors);
-@@ -1581,6 +1897,8 @@ module foix_elx_tb;
+@@ -1573,14 +2170,19 @@
+       "mappings":   test_mappings();
+       "ecc":        test_ecc();
+       "sweep":      test_sweep();
+-      "commits":    test_commits();
++      // the packet and downlink checks run in these two as well, to keep the bench within twelve runs
++      "commits":    begin test_commits(); packet_checks(); end
+       "packets":    test_packets();
+       "reset_core": test_reset(0);
+-      "reset_sc":   test_reset(1);
++      "reset_sc":   begin test_reset(1); downlink_rounds(); end
+       "reset_mix":  test_reset_mix();
        "downlink":   test_downlink();
        "random":     test_random();
        "eco1_swap":  test_eco1_swap();
 +      "eco2_errors": test_eco2_errors();
 +      "eco2_limits": test_eco2_limits();
++      "eco2_uncorrectable": test_eco2_uncorrectable();
++      "eco2_lost_read": test_eco2_lost_read();
        default:      bench_fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-diff --git a/tb/foix_elx_tb_pkg.sv b/tb/foix_elx_tb_pkg.sv
-index 3f3a751..629f837 100644
 --- a/tb/foix_elx_tb_pkg.sv
 +++ b/tb/foix_elx_tb_pkg.sv
-@@ -22,6 +22,8 @@ package foix_elx_tb_pkg;
+@@ -22,6 +22,8 @@
    localparam logic [7:0] REG_MODE_LO      = 8'h03;
    localparam logic [7:0] REG_MODE_HI      = 8'h04;
    localparam logic [7:0] REG_SLOTS        = 8'h05;
@@ -699,3 +1034,19 @@ index 3f3a751..629f837 100644
  
    localparam int CHECK_MACRO = 4;
  
+@@ -52,6 +54,15 @@
+     return result;
+   endfunction
+ 
++  // Second revision: a nonzero syndrome that equals a data column or has one bit set is a
++  // corrected error, and any other is uncorrectable.
++  function automatic bit hsiao_correctable(input logic [7:0] syndrome);
++    if ($countones(syndrome) == 1) return 1;
++    for (int i = 0; i < 32; i++)
++      if (syndrome == HSIAO_COLUMN[i]) return 1;
++    return 0;
++  endfunction
++
+   function automatic logic [7:0] header(input logic [3:0] opcode, input logic [3:0] argument);
+     return {opcode, argument};
+   endfunction
