@@ -334,12 +334,14 @@ A scan shift simulation passes a pattern through every chain in ``shift`` mode.
 Mutants without a test
 ----------------------
 
-The testbench drives only the ports and checks egress, downlink and every configuration answer against the reference model. Two mutants of the sign-off mutant check survive all twelve runs. Neither can reach a port under the conditions of the Foix-ELX interface, so we have no test for them.
+The testbench drives only the ports and checks egress, downlink and every configuration answer against the reference model. Two mutants of the sign-off mutant check survive all twelve runs, and a third survives in a second draw with another seed. None of them reaches a port in the runs and arguments below, under the conditions of the Foix-ELX interface, so we have no test for them.
 
 - Stage 1 of the ``clk_sc`` synchronizer of the outbound FIFO's write pointer without its reset. Stage 1 then keeps sampling the ``clk_core`` pointer through the reset while stage 2 is held at 0, and the two versions differ only in the ``clk_sc`` cycle after the release. There the mutant passes on the pointer sampled at the releasing edge and the design passes on 0. A reset that is low at any ``clk_core`` edge has cleared that pointer by the second ``clk_core`` edge after it rises (within 14.3 ns). The ``clk_sc`` side leaves reset only at the second ``clk_sc`` edge after the rise (over 25 ns), and no answer byte is pushed before then, because the clear drops the answer in flight and the inbound FIFO takes no byte while its ``clk_sc`` side is in reset. The pointer is therefore 0 at the releasing edge. Only a reset pulse that no ``clk_core`` edge samples, or one with ``test_mode`` high, lets the mutant show at a port. The first is far below the 200 ns minimum, and the design then replays stale answer bytes itself. The second is outside functional operation.
 - A capture enable stuck at 1 (drawn in channel 1 of set A). The capture register then also loads after every cycle in which its read flop is set but its macro is not enabled, which happens during a core clear while the set is active and at a configuration read of another macro of the standby set. ``A_DOUT`` changes only at a read, since the design never raises ``A_WEN`` and ``A_REN`` together, and the design itself captures every read at the next edge. An extra load therefore takes the word that the register already holds. Before the macro's first read after power-up both are undefined, and no port shows the register then. The active set is read in every cycle from the end of the core clear while ``egress_valid`` stays low until a commit, and a read-back reads its macro before the answer takes a byte. The check's proof cuts out the macro, so ``A_DOUT`` is a free input there and the mutant stays undecided.
 
-Both arguments were checked in simulation on a copy of the RTL with the mutation applied and an unmutated shadow of the register beside it. In all twelve runs stage 2 never differed from its shadow. Stage 1 was nonzero at 152 of the 169 reset assertions of runs ``reset_core``, ``reset_sc``, ``reset_mix`` and ``random`` (seed 10), and 0 at every release. The capture register loaded between 47 and 1,450 extra times per run and never differed from its shadow. With the reset of run ``reset_sc`` shortened to 5 ns, stage 2 differed once and the run failed with and without the mutation.
+- ``~core_clear`` stuck at 1 in a table channel's macro enable (``table_set.sv``, drawn in channel 3 of set B by a second draw of the mutant check with another seed, on the second revision's RTL; the check's own draw does not hold it). The configuration reset ``cfg_clear`` is high whenever ``core_clear`` is, since ``rst_core_n`` is one of the two inputs of the configuration path's reset and both go through synchronizers of the same depth, so in simulation ``access`` is low in every core clear and the mutant cannot enable a write or a configuration read there. In silicon the two synchronizers can resolve a reset's falling edge one ``clk_core`` edge apart, and a table request pending at exactly that edge would then reach the macro under the mutant; the argument does not cover that edge. What is left is a read of the active set at the table address in the edges of a core clear in which the set is still active, and a load of the capture register one edge later. The core clear returns the controller copies to set A and drops ``egress_valid`` until the next commit, so set B is then the standby set, whose capture register is used only by a read-back, which reads its macro again before its answer takes a byte. The extra word is therefore replaced before any port or error register sees it. This is an argument, not a proof: it was checked by one directed Verilator run on a copy of the second revision's RTL with the mutation applied (89 core resets, 70 of them with set B active in channel 3 during the clear, 253.6 us), in which the macro output and the capture register differed from the unmutated design's and all 45,647 port samples were identical. The twelve standard runs were not compared sample by sample for this mutant, and no Icarus run was made.
+
+The first two arguments were checked in simulation on a copy of the RTL with the mutation applied and an unmutated shadow of the register beside it. In all twelve runs stage 2 never differed from its shadow. Stage 1 was nonzero at 152 of the 169 reset assertions of runs ``reset_core``, ``reset_sc``, ``reset_mix`` and ``random`` (seed 10), and 0 at every release. The capture register loaded between 47 and 1,450 extra times per run and never differed from its shadow. With the reset of run ``reset_sc`` shortened to 5 ns, stage 2 differed once and the run failed with and without the mutation.
 
 ECO readiness
 -------------
