@@ -191,13 +191,17 @@ New logic in gates
      - on free leaves of the east region and of the spine near pairs 2 and 3 (table below)
    * - read path in ``u_cfg`` (two cases in the read multiplexer, address decode, range limit 0x07, two read strobes)
      - beside ``answer_value``
+   * - give-back in ``u_cfg`` (``held``, ``held_register``, ``held_value``, answer mark, the clearing read's wait) and in ``u_errors`` (flags set again, count added with a stop at 255)
+     - in the corridor beside ``answer_value`` and, for the adder, beside the count
+   * - answer mark in ``u_cfg.u_fifo_out`` (a bit per entry, the output's mark, the taken flag) and the synchronizers ``u_sync_request`` and ``u_sync_taken``
+     - beside the outbound FIFO on ``clk_sc`` leaves, and on the nearest free ``clk_core`` sink
 
-The standalone mapping of the classification by decode outcome gives 42 cells per decoder, and the ECO 413 cells before the read path.
+In run 045 the flow's synthesis of the mended patch gave 700 gates in the cones of 56 new and 12 changed registers: the classification by decode outcome takes about 54 gates a decoder (about 430 in all), the give-back and the read path about 200 and the count and flags about 100.
 
 Cell count
 ~~~~~~~~~~
 
-The budget is 300 added and moved cells. Resized cells are counted apart (``cells_resized``). Run 040 used 281 with four group registers. Before building the class registers we counted from that figure: the four group flops and their four ties go, and so does the OR ahead of them, which reappears after the class registers with about the same gates. Sixteen class flops come in. With one tie per flop, as in run 040, that is 12 + 12 = 24 cells more, 305 in all. A tie may drive up to eight ``RESET_B`` pins under the kit's fanout limit, so the script now shares a tie among new flops of one unit within 40 um of each other, which gave an estimate of about 290. With area recovery, since run 043, a new flop takes no sink inside a fence, since the legalizer had moved flops placed at select fence sinks up to 50 um after their ties were shared (a tie then stood 95.9 um from a pin). No clock load cell is removed: the new flops join leaves with free sinks, which count the load cells as sinks.
+The budget is 300 added and moved cells. Resized cells are counted apart (``cells_resized``). The mended patch of run 045 misses it by its own logic: 807 cells were added before any repair (700 gates, 56 flops, 23 ties and 28 fanout buffers on existing nets past 8 loads), against 278 for release 1.2's patch in run 041. The rest of this section and its table are release 1.2's patch. Run 040 used 281 with four group registers. Before building the class registers we counted from that figure: the four group flops and their four ties go, and so does the OR ahead of them, which reappears after the class registers with about the same gates. Sixteen class flops come in. With one tie per flop, as in run 040, that is 12 + 12 = 24 cells more, 305 in all. A tie may drive up to eight ``RESET_B`` pins under the kit's fanout limit, so the script now shares a tie among new flops of one unit within 40 um of each other, which gave an estimate of about 290. With area recovery, since run 043, a new flop takes no sink inside a fence, since the legalizer had moved flops placed at select fence sinks up to 50 um after their ties were shared (a tie then stood 95.9 um from a pin). No clock load cell is removed: the new flops join leaves with free sinks, which count the load cells as sinks.
 
 .. list-table::
    :header-rows: 1
@@ -285,15 +289,16 @@ Every new flop is an ``sg13g2_sdfrbpq_1`` with ``RESET_B`` tied high, like the o
      - 5 to 8
      - 2, 3, 4, 5, 6
 
-Each class register stands 45 to 103 um from the farthest syndrome driver of its decoder. The chains went from 426, 426, 426, 426, 425, 425 and 425 flops to 430, 430, 430, 429, 429, 429 and 429. The longest new stitch is 431 um (``u_errors.corrected[3]`` after ``u_cfg.mode_next[10]``), on a shift path at 25 MHz.
+Each class register stands 45 to 103 um from the farthest syndrome driver of its decoder. The chains went from 426, 426, 426, 426, 425, 425 and 425 flops to 430, 430, 430, 429, 429, 429 and 429. The longest new stitch is 431 um (``u_errors.corrected[3]`` after ``u_cfg.mode_next[10]``), on a shift path at 25 MHz. With the mended patch of run 045 the 56 new flops took the seven ``clk_core`` chains from 426 (four) and 425 (three) to 433 flops each and the ``clk_sc`` chain from 115 to 119. The class registers took the same leaves as in run 041, and the longest new stitch was 582 um (``u_cfg.answer_q[9]``). The asynchronous answer mark ``u_cfg.u_fifo_out.out_marked`` keeps its reset on ``sc_rst_n``, and ``u_sync_request``, whose areas hold no ``clk_sc`` leaf, took the nearest free sink.
 
 RTL change
 ~~~~~~~~~~
 
-- ``table_ecc.sv``: classification of each syndrome by decode outcome and the sixteen class registers as new outputs.
-- New ``table_errors.sv``: ``set_q``, the OR over the class registers, the flags and the saturating count, with clear on read and ``core_clear``, in that order of priority (clear, then event over read clear).
-- ``frame_ctrl.sv``: two new outputs, the voted ECC set and the valid of the word one cycle ahead (``voted_last_slot ? voted_running : voted_read_valid``).
-- ``cfg.sv``: ``REG_ERRORS`` and ``REG_CORRECTED``, two cases in ``register_value``, the read range raised to 0x07, strobes ``errors_read`` and ``corrected_read`` built like ``status_read``, and the two registers as inputs. The write range stays at 0x01 and 0x02.
+- ``table_ecc.sv``: classification of each syndrome by decode outcome (a syndrome that equals one of the 32 data columns or has one bit set is a single error, any other nonzero syndrome an uncorrectable error) and the sixteen class registers as new outputs.
+- New ``table_errors.sv``: ``set_q``, the OR over the class registers, the flags and the saturating count, with clear on read and ``core_clear``, in that order of priority (clear, then event over read clear). A give-back sets the returned flags again and adds the returned count, stopping at 255.
+- ``frame_ctrl.sv``: two new outputs, the voted ECC set and the valid of the word one cycle ahead (``voted_last_slot ? voted_running : voted_read_valid``), and a give-back input that sets ``STATUS`` bit 1 again.
+- ``cfg.sv``: ``REG_ERRORS`` and ``REG_CORRECTED``, two cases in ``register_value``, the read range raised to 0x07, strobes ``errors_read`` and ``corrected_read`` built like ``status_read``, and the two registers as inputs. The write range stays at 0x01 and 0x02. A read of ``STATUS``, ``ERRORS`` or ``CORRECTED`` loads ``held``, ``held_register`` and ``held_value`` and marks the last byte of its answer. ``held`` falls when the mark is taken (``u_sync_taken``) or when the configuration path's reset is released, and a release with ``held`` still high gives the value back. A clearing read waits in the parser while ``held`` or the taken flag is high.
+- ``cfg_fifo_out.sv``: a mark bit beside each entry and on the output byte, and a taken flag on ``clk_sc``, set when the marked byte is taken and held until ``held`` falls, seen through ``u_sync_request``. The flag has no reset, so a take just before ``rst_sc_n`` still reaches ``clk_core``.
 - ``foix_elx.sv``: the new instance and its wiring.
 
 The new registers take their netlist names from the RTL (``u_ecc.class_single[0]$_DFF_P_``, after the output ``class_single`` of ``table_ecc``, and ``u_errors.corrected[7]$_SDFFE_PP0P_``), so that the equivalence check pairs them by name.
@@ -306,7 +311,7 @@ Hazards
 - The cones come from synthesis with the smallest drives, and the read-back cones drive wires from the spine to the configuration unit. The script legalizes the new cells first, then sizes them, and the combinational drivers of the nets that gained loads, on the first revision's extraction with every other cell and net held (run 039: the read-back went from -2.11 ns to off the failing list). The legalizer moves the start cells that the sizing step enlarges, 10 in run 039, 6 in run 040 and 2 in run 041, and these count against the budget. Resizes count as ``cells_resized``, outside the budget of added and moved cells. The class registers' cones are gates of one drive (``xnor2_1``) and cannot be sized, which is why they end at a register beside the decoder.
 - The class registers have no clear, like the group registers that they replace. They load every edge, so what they hold is at most one word old.
 - The new state is not triplicated. It never steers the mapping, and its inputs (set and valid) come from voted nets, so an upset in one controller copy cannot reach it. An upset of a count flop shifts the count until the next read, and an upset of a flag flop reports a false double error. Triplication would need about 30 more flops on leaves that have no room.
-- The count and flags run on ``clk_core``, and a read answer crosses to ``clk_sc`` in the existing outbound FIFO, so there is no new crossing and no new synchronizer.
+- The count and flags run on ``clk_core``, and a read answer crosses to ``clk_sc`` in the existing outbound FIFO. The give-back adds one handshake: ``held`` crosses to ``clk_sc`` through ``u_sync_request`` and the taken flag comes back through ``u_sync_taken``, each a flop output that changes only after the other side has seen its last change. Both are declared as synchronizer crossings of the second revision's sign-off configuration. Neither synchronizer has a reset, so that ``rst_sc_n`` cannot lose a take that it races.
 - The clear is ``core_clear``, so ``rst_core_n`` clears and ``rst_sc_n`` alone keeps. The egress register clears at once on ``rst_core_n`` while the counter clears up to three edges later, so words in between may still count, and the clear then removes them.
 - A register read clears in the edge that judges it, before its answer has left. When a reset of the configuration path then drops the answer, the returned flags and count are given back at the reset's release in ``clk_core`` (Foix-ELX interface, section Table error flags). A read of ``STATUS``, ``ERRORS`` or ``CORRECTED`` waits until the answer of the previous one has been taken or dropped, so there is never more than one read to give back.
 - After a commit the first read of the new set can coincide with the read of ``ERRORS``, which is why each error is tagged with ``set_q`` of its own word and not with the set at the time of the register read.
