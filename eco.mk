@@ -86,7 +86,8 @@ eco2: eco1
 .PHONY: eco2_except
 eco2_except: eco2
 	python3 scripts/write_eco2_except.py $(FLOW_WORK)/reports/ihp-sg13g2/foix_elx/eco2/5_6_eco2_removed.txt \
-		signoff/foix_elx_eco2.toml $(ECO1)/6_final.def $(ECO2)/6_final.def
+		signoff/foix_elx_eco2.toml $(ECO1)/6_final.def $(ECO2)/6_final.def \
+		$(FLOW_WORK)/reports/ihp-sg13g2/foix_elx/eco2/5_6_eco2_flops.txt
 
 # PROPERTIES OF THE ERROR STAGE
 # The error registers' rules and the valid that they take, proved by SBY on the patched RTL. Task
@@ -133,3 +134,32 @@ check_ecos: eco2
 		done; \
 	fi; \
 	exit $$status
+
+# TRIAL CLOSURE ROUNDS ON ECO 2
+# The base's closure rounds (flow/closure.tcl) run on ECO 2's routed database as the ECO step
+# wrote it (6_1_fill.odb with its extraction), before the electrical round: sizing, buffers after
+# gates of one drive, sizing, each routing the nets that it changed (run 045). The variants are
+# eco2r0 (the start) and eco2r4 to eco2r6; the round numbers go on from the base's three, so that
+# the buffers that a round names do not meet the base's. This is a trial outside make eco2: its
+# database is judged with sign-off's -D build on a folder that points at it (runs/045_eco2_mend.rst).
+ECO2_TRIAL_REPAIRS := sizing rebuffer sizing
+.PHONY: eco2_trial_rounds
+eco2_trial_rounds:
+	test -f $(ECO2)/6_1_fill.odb
+	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/foix_elx/eco2r*
+	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r0 $(FLOW_WORK)/reports/ihp-sg13g2/foix_elx/eco2r0
+	cp $(ECO2)/6_1_fill.odb $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r0/6_final.odb
+	cp $(ECO1)/6_final.sdc $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r0/6_final.sdc
+	cp $(ECO2)/5_6_eco2_after.spef $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r0/6_final.spef
+	: > $(FLOW_WORK)/reports/ihp-sg13g2/foix_elx/eco2r0/closure_3_drc.rpt
+	start=eco2r0; round=4; \
+	for repair in $(ECO2_TRIAL_REPAIRS); do \
+		mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r$$round; \
+		AREA_RECOVERY=0 $(ORFS) FLOW_VARIANT=eco2r$$round NUM_CORES=8 CLOSURE_ROUND=$$round CLOSURE_ROUNDS=9 \
+			CLOSURE_START=$$start CLOSURE_ROUTE=incremental CLOSURE_REPAIR=$$repair \
+			CLOSURE_DESIGN_MARGIN=$(CLOSURE_DESIGN_MARGIN) CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
+			run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=4_2_closure || exit 1; \
+		AREA_RECOVERY=0 $(ORFS) FLOW_VARIANT=eco2r$$round do-6_report || exit 1; \
+		start=eco2r$$round; round=$$(expr $$round + 1); \
+	done; \
+	AREA_RECOVERY=0 $(ORFS) FLOW_VARIANT=$$start do-gds

@@ -33,7 +33,7 @@ keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 # The gates removed with the old cones of the changed registers are those that flow/eco2.tcl lists
 # in 5_6_eco2_removed.txt, and the moved start cells those that stand elsewhere in the final DEF
 # than in the first revision's, written here by make eco2_except (scripts/write_eco2_except.py).
-# The removed gates and the moved cells are those of ECO 2 in run 041. The list is written again
+# The removed gates and the moved cells are those of ECO 2 in run 041 (release 1.2's patch). The list is written again
 # whenever the base is synthesized or ECO 2 run anew.
 except = ["u_errors.*", "u_ecc.class_*", "_44086_", "_44141_", "_44649_", "_44655_", "_44662_", "_44668_",
           "_44675_", "_44682_", "_44689_", "_44079_", "_44078_", "_44085_", "_44133_", "_44131_",
@@ -43,7 +43,7 @@ except = ["u_errors.*", "u_ecc.class_*", "_44086_", "_44141_", "_44649_", "_4465
           "_44664_", "_44663_", "_44665_", "_44674_", "_44670_", "_44671_", "_44672_", "_44673_",
           "_44681_", "_44677_", "_44678_", "_44679_", "_44680_", "_44688_", "_44684_", "_44685_",
           "_44686_", "_44687_", "_44075_", "_44074_", "_44064_", "u_ecc.u_dec7._356_"]
-reason = "the error flags, the corrected-read count, the set tag and the class registers are new flops on leaves with free sinks; the listed gates of synthesis names fed only the replaced cones of the changed registers, except the last two, which drive nets that the patch loads and which its sizing step resized (nor4_1 and inv_1 to the next drive), so the legalizer moved them by 2.9 and 18.9 um to fit the larger cell"
+reason = "the error flags, the corrected-read count, the set tag and the class registers, and the give-back's flops of the configuration path (held value and register, answer marks, the taken flag and its two synchronizers, and registers that the base's synthesis had merged), are new flops on leaves with free sinks, listed by name from the ECO's leaf report where no pattern covers them; the listed gates of synthesis names fed only the replaced cones of the changed registers, except the last two, which drive nets that the patch loads and which its sizing step resized (nor4_1 and inv_1 to the next drive), so the legalizer moved them by 2.9 and 18.9 um to fit the larger cell"
 
 [[goal]]
 figure = "eco2_cells"
