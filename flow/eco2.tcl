@@ -133,6 +133,21 @@ proc eco2_net {reference} {
     if {$net eq "NULL"} {
         error "eco2: no net for $reference"
     }
+    # An input port's net reaches the logic through the port's buffer, so a new load joins the
+    # buffer's output: in run 045 a new gate on cfg_out_ready itself failed sign-off's port buffer
+    # item.
+    if {[llength [$net getBTerms]]} {
+        set buffers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend buffers [$iterm getInst]
+            }
+        }
+        if {[llength $buffers] == 1 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+            set net [[[lindex $buffers 0] findITerm X] getNet]
+            puts "eco2: a new load of port net $name joins [$net getName], behind the port's buffer"
+        }
+    }
     if {$kind ne "new_q"} {
         dict set ::eco2_new_loads [$net getName] $net
     }

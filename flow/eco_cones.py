@@ -340,9 +340,22 @@ def main():
     new_values, old_values = {}, {}
     restructured = []
 
+    # Two cones are the same when their shapes are, or when they read the same leaves and agree on
+    # every input pattern where they read at most 18 leaves, and on every random pattern beyond.
+    # Random patterns alone took four registers of the mended second-revision patch as unchanged
+    # (u_cfg.reset_seen, u_cfg.state[6], u_cfg.answer_length[0], u_ctrl.disagreement, run 045):
+    # each new cone also read new registers (u_cfg.held, the taken flag's synchronizer) under
+    # conditions of 12 or more leaves that no pattern of 16,384 met, so the layout kept the old
+    # logic and the gate-level bench stalled. A cone that reads a leaf the other does not is
+    # therefore changed.
     def same(new_bit, old_bit):
         if shapes.of(new, new_bit, new_memo) == shapes.of(old, old_bit, old_memo):
             return True
+        new_leaves = Patterns.support(new, new_bit, 1 << 20, {})
+        if new_leaves != Patterns.support(old, old_bit, 1 << 20, {}):
+            return False
+        if len(new_leaves) <= 18:
+            return exhaustive_equal(new, new_bit, old, old_bit, {})
         return patterns.of(new, new_bit, new_values) == patterns.of(old, old_bit, old_values)
 
     # CHANGED AND NEW REGISTERS
