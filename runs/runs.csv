@@ -119,3 +119,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 043_release_1_3,base: sign-off (whole run),-0.0097,-0.01,0.090,0,0,472909,49.7,SIGNOFF FAIL on slack alone (1 endpoint of 7724; 28 groups pass); clock power 9.2 mW; every own check passes
 043_release_1_3,ECO 1: sign-off (whole run),-0.0098,-0.01,0.090,,0,472916,49.7,SIGNOFF FAIL on slack alone (same endpoint; 29 groups pass)
 043_release_1_3,ECO 2: sign-off (whole run),0.030,0.00,0.079,,0,476842,49.9,SIGNOFF PASS (30 groups); eco2_cells 287; block power 66.0 mW
+045_eco2_mend,base: sign-off (whole run; rebuilt from an empty build folder),0.156,0.00,0.100,0,0,518240,52.0,SIGNOFF PASS (30 groups); release 1.2's figures to the recorded digit; placed checksum e2ca57e58e05401053d2 as release 1.2
+045_eco2_mend,ECO 1: sign-off (whole run),0.156,0.00,0.100,,0,,,SIGNOFF PASS (31 groups); eco1_cells 1; cell area 5.1825e+05 um2 as printed
+045_eco2_mend,mended ECO 2: after its route (flow extraction with sign-off's scale),-3.017,-39.45,0.05,,0,,,807 new cells before repair; 303 endpoints failing; the electrical round then stopped the tool (signal 6 in OpenSTA)
+045_eco2_mend,mended ECO 2: trial closure rounds 4 to 6 (stock final report),-0.62,-1.11,,,0,,,sizing then buffers after 35 gates of one drive then sizing; 214 cells and 700 nets changed in all
+045_eco2_mend,mended ECO 2 after trial rounds: sign-off (whole run on the trial database),-1.068,-2.30,,,,,,SIGNOFF FAIL: slack; electrical; clocks; frozen; equiv (4 registers that the ECO script took as unchanged); gatesim; rtl

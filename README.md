@@ -44,7 +44,7 @@ The RTL was frozen at commit 7c32cde (run 018), and has one change after the fre
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 groups pass, lock and DRC included; frozen, rebuilt, levels, faults and record not applicable, the last because the run writes the record) | **SIGNOFF PASS** (30 groups pass, lock, frozen and DRC included; rebuilt, levels, faults and record not applicable; release run SIGNOFF PASS, 31 groups); ECO 1 alone **SIGNOFF PASS** (30 groups pass) |
 
-Run 041 closed the second revision's setup. Each decoder's two error classes (odd and nonzero even syndrome weight) are now registered beside the decoder, 45 to 103 um from its syndrome drivers, and the OR over the eight decoders sits in the next cycle ahead of the count and flags, which still load at the same edges, so the interface and the testbench are unchanged. A proof over the old and new error stage and identical traces of the twelve bench runs show the same behaviour at every edge. The ECO now shares a reset tie among nearby new flops (280 cells against 281 in run 040 for 12 more flops), and its route is followed by an electrical round, since the new wires in the south of the spine had coupled onto a 1 mm downlink input net and taken its `buf_1` driver to 302.7 fF against 300 in the first sign-off run of this ECO.
+After release 1.2 two faults of the second revision's table error registers were found: a read whose code word had an uncorrectable syndrome of odd weight was counted as corrected and set no flag, and a read of `STATUS`, `ERRORS` or `CORRECTED` whose answer a reset of the configuration path dropped cleared the flags or the count for good. The ECO 2 patch is mended for both (classification by decode outcome, and a give-back of what such a read returned), the bench checks both (runs `eco2_uncorrectable` and `eco2_lost_read`, which fail on release 1.2's RTL and pass on the mended one), and run 045 applied the mended ECO 2 to the first revision on a base rebuilt from an empty build folder (`runs/045_eco2_mend.rst`). **The mended second revision is not signed off.** The base and ECO 1 rebuilt in that run ended SIGNOFF PASS again with release 1.2's figures (base: setup +0.156 ns, hold +0.100 ns, 518,240 um², 71.9 mW). The mended ECO 2's route left setup at -3.02 ns in the flow's reading and its electrical round stopped the tool. Three trial closure rounds on its database took setup to -1.07 ns at sign-off (`make eco2_trial_rounds`, outside `make eco2`), but that trial also failed equivalence on four registers that the ECO script had taken as unchanged. Commit 7313e21 mends the script, and the ECO built with it passes equivalence, the RTL check and the gate-level bench, but reads -4.96 ns after its route. The patch itself adds 807 to 903 cells against the budget of 300. The table's second-revision column is release 1.2's patch (run 041), which is still the delivered second revision; its RTL and bench patches are kept under `eco/release_1_2` and build with the scripts of commit 126a157.
 
 Run 040 took our floorplan check's spine density from 79.0% to 48.7% and the clock tree to `buf_4` and `buf_8` (clock power 14.7 against 23.7 mW). Run 039 had taken the base's setup from -0.299 ns to +0.178 ns with a closure round that buffers gates of one drive on near-failing paths.
 
@@ -54,7 +54,7 @@ Closed:
 
 - Specification (including the second revision), design review table with rows E1 to E11 for the ECOs, ECO design and integration notes in `doc/`.
 - Full-size RTL at `SLOTS` = 8, frozen at commit 7c32cde, with the outline fixed (run 018), and one change after the freeze for the table address (per-channel voters, run 033), reviewed (design review rows V1 to V7), proven equivalent to the frozen `table_set`, with the bench, coverage and mutants as before and a netlist check of the voters' wiring.
-- Reference model and self-checking testbench (twelve runs) with a latency assertion for every mapping, coverage and mutants above the bars, four-state simulation. All run in CI. The two surviving mutants are shown unobservable at the ports in the plan (section Mutants without a test).
+- Reference model and self-checking testbench (twelve runs; the second revision's list holds `eco2_uncorrectable` and `eco2_lost_read`, with `packets` and `downlink` folded into `commits` and `reset_sc` and still runnable by name) with a latency assertion for every mapping, coverage and mutants above the bars, four-state simulation. All run in CI. The two surviving mutants are shown unobservable at the ports in the plan (section Mutants without a test). A second draw with another seed left a third, `~core_clear` stuck at 1 in a table channel's enable, which the plan lists as argued and checked by one directed run, not proven.
 - Constraints by mode, and the flow from synthesis to GDS on a floorplan built by query: macro pairs facing their channels, pins placed from the committed pin order file, fences at the channel mouths across the spine and for the crossbar select registers and the controller copies, cells inside a fence joining it before each legalization, channel rows cleared at the mouths, the east units kept out of the spine and room kept in its open windows (run 040), spare gate clusters where the ECOs land, scan chains stitched by placement with every scan port buffered, a clock tree of `buf_4` and `buf_8` with clock gates split to at most 32 registers and balanced by group and leaf, buffers at the channel mouths for nets that reach two channels, an antenna step after detailed routing, and three rounds of repair on the extracted wires (sizing, sizing, and buffers after gates of one drive) that route only the nets they changed (runs 036 to 040).
 - Correlation of the flow with sign-off (runs 022, 023, 038, 039): wire and via RC fitted to the extraction at each corner with sign-off's capacitance scale; on the same database the flow's extraction-based report and sign-off give the same worst slack, endpoint count and TNS (run 041: +0.131 ns in the flow's reading of the second revision, +0.131 ns at sign-off).
 - Hold in both modes at every corner, and our clock check on the routed base and second revision: insertion 2.63 ns and skew 0.32 ns at the slow corner (runs 040 and 041).
@@ -62,8 +62,8 @@ Closed:
 - **The base revision, ECO 1 and the second revision are signed off: SIGNOFF PASS in their whole runs** (run 041's `make signoff` from this checkout, recorded in `runs/signoff.csv`), and the release runs of the base and of the second revision SIGNOFF PASS (in a release of over 10,000 cells the command leaves the kit's extra DRC rules out, which the whole runs before them ran and passed).
 - The spine density that the plan keeps for the ECOs: 48.7% in the densest open 50 um window of the base, 49.0% with both ECOs (runs 040 and 041).
 - Routing, antennas, LVS and DRC of the base and of both ECO revisions (with the kit's decks, in the whole sign-off runs). Global routing ends without overflow. The route stage, the ECO route and the closure route stop on any violation that the detailed router leaves (`flow/route_check.tcl`, seen to fail on `tests/cases/route_short.rpt` in CI).
-- Both ECOs applied by script on the signed-off base of run 040 and run through sign-off as their own levels, whole with DRC: ECO 1 from the spare cells of each controller copy (six spare cells and one new gate); ECO 2 with the cones of the new and changed registers copied from the flow's synthesis of the patched RTL, its class registers placed at their decoders, legalized and then sized on the first revision's extraction, new flops on free leaves and balanced chains, a reset tie shared by up to 8 nearby flops, an electrical round after the route (run 041), routing, antennas, DRC and LVS clean, equivalence with the patched RTL, the clock tree, pins, pin order and outline kept (280 cells against 300).
-- The second revision's error stage reviewed before its patch (design review rows E6 to E11): no fault in the RTL; its limit cases (set tag at a set's first and last word, valid of the first frame after `rst_core_n`, `rst_core_n` with errors in flight) run at the end of bench run `eco2_errors`, and the error registers' rules and valid are proved by SBY in CI (`make check_eco2_props`).
+- Release 1.2's ECOs applied by script on the signed-off base of run 040 and run through sign-off as their own levels, whole with DRC: ECO 1 from the spare cells of each controller copy (six spare cells and one new gate); ECO 2 with the cones of the new and changed registers copied from the flow's synthesis of the patched RTL, its class registers placed at their decoders, legalized and then sized on the first revision's extraction, new flops on free leaves and balanced chains, a reset tie shared by up to 8 nearby flops, an electrical round after the route (run 041), routing, antennas, DRC and LVS clean, equivalence with the patched RTL, the clock tree, pins, pin order and outline kept (280 cells against 300).
+- The second revision's error stage reviewed before its patch (design review rows E6 to E11; the review found no fault, though two were found later and are mended in the patch, run 045); its limit cases (set tag at a set's first and last word, valid of the first frame after `rst_core_n`, `rst_core_n` with errors in flight) run at the end of bench run `eco2_errors`, and the error registers' rules and valid are proved by SBY in CI (`make check_eco2_props`).
 - Hand-off views of both revisions (`make handoff`): database, GDS, LEF, Liberty per corner (each written in a session of its own), netlists, SPEF per RC corner, mode SDCs and pin order, from the base of run 040 and the second revision of run 041 (see the integration notes).
 - Own checks, each seen to fail once on a bad input: scan shift through every chain, floorplan, outline and pin order with the ECO readiness items (`check_floorplan.tcl`), clock skew and insertion (`check_clocks.tcl`), the TopMetal2 check, placed macros and supplies, the netlist's kept registers, table voters and SRAM input registers, the violation count that stops the ECO and closure route, the latency assertion in the bench, and the error stage's properties (on a set tag one edge late, `tests/cases/table_errors_set_late.patch`). The ECO's electrical round was seen to find its one violator (`input3663`) on run 041's first route.
 
@@ -71,7 +71,10 @@ Open:
 
 - Our floorplan check fails on utilization: 52.0% routed (52.2% with the ECOs) against our band of 40 to 50%, so `make signoff` exits nonzero. From the frozen netlist's 44.8%, scan replacement adds 2.3 points, repair buffers 2.5 (mostly fanout buffers in the crossbar region, where every staging bit drives 32 selectors under the kit's fanout limit of 8), the tree 1.6 and the rest 0.9. Three attempts missed the band (runs 039 and 040): the smaller tree buffers (kept, 53.3% to 52.0%), smaller repair margins (1,400 um² less, not kept), and the power recovery of the resizer on the routed base, which stops the tool (signal 11 in the global router) in each of three set-ups. The item stays in the pending list with this figure and cause.
 - Area recovery (runs 042 and 043, doc/plan.rst section Area recovery, `runs/042_area_recovery.rst`, `runs/043_release_1_3.rst`): ties shared under a rule that keeps voter inputs, code word bits, group modes, FIFO pointers and SRAM BIST enables apart and split where their loads spread, a clock tree sized to its loads with late balancing buffers taken out on the extracted wires, planned fan-out, smaller buffers where the extracted wires leave 0.8 ns of slack, and ECO routes that make every touched net again, behind `AREA_RECOVERY=1`. The default stays release 1.2's flow. Run 043 built it whole from an empty build folder: the base reads 472,909 um² against 518,240 (49.7%; 49.9% with both ECOs, within our band), 913 ties against 3,605, 15,134 um² of clock buffers against 29,980, block power 65.8 against 71.9 mW and clock power 9.2 against 14.7 mW, and every script of ours passes on the base, ECO 1 and the second revision (our tie check's reach and our clock check's slow skew, which failed on run 042c, now pass: 57.0 um and 0.407 ns). But the base's whole sign-off run ended SIGNOFF FAIL on setup alone, by 0.010 ns on one crossbar endpoint (`u_staging.g_group[1].read_q[11]` to `u_xbar.egress_data[14]`), and ECO 1 on the same path, so release 1.3 is not declared. The second revision on that base ended SIGNOFF PASS (30 groups; setup +0.030 ns, hold +0.079 ns, 287 ECO cells, 49.9%), since ECO 2's setup round after its route sizes that fan-out. The design review's rows A1 to A15 hold the review of the change and what runs 042 and 043 found.
-- Classification by syndrome weight counts a triple error whose syndrome is odd and matches no column as corrected (review row E3). Whether that is acceptable is an open question for the customer's radiation test plan, listed in the integration notes, with no answer yet.
+- The mended second revision (run 045) is not signed off. Its RTL and bench are done, and its sign-off function groups pass on the RTL. The layout does not pass. After the ECO's route setup was -3.02 ns in the flow's reading, and the electrical round stopped the tool. Three trial closure rounds took setup to -1.07 ns at sign-off, with decoder 7's class registers the worst paths (the classification by decode outcome takes about 2.4 ns after a syndrome that arrives 1.7 ns before the edge). The trial also failed electrical (two nets of controller copy 0, and `cfg_out_ready` without a port buffer), clock slew at the typical corner, frozen (six clock cells moved by the legalizer), equiv, gatesim and rtl. Run again with the mended cone rule (commit 7313e21), the ECO's routed database passes equiv, rtl and gatesim, so the remaining misses are setup (-4.96 ns after its route, before any closure round), the electrical and clock items, the frozen clock cells and the cell budget.
+- The second revision's cell budget: the mended patch adds 807 cells before any repair (700 gates, 56 flops, 23 ties, 28 fanout buffers) against the ECO budget of 300 added and moved cells. About 430 of them classify by decode outcome (about 54 gates a decoder), about 200 give back and read, and about 100 count and flag. The item `foix_elx_eco2:goals:eco2_cells` stands in the pending list with this figure and cause.
+- `make eco2` stops at the electrical round after the route (signal 6, an assertion in OpenSTA's delay tables, in the round's setup sizing on run 045's ECO 2), so `make eco2`, `make signoff` and `make handoff` fail at this commit. Release 1.2's views come from commit 126a157.
+- `STATUS` bit 1's give-back has no bench test, since no port sequence sets that bit; the SBY properties cover the give-back of the error registers only.
 
 ## Building and testing
 
@@ -81,7 +84,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the four-state simulation in Icarus, the SBY proofs of the second revision's error stage (`make check_eco2_props`), the flow through placement with our checks of the placed design (macros, supplies, floorplan and scan targets, kept syndromes and controller copies, SRAM input registers without reset), a shift through every scan chain of the placed netlist, and `signoff run --early` on the placed database in both modes.
 
-`make signoff` rebuilds the design from synthesis to GDS with its closure rounds, applies both ECOs, and runs the whole sign-off of the base and of both ECO revisions with our own scripts (scan shift on each final netlist, the TopMetal2 check, the floorplan and pin order check and the clock check on the final databases). It fails while any of them fails. The three sign-off runs share the machine at five threads each; they took about an hour in runs 040 and 041, most of it DRC. `make final` builds the base to GDS (about an hour at this flow), `make closure` runs three rounds of repair on its extracted wires, each routing the nets it changed again (the signed-off base since run 038, about 20 minutes a round), and `make eco1` and `make eco2` apply the ECOs to it (about 40 minutes together; ECO 2 about 25 minutes in run 041). `make handoff` writes the hand-off views of the base and the second revision into `build/handoff/` (see the integration notes).
+`make signoff` rebuilds the design from synthesis to GDS with its closure rounds, applies both ECOs, and runs the whole sign-off of the base and of both ECO revisions with our own scripts (scan shift on each final netlist, the TopMetal2 check, the floorplan and pin order check and the clock check on the final databases). It fails while any of them fails. The three sign-off runs share the machine at five threads each; they took about an hour in runs 040 and 041, most of it DRC. `make final` builds the base to GDS (about an hour at this flow), `make closure` runs three rounds of repair on its extracted wires, each routing the nets it changed again (the signed-off base since run 038, about 20 minutes a round), and `make eco1` and `make eco2` apply the ECOs to it (about 40 minutes together; ECO 2 about 25 minutes in run 041). `make handoff` writes the hand-off views of the base and the second revision into `build/handoff/` (see the integration notes). `make eco2_trial_rounds` runs the base's three closure rounds on ECO 2's routed database as a trial, after `make eco2` has written that database (run 045).
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, SBY with Z3, Verilator, Icarus Verilog, KLayout, `patch`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
