@@ -124,3 +124,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 045_eco2_mend,mended ECO 2: after its route (flow extraction with sign-off's scale),-3.017,-39.45,0.05,,0,,,807 new cells before repair; 303 endpoints failing; the electrical round then stopped the tool (signal 6 in OpenSTA)
 045_eco2_mend,mended ECO 2: trial closure rounds 4 to 6 (stock final report),-0.62,-1.11,,,0,,,sizing then buffers after 35 gates of one drive then sizing; 214 cells and 700 nets changed in all
 045_eco2_mend,mended ECO 2 after trial rounds: sign-off (whole run on the trial database),-1.068,-2.30,,,,,,SIGNOFF FAIL: slack; electrical; clocks; frozen; equiv (4 registers that the ECO script took as unchanged); gatesim; rtl
+045_eco2_mend,mended ECO 2 at commit 7313e21: after its route (flow extraction with sign-off's scale),-4.957,-109.98,,,0,,,903 new cells before repair; 16 changed registers; equiv PASS and rtl PASS and gatesim PASS (24 of 24) at sign-off (--only); the electrical round stopped the tool again
+045_eco2_mend,corrected ECO 2 after trial closure rounds 4 to 6: sign-off (--only timing and function groups),-0.657,-1.81,,,,,,SIGNOFF FAIL: slack; electrical (2 nets over 300 fF); clocks (1 pin at typ); frozen (6 clock cells); eco2_cells 1215; equiv; rtl and gatesim pass; DRC and LVS not run
