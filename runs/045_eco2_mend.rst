@@ -3,6 +3,8 @@ Second revision mended: classification by decode outcome and the give-back
 
 Two faults of the second revision's table error registers were found after release 1.2: a read whose code word has an uncorrectable syndrome of odd weight was counted as corrected and set no flag, and a read of ``STATUS``, ``ERRORS`` or ``CORRECTED`` whose answer a reset of the configuration path dropped cleared the flags or the count for good. The RTL patch of ECO 2 was mended for both (commit 50d7134) and the bench's model with it (commit e47f436). This run rebuilds the design from an empty build folder on a new machine and applies the mended ECO 2 to the first revision. Release 1.2 (commit 126a157) stays the last declared release; its patches are kept under ``eco/release_1_2``, outside the build and CI, and are applied with the scripts of that commit.
 
+Commits: the base, ECO 1 and the first ECO 2 were built at commit e47f436 (the flow of release 1.2 for the base); the first trial rounds ran the closure rounds that commit 52a54b0's ``make eco2_trial_rounds`` runs; the corrected ECO 2 and its trial rounds were built at commit 7313e21.
+
 Changes
 -------
 
