@@ -62,18 +62,72 @@ $(ECO2_SYNTH)/1_2_yosys.v: $(ECO2_SRC)/design.json $(SRAM_LIBS) constraints/flow
 	rm -rf $(ECO2_SYNTH)
 	$(ORFS) FLOW_VARIANT=eco2_synth VERILOG_FILES="$(abspath $(ECO2_FILES))" synth
 
-# The first revision's database with the cones of the new and changed registers copied in from
-# the synthesis above, the new flops on clock leaves and scan chains, a round that gives the next
-# drive to any driver over a slew or load limit on the patched layout's extraction, then the stock
-# final report and GDS.
-$(ECO2)/6_final.gds: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_2_yosys.v $(SRAM_LIBS) flow/eco2.tcl flow/eco2_electrical.tcl flow/sizing.tcl flow/eco_cones.py flow/spef_filter.py \
+# The ECO step (variant eco2): the first revision's database with the cones of the new and changed
+# registers copied in from the synthesis above, the new flops on clock leaves and scan chains, and
+# the clock cells held in place, routed. Its database and extraction are copied to variant eco2r0.
+# The base's closure rounds (flow/closure.tcl) then run on it, each routing only the nets that it
+# changed: ECO2_REPAIRS names their repairs, and their variants are eco2r4 onwards, numbered on
+# from the base's three rounds so that the buffers that a round names do not meet the base's. A
+# last round gives the next drive to any driver over a slew or load limit on the last closure
+# round's extraction and sets the clock cells back to PLACED (variant eco2 again), then the stock
+# final report and GDS. The settings below are not tracked as inputs: after a change of them,
+# remove $(ECO2)/6_final.gds to run the rounds again.
+ECO2_REPAIRS := sizing rebuffer rebuffer rebuffer rebuffer rebuffer
+ECO2_ROUNDS_FIRST := 4
+# A gate of one drive on a path within the setup margin gets a buffer after it from this output
+# slew on, looking at up to ECO2_REBUFFER_PATHS paths through distinct pins to each endpoint
+# (flow/closure.tcl): decoder 7's class registers are reached over many syndrome inputs, each
+# from an o21ai_1 or mux2_1 into 50 to 120 fF, and one path an endpoint left the others for later
+# rounds. From one trial start (run 046), slews from 0.3 ns on with 20 paths put in 174 buffers and
+# slews from 0.75 ns on with 100 paths 22, for the same routed slack (-0.36 ns from -0.72 ns).
+# The sizing rounds size without pin swaps. A round that stops the tool (signal 11 in the global
+# router's callback on a resized cell, seen on sizing rounds after a round that added buffers in
+# two of three trials, run 046) is listed in 5_6_eco2_rounds.txt and not kept, and the next round
+# starts from the last one that finished; any other failure stops make. So the rounds after the
+# first add buffers and then size, and no sizing round follows them.
+ECO2_REBUFFER_SLEW := 0.75
+ECO2_REBUFFER_PATHS := 100
+# The rounds time the nets that they change on the placement estimate, which read 0.26 to 0.40 ns
+# better than the routed extraction on decoder 7's class paths in the trials of runs 045 and 046 (-0.26
+# against -0.66 ns, -0.21 against -0.47 ns), so they aim at twice the base's margin.
+ECO2_SETUP_MARGIN := 0.4
+ECO2_STEP := $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r0
+$(ECO2_STEP)/6_final.odb: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_2_yosys.v $(SRAM_LIBS) flow/eco2.tcl flow/sizing.tcl flow/eco_cones.py flow/spef_filter.py \
 		flow/eco.tcl flow/eco_netlist.tcl flow/drc_report.tcl flow/mouths.tcl flow/setup.tcl
-	rm -rf $(ECO2)
+	rm -rf $(ECO2) $(FLOW_WORK)/*/ihp-sg13g2/foix_elx/eco2r*
 	mkdir -p $(ECO2)
 	$(ORFS) FLOW_VARIANT=eco2 NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_6_eco2 \
 		ECO1_SYNTH_NETLIST=$(ECO1_SYNTH)/1_2_yosys.v ECO2_SYNTH_NETLIST=$(ECO2_SYNTH)/1_2_yosys.v
-	$(ORFS) FLOW_VARIANT=eco2 NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/eco2_electrical.tcl RUN_LOG_NAME_STEM=5_7_eco2_electrical
-	cp $(ECO1)/6_final.sdc $(ECO2)/6_final.sdc
+	mkdir -p $(ECO2_STEP) $(FLOW_WORK)/reports/ihp-sg13g2/foix_elx/eco2r0
+	cp $(ECO1)/6_final.sdc $(ECO2_STEP)/6_final.sdc
+	cp $(ECO2)/5_6_eco2_after.spef $(ECO2_STEP)/6_final.spef
+	: > $(FLOW_WORK)/reports/ihp-sg13g2/foix_elx/eco2r0/closure_$(shell expr $(ECO2_ROUNDS_FIRST) - 1)_drc.rpt
+	cp $(ECO2)/6_1_fill.odb $(ECO2_STEP)/6_final.odb
+
+$(ECO2)/6_final.gds: $(ECO2_STEP)/6_final.odb flow/eco2_electrical.tcl flow/sizing.tcl $(CLOSURE_SCRIPTS)
+	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/foix_elx/eco2r[1-9]*
+	start=eco2r0; round=$(ECO2_ROUNDS_FIRST); : > $(ECO2)/5_6_eco2_rounds.txt; \
+	for repair in $(ECO2_REPAIRS); do \
+		rm -rf $(FLOW_WORK)/*/ihp-sg13g2/foix_elx/eco2r$$round; \
+		mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r$$round; \
+		if AREA_RECOVERY=0 $(ORFS) FLOW_VARIANT=eco2r$$round NUM_CORES=8 CLOSURE_ROUND=$$round CLOSURE_ROUNDS=99 \
+				CLOSURE_START=$$start CLOSURE_ROUTE=incremental CLOSURE_REPAIR=$$repair \
+				CLOSURE_REBUFFER_SLEW=$(ECO2_REBUFFER_SLEW) CLOSURE_REBUFFER_PATHS=$(ECO2_REBUFFER_PATHS) \
+				CLOSURE_SIZING_MOVES=sizeup CLOSURE_DESIGN_MARGIN=$(CLOSURE_DESIGN_MARGIN) \
+				CLOSURE_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl \
+				RUN_LOG_NAME_STEM=4_2_closure; then \
+			AREA_RECOVERY=0 $(ORFS) FLOW_VARIANT=eco2r$$round do-6_report || exit 1; \
+			echo "eco2r$$round: $$repair on $$start" >> $(ECO2)/5_6_eco2_rounds.txt; \
+			start=eco2r$$round; round=$$(expr $$round + 1); \
+		elif grep -q '^Signal [0-9]* received' $(FLOW_WORK)/logs/ihp-sg13g2/foix_elx/eco2r$$round/4_2_closure.log; then \
+			echo "eco2r$$round: $$repair on $$start stopped the tool ($$(grep -m1 '^Signal' $(FLOW_WORK)/logs/ihp-sg13g2/foix_elx/eco2r$$round/4_2_closure.log)), not kept" \
+				| tee -a $(ECO2)/5_6_eco2_rounds.txt; \
+		else \
+			exit 1; \
+		fi; \
+	done; \
+	$(ORFS) FLOW_VARIANT=eco2 NUM_CORES=8 ECO2_LAST_ROUND=$$start run RUN_SCRIPT=$(CURDIR)/flow/eco2_electrical.tcl \
+		RUN_LOG_NAME_STEM=5_7_eco2_electrical
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report
 	$(ORFS) FLOW_VARIANT=eco2 do-gds
 
@@ -134,32 +188,3 @@ check_ecos: eco2
 		done; \
 	fi; \
 	exit $$status
-
-# TRIAL CLOSURE ROUNDS ON ECO 2
-# The base's closure rounds (flow/closure.tcl) run on ECO 2's routed database as the ECO step
-# wrote it (6_1_fill.odb with its extraction), before the electrical round: sizing, buffers after
-# gates of one drive, sizing, each routing the nets that it changed (run 045). The variants are
-# eco2r0 (the start) and eco2r4 to eco2r6; the round numbers go on from the base's three, so that
-# the buffers that a round names do not meet the base's. This is a trial outside make eco2: its
-# database is judged with sign-off's -D build on a folder that points at it (runs/045_eco2_mend.rst).
-ECO2_TRIAL_REPAIRS := sizing rebuffer sizing
-.PHONY: eco2_trial_rounds
-eco2_trial_rounds:
-	test -f $(ECO2)/6_1_fill.odb
-	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/foix_elx/eco2r*
-	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r0 $(FLOW_WORK)/reports/ihp-sg13g2/foix_elx/eco2r0
-	cp $(ECO2)/6_1_fill.odb $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r0/6_final.odb
-	cp $(ECO1)/6_final.sdc $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r0/6_final.sdc
-	cp $(ECO2)/5_6_eco2_after.spef $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r0/6_final.spef
-	: > $(FLOW_WORK)/reports/ihp-sg13g2/foix_elx/eco2r0/closure_3_drc.rpt
-	start=eco2r0; round=4; \
-	for repair in $(ECO2_TRIAL_REPAIRS); do \
-		mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r$$round; \
-		AREA_RECOVERY=0 $(ORFS) FLOW_VARIANT=eco2r$$round NUM_CORES=8 CLOSURE_ROUND=$$round CLOSURE_ROUNDS=9 \
-			CLOSURE_START=$$start CLOSURE_ROUTE=incremental CLOSURE_REPAIR=$$repair \
-			CLOSURE_DESIGN_MARGIN=$(CLOSURE_DESIGN_MARGIN) CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
-			run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=4_2_closure || exit 1; \
-		AREA_RECOVERY=0 $(ORFS) FLOW_VARIANT=eco2r$$round do-6_report || exit 1; \
-		start=eco2r$$round; round=$$(expr $$round + 1); \
-	done; \
-	AREA_RECOVERY=0 $(ORFS) FLOW_VARIANT=$$start do-gds

@@ -249,7 +249,21 @@ With area recovery (``AREA_RECOVERY = 1``) the base plans a buffer tree for ever
 
 With area recovery the incremental global route of the ECO makes every touched net again under its own name while the router listens, as it did before only for nets without a route. A net that kept its old guides and gained pins before the router started got guides without the new pins: on the run 042 base, 178 new pins of ECO 2 lay outside their nets' guides, and the detailed router's own path for the core clear crossed SRAM B3 on Metal4 into 85 to 102 shorts with its supplies, which the clean-up passes made worse. With the nets made again every pin lay inside its guides, and the same ECO routed without a violation. The closure rounds and the antenna step of the base keep the old way, which their routes have not shown to fail.
 
-The patch's new wires couple onto nets of the first revision that they pass. On the base of run 042c this took a staging fan-out into ``u_xbar.egress_data[19]`` from +0.046 to -0.011 ns, and on run 043's base the second revision read -0.102 ns after its route in the flow's extraction, none of the paths' own nets touched. With area recovery the round after the route therefore also sizes for setup: while the worst path is within 0.03 ns of failing, the buffer or inverter of its slowest stage takes the next drive, kept only where the worst slack improves. In run 043 five cells (four fan-out buffers and one inverter) took it to +0.084 ns, and their ten nets were routed again. A resized cell counts apart from the added and moved cells unless the legalizer moves it. With area recovery the functional ECOs release their don't-touch cells (the spares) while they finish and hold them again after, since making a touched net again moves every pin of it, a spare's too.
+With area recovery the functional ECOs release their don't-touch cells (the spares) while they finish and hold them again after, since making a touched net again moves every pin of it, a spare's too.
+
+Closure after the route
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO step sizes the patch on the first revision's extraction before it routes, but the routed patch still misses the period, and its new wires couple onto nets of the first revision that they pass (on the base of run 042c a staging fan-out into ``u_xbar.egress_data[19]`` went from +0.046 to -0.011 ns with none of its own nets touched). ``make eco2`` therefore runs the base's closure rounds (``flow/closure.tcl``) on the ECO step's routed database and its extraction, each routing again only the nets that it changed (``eco.mk``, ``ECO2_REPAIRS``):
+
+- one sizing round, which buffers the nets over the electrical limits and sizes cells on failing paths, without pin swaps;
+- five rounds that put a ``buf_4`` after each gate of one drive whose output slew is 0.75 ns or more on any of up to 100 paths through distinct pins to each endpoint within 0.4 ns of failing, and then size. Decoder 7's class registers are reached over many syndrome inputs, each from an ``o21ai_1`` or ``mux2_1`` of the first revision into 50 to 120 fF, and one path an endpoint left the others for later rounds. The margin is twice the base's, since the rounds time the nets that they change on the placement estimate, which read 0.26 to 0.40 ns better than the routed extraction on those paths.
+
+A round that stops the tool is listed in the ECO's ``5_6_eco2_rounds.txt`` and not kept, and the next round starts from the last one that finished; any other failure stops ``make``. The sizing rounds after a round that added buffers stopped the tool in the global router's callback (signal 11) in two of three trials, so no sizing round follows a buffer round.
+
+Last, an electrical round gives the next drive to each driver over a slew or load limit on the last round's extraction at sign-off's scale and routes its nets again. It does not size for setup. The buffers of the rounds count as added cells, and a start cell that a round resizes counts apart (``cells_resized``) unless the legalizer moves it.
+
+From before the ECO step's first legalization to the electrical round, every clock buffer, inverter, clock gate and clock load cell is ``FIRM``, which the legalizer neither moves nor frees when it makes room around a cell that does not fit. The electrical round sets them back to ``PLACED`` from the list that the ECO step wrote.
 
 Clock leaves and scan
 ~~~~~~~~~~~~~~~~~~~~~

@@ -95,9 +95,15 @@ proc larger_drive_exists {cell} {
     return 0
 }
 
+# CLOSURE_REBUFFER_PATHS, if set, takes that many paths through distinct pins to each endpoint
+# (one by default). After ECO 2 of run 045 decoder 7's class registers were reached within the
+# margin over several syndrome inputs, each from an o21ai_1 into 48 to 117 fF, and one path an
+# endpoint left the others for later rounds.
 proc rebuffer_weak_gates {margin slew_limit} {
     set nets {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    set paths [expr {[info exists ::env(CLOSURE_REBUFFER_PATHS)] ? $::env(CLOSURE_REBUFFER_PATHS) : 1}]
+    set unique [expr {$paths > 1 ? "-unique_paths_to_endpoint" : ""}]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count $paths {*}$unique -slack_max $margin] {
         foreach pin [[$path_end path] pins] {
             if {[get_property $pin direction] ne "output"} continue
             set cell [get_cells -quiet -of_objects $pin]
@@ -237,7 +243,11 @@ repair_design -slew_margin $design_margin -cap_margin $design_margin
 if {$::env(CLOSURE_REPAIR) eq "full"} {
     repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone"
 } elseif {$::env(CLOSURE_REPAIR) eq "sizing"} {
-    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+    # CLOSURE_SIZING_MOVES, if set, replaces the moves of the sizing round. On ECO 2's rounds of
+    # run 045 the pin swap stopped the tool in the global router (signal 11 in addDirtyNet, after
+    # a round that had added buffers), so those rounds size only.
+    set moves [expr {[info exists ::env(CLOSURE_SIZING_MOVES)] ? $::env(CLOSURE_SIZING_MOVES) : "sizeup,swap"}]
+    repair_timing -setup -setup_margin 0.1 -sequence $moves
 } elseif {$::env(CLOSURE_REPAIR) eq "rebuffer"} {
     # Sizing cannot help a gate that the kit has in one drive only: after two sizing rounds on the
     # base of run 038 the worst paths ran through an o21ai_1 driving 157 fF over 430 um into a
@@ -245,7 +255,12 @@ if {$::env(CLOSURE_REPAIR) eq "full"} {
     # buffer at its own place that drives its net, then repair sizes. repair_timing's own buffer
     # move stops the tool in the global router (signal 11 in makeBufferedNetGroute, run 039, as
     # the routed database has guides), and a pin swap after a new buffer did the same.
-    set inserted [rebuffer_weak_gates $::env(CLOSURE_SETUP_MARGIN) 0.75]
+    # CLOSURE_REBUFFER_SLEW, if set, replaces the slew of 0.75 ns over which such a gate gets its
+    # buffer. After ECO 2's rounds of run 045 decoder 7's classification ran through gates of one
+    # drive at 0.4 to 0.6 ns into 37 to 51 fF each, over wires that the congested decoder area
+    # had sent round about (231 um for a box of 33 by 49 um).
+    set rebuffer_slew [expr {[info exists ::env(CLOSURE_REBUFFER_SLEW)] ? $::env(CLOSURE_REBUFFER_SLEW) : 0.75}]
+    set inserted [rebuffer_weak_gates $::env(CLOSURE_SETUP_MARGIN) $rebuffer_slew]
     puts "closure: $inserted buffers after gates of one drive"
     repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) -sequence "sizeup"
 }

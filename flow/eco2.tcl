@@ -836,6 +836,42 @@ proc eco2_repair {} {
     }
     puts "eco2: [llength [eco_changed_cells]] cells new or changed after sizing, $resized of them existing cells resized"
 }
+# CLOCK CELLS HELD IN PLACE
+# The legalizer locks the cells that the edit left alone, but where a new or resized cell finds no
+# room it frees the locked cells around it, clock buffers among them: in run 045 five leaf
+# buffers and a load cell of clk_core_east1 moved by up to 14 um beside the frame controller's
+# first copy, which the frozen clock tree does not allow, and one of its registers then saw
+# 227 ps of clock slew at the typical corner. Every clock buffer, inverter, gate and load cell (a
+# cell with an input on a clock net whose outputs drive clock nets or nothing, registers left out
+# unless they drive a clock) is set FIRM, which the legalizer never moves or frees, for this step
+# and the closure rounds after it. The electrical round sets them back to PLACED from the list
+# written here.
+proc hold_clock_cells {path} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set on_clock 0
+        set drives {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                lappend drives [expr {$net eq "NULL" ? "NONE" : [$net getSigType]}]
+            } elseif {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+                set on_clock 1
+            }
+        }
+        if {!$on_clock || [llength [lsearch -all -inline -not -regexp $drives {^(CLOCK|NONE)$}]]} continue
+        if {[[$inst getMaster] isSequential] && "CLOCK" ni $drives} continue
+        $inst setPlacementStatus FIRM
+        lappend held [$inst getName]
+    }
+    set listing [open $path w]
+    puts $listing [join $held \n]
+    close $listing
+    puts "eco2: [llength $held] clock cells held in place"
+}
+hold_clock_cells $::env(RESULTS_DIR)/5_6_eco2_clock_cells.txt
+
 # The new cells are legalized first, so that sizing sees the places that they will route from.
 # In run 038 the legalizer took them from the mean places of their pins into the nearest free
 # sites, and the patch's slack fell from better than -0.30 ns on the estimate to -2.11 ns routed.
