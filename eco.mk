@@ -128,6 +128,7 @@ $(ECO2)/6_final.gds: $(ECO2_STEP)/6_final.odb flow/eco2_electrical.tcl flow/sizi
 	done; \
 	$(ORFS) FLOW_VARIANT=eco2 NUM_CORES=8 ECO2_LAST_ROUND=$$start run RUN_SCRIPT=$(CURDIR)/flow/eco2_electrical.tcl \
 		RUN_LOG_NAME_STEM=5_7_eco2_electrical
+	cp $(ECO1)/6_final.sdc $(ECO2)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report
 	$(ORFS) FLOW_VARIANT=eco2 do-gds
 
