@@ -82,9 +82,10 @@ ECO2_ROUNDS_FIRST := 4
 # slews from 0.75 ns on with 100 paths 22, for the same routed slack (-0.36 ns from -0.72 ns).
 # The sizing rounds size without pin swaps. A round that stops the tool (signal 11 in the global
 # router's callback on a resized cell, seen on sizing rounds after a round that added buffers in
-# two of three trials, run 046) is listed in 5_6_eco2_rounds.txt and not kept, and the next round
-# starts from the last one that finished; any other failure stops make. So the rounds after the
-# first add buffers and then size, and no sizing round follows them.
+# two of three trials, and on the third buffer round of make eco2, run 046) is listed in
+# 5_6_eco2_rounds.txt and not kept, and the rounds end there, since a round run again on the same
+# start stops in the same place; the electrical round then starts from the last round that
+# finished. Any other failure stops make. No sizing round follows a buffer round.
 ECO2_REBUFFER_SLEW := 0.75
 ECO2_REBUFFER_PATHS := 100
 # The rounds time the nets that they change on the placement estimate, which read 0.26 to 0.40 ns
@@ -122,6 +123,7 @@ $(ECO2)/6_final.gds: $(ECO2_STEP)/6_final.odb flow/eco2_electrical.tcl flow/sizi
 		elif grep -q '^Signal [0-9]* received' $(FLOW_WORK)/logs/ihp-sg13g2/foix_elx/eco2r$$round/4_2_closure.log; then \
 			echo "eco2r$$round: $$repair on $$start stopped the tool ($$(grep -m1 '^Signal' $(FLOW_WORK)/logs/ihp-sg13g2/foix_elx/eco2r$$round/4_2_closure.log)), not kept" \
 				| tee -a $(ECO2)/5_6_eco2_rounds.txt; \
+			break; \
 		else \
 			exit 1; \
 		fi; \

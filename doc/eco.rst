@@ -259,11 +259,11 @@ The ECO step sizes the patch on the first revision's extraction before it routes
 - one sizing round, which buffers the nets over the electrical limits and sizes cells on failing paths, without pin swaps;
 - five rounds that put a ``buf_4`` after each gate of one drive whose output slew is 0.75 ns or more on any of up to 100 paths through distinct pins to each endpoint within 0.4 ns of failing, and then size. Decoder 7's class registers are reached over many syndrome inputs, each from an ``o21ai_1`` or ``mux2_1`` of the first revision into 50 to 120 fF, and one path an endpoint left the others for later rounds. The margin is twice the base's, since the rounds time the nets that they change on the placement estimate, which read 0.26 to 0.40 ns better than the routed extraction on those paths.
 
-A round that stops the tool is listed in the ECO's ``5_6_eco2_rounds.txt`` and not kept, and the next round starts from the last one that finished; any other failure stops ``make``. The sizing rounds after a round that added buffers stopped the tool in the global router's callback (signal 11) in two of three trials, so no sizing round follows a buffer round.
+A round that stops the tool is listed in the ECO's ``5_6_eco2_rounds.txt`` and not kept, and the rounds end there, since the same round on the same start stops in the same place; any other failure stops ``make``. The sizing rounds after a round that added buffers stopped the tool in the global router's callback (signal 11) in two of three trials, so no sizing round follows a buffer round. In run 046 the third buffer round stopped the same way, so three rounds were kept.
 
 Last, an electrical round gives the next drive to each driver over a slew or load limit on the last round's extraction at sign-off's scale and routes its nets again. It does not size for setup. The buffers of the rounds count as added cells, and a start cell that a round resizes counts apart (``cells_resized``) unless the legalizer moves it.
 
-From before the ECO step's first legalization to the electrical round, every clock buffer, inverter, clock gate and clock load cell is ``FIRM``, which the legalizer neither moves nor frees when it makes room around a cell that does not fit. The electrical round sets them back to ``PLACED`` from the list that the ECO step wrote.
+From before the ECO step's first legalization to the electrical round, every clock buffer, inverter, clock gate and clock load cell is ``FIRM``, which the legalizer neither moves nor frees when it makes room around a cell that does not fit. The electrical round sets them back to ``PLACED`` from the list that the ECO step wrote, and lists any that a round left in another status. This hold is not whole: where the legalizer leaves two cells overlapping (``DPL-0033``), ``eco_legalize`` in ``flow/eco.tcl`` frees both for the next try, a held clock cell too, and in run 046 four clock gates of ``u_table_a.u_cg_readback`` and one clock buffer lost their hold so.
 
 Clock leaves and scan
 ~~~~~~~~~~~~~~~~~~~~~

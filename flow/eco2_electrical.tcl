@@ -68,14 +68,22 @@ if {[dict size $drivers]} {
 set listing [open $::env(RESULTS_DIR)/5_6_eco2_clock_cells.txt]
 set names [split [string trim [read $listing]] \n]
 close $listing
+# A held cell that a round left in another status (run 046: a clock gate, which was PLACED at
+# this point) is listed and keeps it; a missing one stops the round.
+set released 0
 foreach name $names {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "FIRM"} {
-        error "eco2: held clock cell $name is missing or no longer FIRM"
+    if {$inst eq "NULL"} {
+        error "eco2: held clock cell $name is missing"
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        puts "eco2: held clock cell $name is [$inst getPlacementStatus], not FIRM"
+        continue
     }
     $inst setPlacementStatus PLACED
+    incr released
 }
-puts "eco2: [llength $names] clock cells set back to PLACED"
+puts "eco2: $released of [llength $names] held clock cells set back to PLACED"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
