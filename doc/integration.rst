@@ -208,6 +208,6 @@ Open items
 ----------
 
 - Utilization of the routed core is 52.0% (52.2% with both ECOs) against our own band of 40 to 50%. It is an item of our floorplan check, not of the sign-off command, and the block's outline and pins are those of the interface.
-- Table error classes and lost reads. The interface (section Table error flags) classes table errors by decode outcome, so the triple error of design review row E3 sets the double-error flag of its set and is not counted as corrected, and a read of ``STATUS``, ``ERRORS`` or ``CORRECTED`` whose answer a reset of the configuration path drops gives back what it returned. Release 1.2's second revision (run 041, and its views) still classes by syndrome weight and gives nothing back. The mended patch passes the bench, but its layout on the first revision is not signed off (run 045): after its route setup missed by 3.02 ns in the flow's reading, and a trial of closure rounds on it failed equivalence on four registers that the ECO script had taken as unchanged. With the script mended, the ECO passes equivalence and the gate-level bench, and after three trial closure rounds reads -0.657 ns at sign-off on decoder 7's class registers. The patch adds 807 to 903 cells before repair against the ECO budget of 300. The second revision's figures in these notes are release 1.2's.
+- Table error classes and lost reads. The interface (section Table error flags) classes table errors by decode outcome, so the triple error of design review row E3 sets the double-error flag of its set and is not counted as corrected, and a read of ``STATUS``, ``ERRORS`` or ``CORRECTED`` whose answer a reset of the configuration path drops gives back what it returned. Release 1.2's second revision (run 041, and its views) still classes by syndrome weight and gives nothing back. The mended patch passes the bench, but its layout on the first revision is not signed off (run 046): on the database of ``make eco2`` equivalence, the gate-level bench, electrical, clocks and frozen pass, and setup misses by 0.643 ns on decoder 7's two class registers. The patch adds 903 cells before repair against the ECO budget of 300 (1,279 counted by sign-off after the closure rounds). The second revision's figures in these notes are release 1.2's.
 - Slew, load and fanout are met in both revisions at every corner, and every scan port has a buffer (runs 040 and 041).
 - Hold and our clock limits are met in both revisions (runs 040 and 041). The port registers' clock arrivals spread by up to 0.198 ns at the slow corner (0.205 ns in the second revision), within the sign-off limit of 0.5 ns that the port budgets allow for.

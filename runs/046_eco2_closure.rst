@@ -1,7 +1,7 @@
 Second revision mended: closure rounds in make eco2
 ====================================================
 
-Run 045 left the mended ECO 2 with ``make eco2`` stopping at its electrical round (signal 6 in OpenSTA), setup at -0.657 ns at sign-off after three closure rounds run outside ``make eco2``, and six clock cells that the legalizer had moved. This run folds the closure rounds into ``make eco2``, holds the clock cells in place, drops the electrical round's setup sizing, and tries buffers on more paths. Its trials ran on run 045's build folder at commit a9fdd5c with the changed scripts; ``make eco2`` ran at commit 8005f29 (with the rounds' settings of its ``eco.mk`` as committed there), and its electrical round, stock report and GDS were run by hand at the commit that follows it (see below).
+Run 045 left the mended ECO 2 with ``make eco2`` stopping at its electrical round (signal 6 in OpenSTA), setup at -0.657 ns at sign-off after three closure rounds run outside ``make eco2``, and six clock cells that the legalizer had moved. This run folds the closure rounds into ``make eco2``, holds the clock cells in place, drops the electrical round's setup sizing, and tries buffers on more paths. Its trials ran on run 045's build folder at commit a9fdd5c with the changed scripts; ``make eco2`` ran its ECO step at commit 8005f29 and its rounds at commit 8213935 (the same recipe and settings; make was started again between the two to take the rounds' settings), and its electrical round, stock report and GDS were run by hand with the scripts of commit 6c4c8ca (see below).
 
 Changes
 -------
@@ -108,3 +108,25 @@ The ECO step: 56 new and 16 changed registers, 191 dead gates removed, 22 ties f
      - signal 11 in the resizer's sizing, three times
 
 Round 7 stopped the tool in the global router's callback under the resizer at its first sizing move, after its buffers were in. The recipe then ran the same round again on the same start twice, with the same result, and went on to the electrical round, which stopped at its check of the held clock cells: ``u_table_a.u_cg_readback.u_icg``, a clock gate, was no longer ``FIRM``. Where the legalizer leaves two cells overlapping (``DPL-0033``, once in each of rounds 4, 5 and 6), ``eco_legalize`` in ``flow/eco.tcl`` frees both cells for the next try, whatever their status, and so five held clock cells lost their hold: four clock gates of ``u_table_a.u_cg_readback`` and ``clkbuf_2_1__f_clk_core_channel4_regs``. That is not mended in this run, since ``flow/eco.tcl`` is an input of the base's closure stage. The check now lists such a cell, and the round loop now ends at the first round that stops the tool. The electrical round, the stock report and the GDS were then run by hand with the recipe's commands on round 6 (``ECO2_LAST_ROUND=eco2r6``): three drivers over a limit took the next drive (``u_cfg.commit_mapping[0]`` to ``sdfrbpq_2``, ``fanout4495`` and ``fanout4509`` to ``buf_2``).
+
+Sign-off of the result
+----------------------
+
+``make eco2_except``'s script (``scripts/write_eco2_except.py``) wrote the frozen table's except list for this database into ``signoff/foix_elx_eco2.toml``: 29 new flops outside the name patterns, 191 removed gates and 291 moved start cells, most of them around the frame controller's first copy, where the legalizer freed locked neighbours to place new and resized cells. Then ``signoff run signoff/foix_elx_eco2.toml -j 14`` with ``--only`` every group but bench, coverage, mutants, DRC and LVS (about six minutes):
+
+- Pass (23 groups): lock, design, size, structure, placement, crossings (the two new synchronizers among them), equiv (6 of 6), antenna, parasitics, electrical (19 of 19), grid, corners, macros, frozen (6 of 6: clock tree, placement, pins, pin order, outline), clocks (16 of 16), constrained, exceptions, sdc, rtl (6 of 6), gatesim (24 of 24), routing, power (72.6 mW), ir.
+- Fail, slack: setup -0.643 ns at the slow corner in ``func``, from ``u_ecc.g_channel[3].set_q[2]`` to ``u_ecc.class_double[7]``, 2 of 7,837 endpoints, -1.174 ns in all. Hold passed (+0.104 ns).
+- Goals: ``eco2_cells`` 1,279 against 300, open on its pending row; the payload figure is measured by the bench, which this run left out, so the goals group reports an error for it.
+
+Figures: 28,098 synthesized cells, 530,760 um² of cells, 3.275 m of wire. DRC and LVS ran in a second ``--only drc,lvs`` run (below). Bench, coverage and mutants were not run on this database; they judge the RTL, which is run 045's, where they passed.
+
+Our own checks (``make check_ecos``): the scan shift through every chain of the ECO netlist passes; the clock check passes in both modes; the floorplan check fails on utilization alone (52.7% of the core with ECO 2, 52.0% on ECO 1, against our band of 40 to 50%, the pending item), and passes pin order, spine density (48.8%) and the other items.
+
+The setup miss stands in the pending list (``foix_elx_eco2:slack:setup/func/slow_1p08V_125C``) with its figure, its cause and the three attempts above, and the cell budget on its row with 1,279.
+
+Open
+----
+
+- Setup on decoder 7's two class registers, -0.643 ns. More buffer rounds stop the tool (round 7), and buffers on the classification's own gates gained nothing once routed (trial rounds 8 to 10). What is left to try: a placement of the classification at decoder 7 that keeps its nets short (a region with room for it), or buffers after decoder 7's inputs placed at their drivers in one round, outside the path sampling.
+- ``flow/eco.tcl``'s overlap handling frees a held clock cell (five in this run); the frozen group passed here since those cells did not move.
+- ``make eco2`` has not run through whole at this commit: its electrical round, report and GDS were run by hand on round 6.

@@ -126,3 +126,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 045_eco2_mend,mended ECO 2 after trial rounds: sign-off (whole run on the trial database),-1.068,-2.30,,,,,,SIGNOFF FAIL: slack; electrical; clocks; frozen; equiv (4 registers that the ECO script took as unchanged); gatesim; rtl
 045_eco2_mend,mended ECO 2 at commit 7313e21: after its route (flow extraction with sign-off's scale),-4.957,-109.98,,,0,,,903 new cells before repair; 16 changed registers; equiv PASS and rtl PASS and gatesim PASS (24 of 24) at sign-off (--only); the electrical round stopped the tool again
 045_eco2_mend,corrected ECO 2 after trial closure rounds 4 to 6: sign-off (--only timing and function groups),-0.657,-1.81,,,,,,SIGNOFF FAIL: slack; electrical (2 nets over 300 fF); clocks (1 pin at typ); frozen (6 clock cells); eco2_cells 1215; equiv; rtl and gatesim pass; DRC and LVS not run
+046_eco2_closure,trial rounds on run 045's ECO 2: best of buffer rounds 7 to 10 (flow reading with sign-off's scale),-0.358,-0.62,,,0,,,buffers after gates of one drive from 0.3 ns (174) or 0.75 ns (22) of slew on more paths an endpoint within 0.4 ns; two sizing rounds after buffer rounds stopped the tool (signal 11)
+046_eco2_closure,make eco2: ECO step after its route (flow extraction with sign-off's scale),-2.83,-36.29,,,0,,,903 new cells; 1744 clock cells held FIRM; 191 dead gates removed
+046_eco2_closure,make eco2: closure rounds 4 to 6 (round 7 stopped the tool),-0.64,-1.17,,,0,,,sizing then 52 and 11 buffers after gates of one drive; 390 cells and 951 nets changed in all
+046_eco2_closure,mended ECO 2: sign-off (--only all but bench coverage mutants drc lvs),-0.643,-1.17,0.104,,,5.3076e+05,52.7,slack fails (decoder 7's class registers; pending row); eco2_cells 1279 (pending row); electrical clocks frozen equiv rtl gatesim pass

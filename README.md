@@ -44,7 +44,7 @@ The RTL was frozen at commit 7c32cde (run 018), and has one change after the fre
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 groups pass, lock and DRC included; frozen, rebuilt, levels, faults and record not applicable, the last because the run writes the record) | **SIGNOFF PASS** (30 groups pass, lock, frozen and DRC included; rebuilt, levels, faults and record not applicable; release run SIGNOFF PASS, 31 groups); ECO 1 alone **SIGNOFF PASS** (30 groups pass) |
 
-After release 1.2 two faults of the second revision's table error registers were found: a read whose code word had an uncorrectable syndrome of odd weight was counted as corrected and set no flag, and a read of `STATUS`, `ERRORS` or `CORRECTED` whose answer a reset of the configuration path dropped cleared the flags or the count for good. The ECO 2 patch is mended for both (classification by decode outcome, and a give-back of what such a read returned), the bench checks both (runs `eco2_uncorrectable` and `eco2_lost_read`, which fail on release 1.2's RTL and pass on the mended one), and run 045 applied the mended ECO 2 to the first revision on a base rebuilt from an empty build folder (`runs/045_eco2_mend.rst`). **The mended second revision is not signed off.** The base and ECO 1 rebuilt in that run ended SIGNOFF PASS again with release 1.2's figures (base: setup +0.156 ns, hold +0.100 ns, 518,240 um², 71.9 mW). The mended ECO 2's route left setup at -3.02 ns in the flow's reading and its electrical round stopped the tool. Three trial closure rounds on its database took setup to -1.07 ns at sign-off (`make eco2_trial_rounds`, outside `make eco2`), but that trial also failed equivalence on four registers that the ECO script had taken as unchanged. Commit 7313e21 mends the script, and the ECO built with it passes equivalence, the RTL check and the gate-level bench; it reads -4.96 ns after its route, and -0.657 ns at sign-off after the three trial rounds (5 endpoints, decoder 7's class registers). The patch itself adds 807 to 903 cells before repair against the budget of 300. The table's second-revision column is release 1.2's patch (run 041), which is still the delivered second revision; its RTL and bench patches are kept under `eco/release_1_2` and build with the scripts of commit 126a157.
+After release 1.2 two faults of the second revision's table error registers were found: a read whose code word had an uncorrectable syndrome of odd weight was counted as corrected and set no flag, and a read of `STATUS`, `ERRORS` or `CORRECTED` whose answer a reset of the configuration path dropped cleared the flags or the count for good. The ECO 2 patch is mended for both (classification by decode outcome, and a give-back of what such a read returned), the bench checks both (runs `eco2_uncorrectable` and `eco2_lost_read`, which fail on release 1.2's RTL and pass on the mended one), and run 045 applied the mended ECO 2 to the first revision on a base rebuilt from an empty build folder (`runs/045_eco2_mend.rst`). **The mended second revision is not signed off.** The base and ECO 1 rebuilt in run 045 ended SIGNOFF PASS again with release 1.2's figures (base: setup +0.156 ns, hold +0.100 ns, 518,240 um², 71.9 mW), and run 046 rebuilt their closure rounds with the changed closure script to the same DEF files, byte for byte. Run 046 (`runs/046_eco2_closure.rst`) folded closure rounds into `make eco2` and held the clock cells in place: on its database equivalence, the RTL check, the gate-level bench, electrical, clocks and frozen pass, and setup misses by 0.643 ns on decoder 7's two class registers. The patch adds 903 cells before repair against the budget of 300 (1,279 counted by sign-off after the rounds). The table's second-revision column is release 1.2's patch (run 041), which is still the delivered second revision; its RTL and bench patches are kept under `eco/release_1_2` and build with the scripts of commit 126a157.
 
 Run 040 took our floorplan check's spine density from 79.0% to 48.7% and the clock tree to `buf_4` and `buf_8` (clock power 14.7 against 23.7 mW). Run 039 had taken the base's setup from -0.299 ns to +0.178 ns with a closure round that buffers gates of one drive on near-failing paths.
 
@@ -71,9 +71,9 @@ Open:
 
 - Our floorplan check fails on utilization: 52.0% routed (52.2% with the ECOs) against our band of 40 to 50%, so `make signoff` exits nonzero. From the frozen netlist's 44.8%, scan replacement adds 2.3 points, repair buffers 2.5 (mostly fanout buffers in the crossbar region, where every staging bit drives 32 selectors under the kit's fanout limit of 8), the tree 1.6 and the rest 0.9. Three attempts missed the band (runs 039 and 040): the smaller tree buffers (kept, 53.3% to 52.0%), smaller repair margins (1,400 um² less, not kept), and the power recovery of the resizer on the routed base, which stops the tool (signal 11 in the global router) in each of three set-ups. The item stays in the pending list with this figure and cause.
 - Area recovery (runs 042 and 043, doc/plan.rst section Area recovery, `runs/042_area_recovery.rst`, `runs/043_release_1_3.rst`): ties shared under a rule that keeps voter inputs, code word bits, group modes, FIFO pointers and SRAM BIST enables apart and split where their loads spread, a clock tree sized to its loads with late balancing buffers taken out on the extracted wires, planned fan-out, smaller buffers where the extracted wires leave 0.8 ns of slack, and ECO routes that make every touched net again, behind `AREA_RECOVERY=1`. The default stays release 1.2's flow. Run 043 built it whole from an empty build folder: the base reads 472,909 um² against 518,240 (49.7%; 49.9% with both ECOs, within our band), 913 ties against 3,605, 15,134 um² of clock buffers against 29,980, block power 65.8 against 71.9 mW and clock power 9.2 against 14.7 mW, and every script of ours passes on the base, ECO 1 and the second revision (our tie check's reach and our clock check's slow skew, which failed on run 042c, now pass: 57.0 um and 0.407 ns). But the base's whole sign-off run ended SIGNOFF FAIL on setup alone, by 0.010 ns on one crossbar endpoint (`u_staging.g_group[1].read_q[11]` to `u_xbar.egress_data[14]`), and ECO 1 on the same path, so release 1.3 is not declared. The second revision on that base ended SIGNOFF PASS (30 groups; setup +0.030 ns, hold +0.079 ns, 287 ECO cells, 49.9%), since ECO 2's setup round after its route sizes that fan-out. The design review's rows A1 to A15 hold the review of the change and what runs 042 and 043 found.
-- The mended second revision (run 045) is not signed off. Its RTL and bench are done, and its sign-off function groups pass on the RTL. The layout does not pass. After the ECO's route setup was -3.02 ns in the flow's reading, and the electrical round stopped the tool. Three trial closure rounds took setup to -1.07 ns at sign-off, with decoder 7's class registers the worst paths (the classification by decode outcome takes about 2.4 ns after a syndrome that arrives 1.7 ns before the edge). The trial also failed electrical (two nets of controller copy 0, and `cfg_out_ready` without a port buffer), clock slew at the typical corner, frozen (six clock cells moved by the legalizer), equiv, gatesim and rtl. Run again with the mended cone rule (commit 7313e21), the ECO's routed database passes equiv, rtl and gatesim. After the three trial rounds on it, sign-off's timing and function groups read: setup -0.657 ns (5 of 7,837 endpoints, decoder 7's class registers), two nets at 313 and 314 fF against 300, 227 ps of clock slew at the typical corner on one pin against 150, six clock cells moved (frozen) and 1,215 ECO cells. Equiv, rtl and gatesim pass there too; DRC and LVS were not run on it.
-- The second revision's cell budget: the mended patch adds 807 cells before any repair (700 gates, 56 flops, 23 ties, 28 fanout buffers) against the ECO budget of 300 added and moved cells. About 430 of them classify by decode outcome (about 54 gates a decoder), about 200 give back and read, and about 100 count and flag. The item `foix_elx_eco2:goals:eco2_cells` stands in the pending list with this figure and cause.
-- `make eco2` ends with the electrical round only when its closure rounds finish or stop the tool: in run 046 its third buffer round stopped the tool three times (signal 11 in the global router's callback under the resizer), and the recipe of that commit, which tried the same round again on the same start, then stopped at the electrical round's check of the held clock cells on one clock gate that was no longer `FIRM`. The electrical round, the stock report and the GDS of run 046 were then run by hand with the recipe's commands on round 6, after the check was changed to list such a cell and the loop to end at the first round that stops the tool (commit named in `runs/046_eco2_closure.rst`). `make eco2` has not run through whole at this commit.
+- The mended second revision is not signed off, on setup and the cell budget among the groups run (run 046, `runs/046_eco2_closure.rst`). `make eco2` now runs closure rounds after the ECO's route and ends with an electrical round, and holds the clock cells in place. On its database, sign-off with every group but bench, coverage, mutants, DRC and LVS passed 23 groups, electrical, clocks, frozen, equiv, rtl and gatesim among them, and failed setup: -0.643 ns at the slow corner on decoder 7's two class registers (2 of 7,837 endpoints), where the classification by decode outcome takes 2.3 to 2.6 ns after a syndrome that arrives late over decoder inputs driven by gates of one drive. The item stands in the pending list (`foix_elx_eco2:slack:setup/func/slow_1p08V_125C`) with its figure, cause and three attempts (-0.657, -0.36 in a trial and -0.643 ns). Bench, coverage and mutants pass on the mended RTL (run 045) and were not run on this database.
+- The second revision's cell budget: the mended patch adds 807 cells before any repair (700 gates, 56 flops, 23 ties, 28 fanout buffers) against the ECO budget of 300 added and moved cells. About 430 of them classify by decode outcome (about 54 gates a decoder), about 200 give back and read, and about 100 count and flag. Sign-off counts 1,279 on run 046's database. The item `foix_elx_eco2:goals:eco2_cells` stands in the pending list with these figures and cause.
+- `make eco2` ends with the electrical round only when its closure rounds finish or stop the tool: in run 046 its third buffer round stopped the tool three times (signal 11 in the global router's callback under the resizer), and the recipe of that commit, which tried the same round again on the same start, then stopped at the electrical round's check of the held clock cells on one clock gate that was no longer `FIRM`. The electrical round, the stock report and the GDS of run 046 were then run by hand with the recipe's commands on round 6, after the check was changed to list such a cell and the loop to end at the first round that stops the tool (commit 6c4c8ca). `make eco2` has not run through whole at this commit.
 - `STATUS` bit 1's give-back has no bench test, since no port sequence sets that bit; the SBY properties cover the give-back of the error registers only.
 
 ## Building and testing
@@ -84,7 +84,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the four-state simulation in Icarus, the SBY proofs of the second revision's error stage (`make check_eco2_props`), the flow through placement with our checks of the placed design (macros, supplies, floorplan and scan targets, kept syndromes and controller copies, SRAM input registers without reset), a shift through every scan chain of the placed netlist, and `signoff run --early` on the placed database in both modes.
 
-`make signoff` rebuilds the design from synthesis to GDS with its closure rounds, applies both ECOs, and runs the whole sign-off of the base and of both ECO revisions with our own scripts (scan shift on each final netlist, the TopMetal2 check, the floorplan and pin order check and the clock check on the final databases). It fails while any of them fails. The three sign-off runs share the machine at five threads each; they took about an hour in runs 040 and 041, most of it DRC. `make final` builds the base to GDS (about an hour at this flow), `make closure` runs three rounds of repair on its extracted wires, each routing the nets it changed again (the signed-off base since run 038, about 20 minutes a round), and `make eco1` and `make eco2` apply the ECOs to it (about 40 minutes together; ECO 2 about 25 minutes in run 041). `make handoff` writes the hand-off views of the base and the second revision into `build/handoff/` (see the integration notes). `make eco2` runs the ECO step, then closure rounds on its routed database and an electrical round (see the ECO notes, section Closure after the route).
+`make signoff` rebuilds the design from synthesis to GDS with its closure rounds, applies both ECOs, and runs the whole sign-off of the base and of both ECO revisions with our own scripts (scan shift on each final netlist, the TopMetal2 check, the floorplan and pin order check and the clock check on the final databases). It fails while any of them fails. The three sign-off runs share the machine at five threads each; they took about an hour in runs 040 and 041, most of it DRC. `make final` builds the base to GDS (about an hour at this flow), `make closure` runs three rounds of repair on its extracted wires, each routing the nets it changed again (the signed-off base since run 038, about 20 minutes a round), and `make eco1` and `make eco2` apply the ECOs to it (about 40 minutes together in run 041; ECO 2 with its closure rounds took nearly three hours in run 046). `make handoff` writes the hand-off views of the base and the second revision into `build/handoff/` (see the integration notes). `make eco2` runs the ECO step, then closure rounds on its routed database and an electrical round (see the ECO notes, section Closure after the route).
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, SBY with Z3, Verilator, Icarus Verilog, KLayout, `patch`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
