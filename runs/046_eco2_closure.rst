@@ -120,6 +120,8 @@ Sign-off of the result
 
 Figures: 28,098 synthesized cells, 530,760 um² of cells, 3.275 m of wire. DRC and LVS ran in a second ``--only drc,lvs`` run (below). Bench, coverage and mutants were not run on this database; they judge the RTL, which is run 045's, where they passed.
 
+The routed layout with Metal2 to TopMetal1 is ``runs/layout_eco2_046.png`` (``flow/layout_picture.py`` on this database's GDS).
+
 Our own checks (``make check_ecos``): the scan shift through every chain of the ECO netlist passes; the clock check passes in both modes; the floorplan check fails on utilization alone (52.7% of the core with ECO 2, 52.0% on ECO 1, against our band of 40 to 50%, the pending item), and passes pin order, spine density (48.8%) and the other items.
 
 The setup miss stands in the pending list (``foix_elx_eco2:slack:setup/func/slow_1p08V_125C``) with its figure, its cause and the three attempts above, and the cell budget on its row with 1,279.
