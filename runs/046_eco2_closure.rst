@@ -118,7 +118,7 @@ Sign-off of the result
 - Fail, slack: setup -0.643 ns at the slow corner in ``func``, from ``u_ecc.g_channel[3].set_q[2]`` to ``u_ecc.class_double[7]``, 2 of 7,837 endpoints, -1.174 ns in all. Hold passed (+0.104 ns).
 - Goals: ``eco2_cells`` 1,279 against 300, open on its pending row; the payload figure is measured by the bench, which this run left out, so the goals group reports an error for it.
 
-Figures: 28,098 synthesized cells, 530,760 um² of cells, 3.275 m of wire. DRC and LVS ran in a second ``--only drc,lvs`` run (below). Bench, coverage and mutants were not run on this database; they judge the RTL, which is run 045's, where they passed.
+Figures: 28,098 synthesized cells, 530,760 um² of cells, 3.275 m of wire. DRC and LVS ran in a second run, ``--only drc,lvs`` (``-j 14``): LVS passed (10 of 10 items). DRC had not finished after 50 minutes when this stop ended the session, so it is not judged on this database. Bench, coverage and mutants were not run on this database; they judge the RTL, which is run 045's, where they passed.
 
 The routed layout with Metal2 to TopMetal1 is ``runs/layout_eco2_046.png`` (``flow/layout_picture.py`` on this database's GDS).
 

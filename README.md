@@ -71,7 +71,7 @@ Open:
 
 - Our floorplan check fails on utilization: 52.0% routed (52.2% with the ECOs) against our band of 40 to 50%, so `make signoff` exits nonzero. From the frozen netlist's 44.8%, scan replacement adds 2.3 points, repair buffers 2.5 (mostly fanout buffers in the crossbar region, where every staging bit drives 32 selectors under the kit's fanout limit of 8), the tree 1.6 and the rest 0.9. Three attempts missed the band (runs 039 and 040): the smaller tree buffers (kept, 53.3% to 52.0%), smaller repair margins (1,400 um² less, not kept), and the power recovery of the resizer on the routed base, which stops the tool (signal 11 in the global router) in each of three set-ups. The item stays in the pending list with this figure and cause.
 - Area recovery (runs 042 and 043, doc/plan.rst section Area recovery, `runs/042_area_recovery.rst`, `runs/043_release_1_3.rst`): ties shared under a rule that keeps voter inputs, code word bits, group modes, FIFO pointers and SRAM BIST enables apart and split where their loads spread, a clock tree sized to its loads with late balancing buffers taken out on the extracted wires, planned fan-out, smaller buffers where the extracted wires leave 0.8 ns of slack, and ECO routes that make every touched net again, behind `AREA_RECOVERY=1`. The default stays release 1.2's flow. Run 043 built it whole from an empty build folder: the base reads 472,909 um² against 518,240 (49.7%; 49.9% with both ECOs, within our band), 913 ties against 3,605, 15,134 um² of clock buffers against 29,980, block power 65.8 against 71.9 mW and clock power 9.2 against 14.7 mW, and every script of ours passes on the base, ECO 1 and the second revision (our tie check's reach and our clock check's slow skew, which failed on run 042c, now pass: 57.0 um and 0.407 ns). But the base's whole sign-off run ended SIGNOFF FAIL on setup alone, by 0.010 ns on one crossbar endpoint (`u_staging.g_group[1].read_q[11]` to `u_xbar.egress_data[14]`), and ECO 1 on the same path, so release 1.3 is not declared. The second revision on that base ended SIGNOFF PASS (30 groups; setup +0.030 ns, hold +0.079 ns, 287 ECO cells, 49.9%), since ECO 2's setup round after its route sizes that fan-out. The design review's rows A1 to A15 hold the review of the change and what runs 042 and 043 found.
-- The mended second revision is not signed off, on setup and the cell budget among the groups run (run 046, `runs/046_eco2_closure.rst`). `make eco2` now runs closure rounds after the ECO's route and ends with an electrical round, and holds the clock cells in place. On its database, sign-off with every group but bench, coverage, mutants, DRC and LVS passed 23 groups, electrical, clocks, frozen, equiv, rtl and gatesim among them, and failed setup: -0.643 ns at the slow corner on decoder 7's two class registers (2 of 7,837 endpoints), where the classification by decode outcome takes 2.3 to 2.6 ns after a syndrome that arrives late over decoder inputs driven by gates of one drive. The item stands in the pending list (`foix_elx_eco2:slack:setup/func/slow_1p08V_125C`) with its figure, cause and three attempts (-0.657, -0.36 in a trial and -0.643 ns). Bench, coverage and mutants pass on the mended RTL (run 045) and were not run on this database.
+- The mended second revision is not signed off, on setup and the cell budget among the groups run (run 046, `runs/046_eco2_closure.rst`). `make eco2` now runs closure rounds after the ECO's route and ends with an electrical round, and holds the clock cells in place. On its database, sign-off with every group but bench, coverage, mutants, DRC and LVS passed 23 groups, electrical, clocks, frozen, equiv, rtl and gatesim among them, and failed setup: -0.643 ns at the slow corner on decoder 7's two class registers (2 of 7,837 endpoints), where the classification by decode outcome takes 2.3 to 2.6 ns after a syndrome that arrives late over decoder inputs driven by gates of one drive. The item stands in the pending list (`foix_elx_eco2:slack:setup/func/slow_1p08V_125C`) with its figure, cause and three attempts (-0.657, -0.36 in a trial and -0.643 ns). LVS passed on it. DRC had not finished when the session stopped, so it is not judged. Bench, coverage and mutants pass on the mended RTL (run 045) and were not run on this database.
 - The second revision's cell budget: the mended patch adds 807 cells before any repair (700 gates, 56 flops, 23 ties, 28 fanout buffers) against the ECO budget of 300 added and moved cells. About 430 of them classify by decode outcome (about 54 gates a decoder), about 200 give back and read, and about 100 count and flag. Sign-off counts 1,279 on run 046's database. The item `foix_elx_eco2:goals:eco2_cells` stands in the pending list with these figures and cause.
 - `make eco2` ends with the electrical round only when its closure rounds finish or stop the tool: in run 046 its third buffer round stopped the tool three times (signal 11 in the global router's callback under the resizer), and the recipe of that commit, which tried the same round again on the same start, then stopped at the electrical round's check of the held clock cells on one clock gate that was no longer `FIRM`. The electrical round, the stock report and the GDS of run 046 were then run by hand with the recipe's commands on round 6, after the check was changed to list such a cell and the loop to end at the first round that stops the tool (commit 6c4c8ca). `make eco2` has not run through whole at this commit.
 - `STATUS` bit 1's give-back has no bench test, since no port sequence sets that bit; the SBY properties cover the give-back of the error registers only.
