@@ -114,7 +114,8 @@ proc eco_legalize {} {
 
     # A legalized cell can still overlap a locked one (DPL-0033 in run 031 and in the first
     # closure round on the run 030 base). Both cells and the locked cells within 10 um are freed
-    # and legalized again.
+    # and legalized again. A FIRM cell (a held clock cell of ECO 2) stays held: freeing it let five
+    # clock cells lose their hold in run 046.
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {check_placement -verbose} message]
@@ -125,7 +126,9 @@ proc eco_legalize {} {
             foreach name [list $first $second] {
                 set inst [eco_find inst $name]
                 lassign [$inst getLocation] x0 y0
-                $inst setPlacementStatus PLACED
+                if {[$inst getPlacementStatus] ne "FIRM"} {
+                    $inst setPlacementStatus PLACED
+                }
                 foreach {other cell} $locked {
                     lassign [$cell getLocation] x y
                     if {abs($x - $x0) <= [dbu 10.0] && abs($y - $y0) <= [dbu 10.0]} {
