@@ -700,12 +700,16 @@ file copy -force $::env(RESULTS_DIR)/../eco1/6_final.spef $::env(RESULTS_DIR)/5_
 read_extracted $::env(RESULTS_DIR)/5_6_eco2_before
 
 # CONES FROM SYNTHESIS
+# Cones of new and changed registers that read at most 10 leaves and are six or more gates deep as
+# synthesized are mapped again for delay (flow/eco_cones.py, section Delay remapping): each
+# decoder's classification reads its 8 syndrome bits, and came out 8 to 10 gates deep.
 set block [ord::get_db_block]
 write_verilog $::env(RESULTS_DIR)/5_6_eco2_before.v
 set patch $::env(RESULTS_DIR)/5_6_eco2_patch.tcl
 exec python3 $::env(FLOW_DIR)/eco_cones.py --new $::env(ECO2_SYNTH_NETLIST) --old $::env(ECO1_SYNTH_NETLIST) \
     --liberty {*}$::env(LIB_FILES) --database $::env(RESULTS_DIR)/5_6_eco2_before.v \
-    --scratch $::env(RESULTS_DIR)/5_6_eco2_cones --out $patch \
+    --scratch $::env(RESULTS_DIR)/5_6_eco2_cones --out $patch --remap-leaves 10 --remap-levels 6 \
+    --dont-use {*}$::env(DONT_USE_CELLS) \
     --yosys [expr {[info exists ::env(YOSYS_EXE)] ? $::env(YOSYS_EXE) : "yosys"}] >@ stdout 2>@ stderr
 set chains_before [scan_chains]
 source $patch

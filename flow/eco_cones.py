@@ -316,6 +316,219 @@ def symmetric_groups(inputs, functions):
     return [group for group in groups if len(group) > 1]
 
 
+# DELAY REMAPPING
+# The flow's synthesis maps the whole design for area, and the classification of each decoder's
+# syndrome came out 8 to 10 gates deep: decoder 7's took 2.39 ns from its syndrome bit to the
+# class register with 12 fF on every net at the slow corner (OpenSTA on the synthesized netlist),
+# where the mapping below is five gates deep and took 1.85 ns from inputs driven by buf_1 (run 047). Registers whose D cones read the same leaves, at most --remap-leaves of them, are
+# mapped again together: the cones' truth tables over those leaves go to Yosys and ABC with the
+# slow corner's Liberty, and the mapped gates replace the copied ones where they are fewer levels
+# deep. The leaves are the cut points of the copy itself, so the remapped logic computes the same
+# function of the same nets, which sign-off's equivalence check proves.
+# Of the scripts tried on decoder 7's classification (12 fF on each net, slow corner), yosys's
+# default ABC script gave 40 gates and 1.98 ns, this one 44 gates and 1.85 ns.
+ABC_DELAY_SCRIPT = """strash
+&get -n
+&syn2
+&synch2
+&dch -f
+&nf -D 1
+&put
+"""
+
+
+def gate_levels(netlist, bit, leaves, memo):
+    stack = [bit]
+    while stack:
+        top = stack[-1]
+        if top in memo:
+            stack.pop()
+            continue
+        if isinstance(top, str) or top in leaves or top not in netlist.driver:
+            memo[top] = 0
+            stack.pop()
+            continue
+        name = netlist.driver[top][0]
+        inputs = [b for _, b in netlist.inputs(name)]
+        pending = [b for b in inputs if b not in memo]
+        if pending:
+            stack.extend(pending)
+            continue
+        own = 0 if is_buffer(netlist.cells[name]["type"]) else 1
+        memo[top] = own + max((memo[b] for b in inputs), default=0)
+        stack.pop()
+    return memo[bit]
+
+
+def remap_cones(args, new, targets, cut, net_of, gates, order, extra_cells):
+    cut_memo = {}
+
+    def leaf_of(bit):
+        if bit not in cut_memo:
+            cut_memo[bit] = cut(bit)
+        return cut_memo[bit]
+
+    def cone_leaves(bit):
+        leaves = {}
+        seen = set()
+        stack = [bit]
+        while stack:
+            top = stack.pop()
+            if top in seen:
+                continue
+            seen.add(top)
+            if isinstance(top, str):
+                return None
+            leaf = leaf_of(top)
+            if leaf is not None:
+                leaves[top] = leaf
+                if len(leaves) > args.remap_leaves:
+                    return None
+                continue
+            stack.extend(b for _, b in new.inputs(new.driver[top][0]))
+        return leaves
+
+    groups = {}
+    for register in targets:
+        d_bit = new.cells[new.registers[register]]["connections"]["D"][0]
+        if isinstance(d_bit, str) or leaf_of(d_bit) is not None:
+            continue
+        leaves = cone_leaves(d_bit)
+        if leaves:
+            groups.setdefault(tuple(sorted(leaves)), []).append((register, d_bit))
+    liberty = next(path for path in args.liberty if "stdcell" in path)
+    for index, (leaf_bits, members) in enumerate(sorted(groups.items(), key=lambda item: item[1][0][0])):
+        rows = 1 << len(leaf_bits)
+        mask = (1 << rows) - 1
+        columns = {}
+        for position, bit in enumerate(leaf_bits):
+            columns[("remap", position)] = sum(1 << row for row in range(rows) if row >> position & 1)
+        preset = {bit: ("remap", position) for position, bit in enumerate(leaf_bits)}
+        memo = {}
+        tables = [Patterns().evaluate(new, d_bit, memo, columns.__getitem__, mask, preset) for _, d_bit in members]
+        if any(table in (0, mask) for table in tables):
+            continue
+        flow_levels = max(gate_levels(new, d_bit, set(leaf_bits), {}) for _, d_bit in members)
+        if flow_levels < args.remap_levels:
+            continue
+        # The cones go to ABC as the synthesized gates themselves, with the kit's cell functions:
+        # a sum of minterms over the leaves mapped one decoder's classification into 79 gates
+        # seven deep (2.40 ns with 12 fF on each net), where ABC finds the shared terms from the
+        # gates' structure.
+        cone_cells = []
+        seen = set(leaf_bits)
+        stack = [d_bit for _, d_bit in members]
+        while stack:
+            top = stack.pop()
+            if top in seen:
+                continue
+            seen.add(top)
+            name = new.driver[top][0]
+            if name not in cone_cells:
+                cone_cells.append(name)
+            stack.extend(b for _, b in new.inputs(name))
+        def wire(bit):
+            if bit in preset:
+                return f"l[{preset[bit][1]}]"
+            return f"w{bit}"
+        width = len(leaf_bits)
+        lines = [f"module remap(input [{width - 1}:0] l, output [{len(members) - 1}:0] o);"]
+        wires = {bit for name in cone_cells for bits in new.cells[name]["connections"].values()
+                 for bit in bits if not isinstance(bit, str) and bit not in preset}
+        lines += [f"  wire w{bit};" for bit in sorted(wires)]
+        for number, name in enumerate(cone_cells):
+            cell = new.cells[name]
+            pins = ", ".join(f".{pin}({wire(bits[0])})" for pin, bits in sorted(cell["connections"].items()))
+            lines.append(f"  {cell['type']} g{number} ({pins});")
+        for out, (_, d_bit) in enumerate(members):
+            lines.append(f"  assign o[{out}] = {wire(d_bit)};")
+        lines.append("endmodule")
+        source = f"{args.scratch}_remap{index}.v"
+        mapped = f"{args.scratch}_remap{index}.json"
+        with open(source, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        dont_use = "".join(f" -dont_use {cell}" for cell in args.dont_use)
+        script = f"{args.scratch}_remap.abc"
+        with open(script, "w") as handle:
+            handle.write(ABC_DELAY_SCRIPT)
+        subprocess.run([args.yosys, "-q", "-p",
+                        f"read_liberty -ignore_miss_func {liberty}; read_verilog {source}; "
+                        f"synth -top remap -flatten; hierarchy -top remap; delete t:$scopeinfo; "
+                        f"read_liberty -lib {liberty}; abc -liberty {liberty}{dont_use} -script {script}; "
+                        f"opt_clean; write_json {mapped}"], check=True)
+        with open(mapped) as handle:
+            module = json.load(handle)["modules"]["remap"]
+        inputs = dict(zip(module["ports"]["l"]["bits"], leaf_bits))
+        outputs = module["ports"]["o"]["bits"]
+        cells = module["cells"]
+        driver = {}
+        for name, cell in cells.items():
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"][pin] == "output":
+                    driver[bits[0]] = name
+        if any(isinstance(bit, str) for cell in cells.values() for bits in cell["connections"].values()
+               for bit in bits) or any(isinstance(bit, str) for bit in outputs):
+            print(f"eco_cones: remap of {members[0][0]} gives constants, kept as synthesized")
+            continue
+        # The mapped gates must give every output's truth table over the leaves again.
+        values = {bit: columns[preset[leaf_bit]] for bit, leaf_bit in inputs.items()}
+        pending = list(cells)
+        while pending:
+            waiting = []
+            for name in pending:
+                cell = cells[name]
+                ins = {pin: bits[0] for pin, bits in cell["connections"].items() if cell["port_directions"][pin] == "input"}
+                if any(bit not in values for bit in ins.values()):
+                    waiting.append(name)
+                    continue
+                for pin, bits in cell["connections"].items():
+                    if cell["port_directions"][pin] == "output":
+                        values[bits[0]] = evaluate(cell["type"], pin, {p: values[b] for p, b in ins.items()}, mask)
+            if len(waiting) == len(pending):
+                sys.exit(f"eco_cones: the delay mapping of {members[0][0]} has a loop or an undriven net")
+            pending = waiting
+        if [values.get(bit) for bit in outputs] != tables:
+            sys.exit(f"eco_cones: the delay mapping of {members[0][0]} differs from its cone")
+        levels = {}
+
+        def level(bit):
+            if bit in inputs or bit not in driver:
+                return 0
+            if bit not in levels:
+                cell = cells[driver[bit]]
+                levels[bit] = 1 + max(level(b[0]) for pin, b in cell["connections"].items()
+                                      if cell["port_directions"][pin] == "input")
+            return levels[bit]
+        mapped_levels = max(level(bit) for bit in outputs)
+        names = ", ".join(register for register, _ in members)
+        if mapped_levels >= flow_levels:
+            print(f"eco_cones: {names}: {len(leaf_bits)} leaves, {flow_levels} levels as synthesized, "
+                  f"{mapped_levels} mapped for delay, kept as synthesized")
+            continue
+        for bit, leaf_bit in inputs.items():
+            net_of[("remap", index, bit)] = leaf_of(leaf_bit)
+        for name, cell in cells.items():
+            key = f"remap{index}:{name}"
+            connections = {}
+            for pin, bits in cell["connections"].items():
+                ref = ("remap", index, bits[0])
+                if ref not in net_of:
+                    net_of[ref] = ("new", f"eco2_net_{len(net_of)}")
+                connections[pin] = [ref]
+            extra_cells[key] = {"type": cell["type"], "connections": connections,
+                                "port_directions": cell["port_directions"]}
+            gates[key] = f"eco2_{len(gates)}"
+            order.append(key)
+        for (register, d_bit), bit in zip(members, outputs):
+            ref = ("remap", index, bit)
+            if ref not in net_of:
+                net_of[ref] = ("new", f"eco2_net_{len(net_of)}")
+            net_of[d_bit] = net_of[ref]
+        print(f"eco_cones: {names}: {len(leaf_bits)} leaves, {flow_levels} levels as synthesized, "
+              f"{mapped_levels} mapped for delay in {len(cells)} gates; leaves "
+              + " ".join(leaf_of(bit)[1] for bit in leaf_bits))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="synthesis of the patched RTL")
@@ -325,6 +538,11 @@ def main():
     parser.add_argument("--scratch", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--remap-leaves", type=int, default=0,
+                        help="map cones of at most this many leaves again for delay (0: never)")
+    parser.add_argument("--remap-levels", type=int, default=6,
+                        help="map again only cones at least this many gates deep as synthesized")
+    parser.add_argument("--dont-use", nargs="*", default=[], help="cells that the remapping leaves out")
     args = parser.parse_args()
 
     read_library(args.liberty)
@@ -487,6 +705,10 @@ def main():
                 order.append(name)
             stack.pop()
 
+    extra_cells = {}
+    if args.remap_leaves:
+        remap_cones(args, new, targets, cut, net_of, gates, order, extra_cells)
+
     for register in targets:
         copy_cone(new.cells[new.registers[register]]["connections"]["D"][0])
 
@@ -504,7 +726,7 @@ def main():
 
     # The outputs of gates with several outputs all get nets.
     for name in order:
-        cell = new.cells[name]
+        cell = extra_cells.get(name) or new.cells[name]
         for pin, bits in cell["connections"].items():
             if cell["port_directions"].get(pin) == "output" and bits[0] not in net_of:
                 net_of[bits[0]] = ("new", f"eco2_net_{len(net_of)}")
@@ -530,7 +752,7 @@ def main():
             reset = reference(resets[register]) if register in resets else ""
             out.write(f"eco2_register {{{db_name(cell_name)}}} {cell['type']} {{{clock}}} {{{db_name(q_name)}}} {{{reset}}}\n")
         for name in order:
-            cell = new.cells[name]
+            cell = extra_cells.get(name) or new.cells[name]
             pins = " ".join(f"{pin} {{{reference(bits[0])}}}" for pin, bits in sorted(cell["connections"].items()))
             out.write(f"eco2_gate {gates[name]} {cell['type']} {{{pins}}}\n")
         for register in targets:
