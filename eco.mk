@@ -92,6 +92,10 @@ ECO2_REBUFFER_PATHS := 100
 # better than the routed extraction on decoder 7's class paths in the trials of runs 045 and 046 (-0.26
 # against -0.66 ns, -0.21 against -0.47 ns), so they aim at twice the base's margin.
 ECO2_SETUP_MARGIN := 0.4
+# The rounds end at the first one whose routed slack (flow/round_slack.tcl, on the round's own
+# extraction with sign-off's capacitance scale) is at least this setup slack in ns with hold met:
+# that reading gave -0.64 ns on round 6 of run 046, where sign-off read -0.643 ns.
+ECO2_MET_SLACK := 0.03
 ECO2_STEP := $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r0
 $(ECO2_STEP)/6_final.odb: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_SYNTH)/1_2_yosys.v $(SRAM_LIBS) flow/eco2.tcl flow/sizing.tcl flow/eco_cones.py flow/spef_filter.py \
 		flow/eco.tcl flow/eco_netlist.tcl flow/drc_report.tcl flow/mouths.tcl flow/setup.tcl
@@ -105,7 +109,7 @@ $(ECO2_STEP)/6_final.odb: $(ECO1)/6_final.gds $(ECO1_SYNTH)/1_2_yosys.v $(ECO2_S
 	: > $(FLOW_WORK)/reports/ihp-sg13g2/foix_elx/eco2r0/closure_$(shell expr $(ECO2_ROUNDS_FIRST) - 1)_drc.rpt
 	cp $(ECO2)/6_1_fill.odb $(ECO2_STEP)/6_final.odb
 
-$(ECO2)/6_final.gds: $(ECO2_STEP)/6_final.odb flow/eco2_electrical.tcl flow/sizing.tcl $(CLOSURE_SCRIPTS)
+$(ECO2)/6_final.gds: $(ECO2_STEP)/6_final.odb flow/eco2_electrical.tcl flow/sizing.tcl flow/round_slack.tcl $(CLOSURE_SCRIPTS)
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/foix_elx/eco2r[1-9]*
 	start=eco2r0; round=$(ECO2_ROUNDS_FIRST); : > $(ECO2)/5_6_eco2_rounds.txt; \
 	for repair in $(ECO2_REPAIRS); do \
@@ -118,8 +122,14 @@ $(ECO2)/6_final.gds: $(ECO2_STEP)/6_final.odb flow/eco2_electrical.tcl flow/sizi
 				CLOSURE_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl \
 				RUN_LOG_NAME_STEM=4_2_closure; then \
 			AREA_RECOVERY=0 $(ORFS) FLOW_VARIANT=eco2r$$round do-6_report || exit 1; \
-			echo "eco2r$$round: $$repair on $$start" >> $(ECO2)/5_6_eco2_rounds.txt; \
+			$(ORFS) FLOW_VARIANT=eco2r$$round run RUN_SCRIPT=$(CURDIR)/flow/round_slack.tcl RUN_LOG_NAME_STEM=6_9_round_slack || exit 1; \
+			slack="$$(cat $(FLOW_WORK)/results/ihp-sg13g2/foix_elx/eco2r$$round/round_slack.txt)"; \
+			echo "eco2r$$round: $$repair on $$start, routed $$slack" >> $(ECO2)/5_6_eco2_rounds.txt; \
 			start=eco2r$$round; round=$$(expr $$round + 1); \
+			if echo "$$slack" | awk -v met=$(ECO2_MET_SLACK) '{exit !($$2 >= met && $$4 >= 0)}'; then \
+				echo "eco2r$$(expr $$round - 1) meets setup and hold, the rounds end" >> $(ECO2)/5_6_eco2_rounds.txt; \
+				break; \
+			fi; \
 		elif grep -q '^Signal [0-9]* received' $(FLOW_WORK)/logs/ihp-sg13g2/foix_elx/eco2r$$round/4_2_closure.log; then \
 			echo "eco2r$$round: $$repair on $$start stopped the tool ($$(grep -m1 '^Signal' $(FLOW_WORK)/logs/ihp-sg13g2/foix_elx/eco2r$$round/4_2_closure.log)), not kept" \
 				| tee -a $(ECO2)/5_6_eco2_rounds.txt; \

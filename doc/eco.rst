@@ -198,6 +198,8 @@ New logic in gates
 
 In run 045 the flow's synthesis of the mended patch gave 797 gates in the cones of 56 new and 16 changed registers (700 and 12 before the cone rule of commit 7313e21, which missed four changed registers): the classification by decode outcome takes about 54 gates a decoder (about 430 in all), the give-back and the read path about 200 and the count and flags about 100.
 
+The flow synthesizes the whole design for area, and each decoder's classification came out 8 to 10 gates deep. The ECO step maps such cones again for delay (``flow/eco_cones.py``, section Delay remapping): the D cones of new and changed registers that read the same cut leaves, at most 10 of them, and are six or more gates deep as synthesized go to Yosys and ABC as one truth table over those leaves, with the slow corner's Liberty and the flow's list of cells not to use. The mapped gates replace the copied ones only where they are fewer levels deep, and each mapping is simulated over every leaf pattern against the cone it replaces before it is used (a mapping that differs stops the step). On the syntheses of run 047 the classification of each decoder goes to five levels in 40 to 47 gates, and decoder 7's takes 1.85 ns from its syndrome to the class register (slow corner, 12 fF on each net, inputs driven by ``buf_1``) against 2.39 ns as synthesized. Sign-off's equivalence check proves the patched layout against the patched RTL.
+
 Cell count
 ~~~~~~~~~~
 
@@ -259,11 +261,13 @@ The ECO step sizes the patch on the first revision's extraction before it routes
 - one sizing round, which buffers the nets over the electrical limits and sizes cells on failing paths, without pin swaps;
 - five rounds that put a ``buf_4`` after each gate of one drive whose output slew is 0.75 ns or more on any of up to 100 paths through distinct pins to each endpoint within 0.4 ns of failing, and then size. Decoder 7's class registers are reached over many syndrome inputs, each from an ``o21ai_1`` or ``mux2_1`` of the first revision into 50 to 120 fF, and one path an endpoint left the others for later rounds. The margin is twice the base's, since the rounds time the nets that they change on the placement estimate, which read 0.26 to 0.40 ns better than the routed extraction on those paths.
 
-A round that stops the tool is listed in the ECO's ``5_6_eco2_rounds.txt`` and not kept, and the rounds end there, since the same round on the same start stops in the same place; any other failure stops ``make``. The sizing rounds after a round that added buffers stopped the tool in the global router's callback (signal 11) in two of three trials, so no sizing round follows a buffer round. In run 046 the third buffer round stopped the same way, so three rounds were kept.
+A round that stops the tool is listed in the ECO's ``5_6_eco2_rounds.txt`` and not kept, and the rounds end there, since the same round on the same start stops in the same place; any other failure stops ``make``. The sizing rounds after a round that added buffers stopped the tool in the global router's callback (signal 11) in two of three trials, so no sizing round follows a buffer round.
+
+After each round that finishes, ``flow/round_slack.tcl`` reads the worst setup and hold slack on the round's own extraction at sign-off's capacitance scale, as the next round reads its start (on round 6 of run 046 this reading gave -0.64 ns where sign-off read -0.643 ns). The rounds end at the first one with at least 0.03 ns of setup slack and hold met (``ECO2_MET_SLACK``), and each round's line in ``5_6_eco2_rounds.txt`` gives its reading.
 
 Last, an electrical round gives the next drive to each driver over a slew or load limit on the last round's extraction at sign-off's scale and routes its nets again. It does not size for setup. The buffers of the rounds count as added cells, and a start cell that a round resizes counts apart (``cells_resized``) unless the legalizer moves it.
 
-From before the ECO step's first legalization to the electrical round, every clock buffer, inverter, clock gate and clock load cell is ``FIRM``, which the legalizer neither moves nor frees when it makes room around a cell that does not fit. The electrical round sets them back to ``PLACED`` from the list that the ECO step wrote, and lists any that a round left in another status. This hold is not whole: where the legalizer leaves two cells overlapping (``DPL-0033``), ``eco_legalize`` in ``flow/eco.tcl`` frees both for the next try, a held clock cell too, and in run 046 four clock gates of ``u_table_a.u_cg_readback`` and one clock buffer lost their hold so.
+From before the ECO step's first legalization to the electrical round, every clock buffer, inverter, clock gate and clock load cell is ``FIRM``, which the legalizer neither moves nor frees when it makes room around a cell that does not fit. The electrical round sets them back to ``PLACED`` from the list that the ECO step wrote, and lists any that a round left in another status. Where the legalizer leaves two cells overlapping (``DPL-0033``), ``eco_legalize`` in ``flow/eco.tcl`` frees the cells that are not ``FIRM`` for its next try, and a held clock cell keeps its hold.
 
 Clock leaves and scan
 ~~~~~~~~~~~~~~~~~~~~~
