@@ -58,6 +58,21 @@ proc eco_changed_cells {} {
     return $changed
 }
 
+# Moves a cell beside a held one that it overlaps, in the same row, on the side nearer its own
+# centre; the legalizer then finds it a free site from there.
+proc step_off {inst held} {
+    set own [$inst getBBox]
+    set box [$held getBBox]
+    lassign [$inst getLocation] x y
+    if {[$own xMin] + [$own xMax] < [$box xMin] + [$box xMax]} {
+        set x [expr {[$box xMin] - ([$own xMax] - [$own xMin])}]
+    } else {
+        set x [$box xMax]
+    }
+    $inst setLocation $x $y
+    puts "eco: [$inst getName] steps off held [$held getName] to x [microns $x] um"
+}
+
 # LEGALIZE
 # Cells that the edit left alone are locked, so the legalizer moves only new and resized cells.
 # Where a resized cell no longer fits among locked neighbours (DPL-0017 in a full fence), the
@@ -115,7 +130,9 @@ proc eco_legalize {} {
     # A legalized cell can still overlap a locked one (DPL-0033 in run 031 and in the first
     # closure round on the run 030 base). Both cells and the locked cells within 10 um are freed
     # and legalized again. A FIRM cell (a held clock cell of ECO 2) stays held: freeing it let five
-    # clock cells lose their hold in run 046.
+    # clock cells lose their hold in run 046. The legalizer left a cell that a sizing round had
+    # grown over a held clock buffer where it was, try after try (run 047), so a free cell that
+    # overlaps a FIRM one first steps off it, to the side nearer its own centre.
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {check_placement -verbose} message]
@@ -123,6 +140,12 @@ proc eco_legalize {} {
         if {!$failed} break
         set freed 0
         foreach {match first second} [regexp -all -inline -line {^\s*(\S+) \(\S+\) overlaps (\S+) \(} $log] {
+            set pair [list [eco_find inst $first] [eco_find inst $second]]
+            foreach inst $pair other [lreverse $pair] {
+                if {[$inst getPlacementStatus] ne "FIRM" && [$other getPlacementStatus] eq "FIRM"} {
+                    step_off $inst $other
+                }
+            }
             foreach name [list $first $second] {
                 set inst [eco_find inst $name]
                 lassign [$inst getLocation] x0 y0
