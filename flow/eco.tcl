@@ -58,8 +58,8 @@ proc eco_changed_cells {} {
     return $changed
 }
 
-# Moves a cell beside a held one that it overlaps, in the same row, on the side nearer its own
-# centre; the legalizer then finds it a free site from there.
+# Frees a cell and moves it beside a held one that it overlaps, in the same row, on the side
+# nearer its own centre; the legalizer then finds it a free site from there.
 proc step_off {inst held} {
     set own [$inst getBBox]
     set box [$held getBBox]
@@ -69,6 +69,7 @@ proc step_off {inst held} {
     } else {
         set x [$box xMax]
     }
+    $inst setPlacementStatus PLACED
     $inst setLocation $x $y
     puts "eco: [$inst getName] steps off held [$held getName] to x [microns $x] um"
 }
