@@ -58,8 +58,29 @@ proc eco_changed_cells {} {
     return $changed
 }
 
-# Frees a cell and moves it beside a held one that it overlaps, in the same row, on the side
-# nearer its own centre; the legalizer then finds it a free site from there.
+# A held clock cell: FIRM, with an input on a clock net and outputs that drive clock nets or
+# nothing, as flow/eco2.tcl holds every clock buffer, inverter, gate and load cell. Other FIRM
+# cells, such as the base's capture multiplexers, are freed and moved like any other.
+proc held_clock_cell {inst} {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        return 0
+    }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$iterm isOutputSignal] && [$net getSigType] ne "CLOCK"} {
+            return 0
+        }
+        if {[$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+            set on_clock 1
+        }
+    }
+    return $on_clock
+}
+
+# Frees a cell and moves it beside a held clock cell that it overlaps, in the same row, on the
+# side nearer its own centre; the legalizer then finds it a free site from there.
 proc step_off {inst held} {
     set own [$inst getBBox]
     set box [$held getBBox]
@@ -130,10 +151,10 @@ proc eco_legalize {} {
 
     # A legalized cell can still overlap a locked one (DPL-0033 in run 031 and in the first
     # closure round on the run 030 base). Both cells and the locked cells within 10 um are freed
-    # and legalized again. A FIRM cell (a held clock cell of ECO 2) stays held: freeing it let five
-    # clock cells lose their hold in run 046. The legalizer left a cell that a sizing round had
-    # grown over a held clock buffer where it was, try after try (run 047), so a free cell that
-    # overlaps a FIRM one first steps off it, to the side nearer its own centre.
+    # and legalized again. A held clock cell of ECO 2 stays held: freeing it let five
+    # clock cells lose their hold in run 046. The legalizer left a capture multiplexer that a
+    # sizing round had grown over a held clock buffer where it was, try after try (run 047), so a
+    # cell that overlaps a held clock cell first steps off it, to the side nearer its own centre.
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {check_placement -verbose} message]
@@ -143,14 +164,14 @@ proc eco_legalize {} {
         foreach {match first second} [regexp -all -inline -line {^\s*(\S+) \(\S+\) overlaps (\S+) \(} $log] {
             set pair [list [eco_find inst $first] [eco_find inst $second]]
             foreach inst $pair other [lreverse $pair] {
-                if {[$inst getPlacementStatus] ne "FIRM" && [$other getPlacementStatus] eq "FIRM"} {
+                if {![held_clock_cell $inst] && [held_clock_cell $other]} {
                     step_off $inst $other
                 }
             }
             foreach name [list $first $second] {
                 set inst [eco_find inst $name]
                 lassign [$inst getLocation] x0 y0
-                if {[$inst getPlacementStatus] ne "FIRM"} {
+                if {![held_clock_cell $inst]} {
                     $inst setPlacementStatus PLACED
                 }
                 foreach {other cell} $locked {
