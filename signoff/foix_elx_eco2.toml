@@ -33,7 +33,7 @@ keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 # The gates removed with the old cones of the changed registers are those that flow/eco2.tcl lists
 # in 5_6_eco2_removed.txt, and the moved start cells those that stand elsewhere in the final DEF
 # than in the first revision's, written here by make eco2_except (scripts/write_eco2_except.py).
-# The removed gates and the moved cells are those of ECO 2 in run 046 (the mended patch). The list is written again
+# The removed gates and the moved cells are those of ECO 2 in run 047 (the mended patch). The list is written again
 # whenever the base is synthesized or ECO 2 run anew.
 except = ["u_errors.*", "u_ecc.class_*", "u_cfg.answer_length[3]$_SDFFE_PP0P_", "u_cfg.answer_marked$_SDFFE_PP0P_", "u_cfg.answer_q[9]$_DFFE_PP_", "u_cfg.cfg_clear_q$_DFF_P_", "u_cfg.given_value[0]$_DFFE_PP_", "u_cfg.given_value[1]$_DFFE_PP_",
           "u_cfg.given_value[2]$_DFFE_PP_", "u_cfg.given_value[3]$_DFFE_PP_", "u_cfg.given_value[4]$_DFFE_PP_", "u_cfg.given_value[5]$_DFFE_PP_", "u_cfg.given_value[6]$_DFFE_PP_", "u_cfg.given_value[7]$_DFFE_PP_", "u_cfg.held$_SDFFE_PP0P_", "u_cfg.held_register[0]$_DFFE_PP_",
@@ -62,45 +62,50 @@ except = ["u_errors.*", "u_ecc.class_*", "u_cfg.answer_length[3]$_SDFFE_PP0P_", 
           "_44077_", "_44652_", "_44661_", "_44657_", "_44658_", "_44659_", "_44660_", "_44667_",
           "_44666_", "_44664_", "_44663_", "_44665_", "_44674_", "_44671_", "_44672_", "_44673_",
           "_44681_", "_44677_", "_44678_", "_44679_", "_44680_", "_44688_", "_44685_", "_44686_",
-          "_44687_", "_44075_", "_44074_", "_45021_", "_45022_", "fanout3936", "_23818_", "_23875_",
-          "_24973_", "_25676_", "_28201_", "_33233_", "_35293_", "_35505_", "_40139_", "_40152_",
-          "_40191_", "_41257_", "_41260_", "_41615_", "_41620_", "_41737_", "_42420_", "_42696_",
-          "_42702_", "_42786_", "_42827_", "_44064_", "_44181_", "fanout10456", "fanout4042", "fanout4045",
-          "fanout4050", "fanout4350", "fanout4415", "fanout4422", "fanout4429", "fanout4439", "fanout4442", "fanout4451",
-          "fanout4452", "fanout4454", "fanout4459", "fanout4466", "fanout4468", "fanout4470", "fanout4486", "fanout4487",
-          "fanout4500", "fanout4508", "fanout4509", "fanout4510", "fanout4579", "fanout4580", "fanout4618", "fanout4627",
-          "fanout4785", "fanout4786", "fanout4788", "fanout5189", "fanout5213", "fanout5216", "fanout5223", "fanout5227",
-          "fanout5235", "fanout5240", "fanout5262", "fanout5598", "fanout5796", "fanout5893", "fanout5894", "fanout5896",
-          "fanout5897", "fanout5899", "fanout5901", "fanout5902", "fanout5915", "fanout5918", "fanout5919", "fanout5921",
-          "fanout5923", "fanout5925", "fanout5926", "fanout5928", "fanout5932", "fanout5943", "fanout5944", "fanout6818",
-          "fanout6875", "fanout6884", "fanout6889", "fanout7085", "fanout7191", "fanout7287", "fanout7534", "fanout7692",
-          "fanout7701", "fanout7703", "fanout7728", "fanout7729", "fanout7888", "fanout7903", "fanout8133", "fanout8166",
-          "fanout8235", "fanout8683", "fanout8779", "fanout8821", "fanout9053", "fanout9093", "fanout9277", "fanout9280",
-          "fanout9282", "fanout9284", "fanout9308", "fanout9320", "fanout9694", "fanout9695", "rebuffer10164", "rebuffer9904",
-          "spare_copy0_0", "spare_copy0_1", "spare_copy0_2", "spare_copy0_3", "spare_copy0_4", "spare_copy0_5", "spare_copy0_6", "spare_copy0_7",
-          "spare_copy0_8", "spare_copy0_9", "spare_copy0_tie", "u_cfg.commit_mapping[0]$_SDFFE_PP0P_", "u_ctrl.u_copy0._081_", "u_ctrl.u_copy0._082_", "u_ctrl.u_copy0._083_", "u_ctrl.u_copy0._084_",
-          "u_ctrl.u_copy0._085_", "u_ctrl.u_copy0._086_", "u_ctrl.u_copy0._088_", "u_ctrl.u_copy0._089_", "u_ctrl.u_copy0._090_", "u_ctrl.u_copy0._091_", "u_ctrl.u_copy0._092_", "u_ctrl.u_copy0._093_",
-          "u_ctrl.u_copy0._094_", "u_ctrl.u_copy0._095_", "u_ctrl.u_copy0._096_", "u_ctrl.u_copy0._097_", "u_ctrl.u_copy0._098_", "u_ctrl.u_copy0._099_", "u_ctrl.u_copy0._100_", "u_ctrl.u_copy0._101_",
-          "u_ctrl.u_copy0._102_", "u_ctrl.u_copy0._103_", "u_ctrl.u_copy0._104_", "u_ctrl.u_copy0._105_", "u_ctrl.u_copy0._106_", "u_ctrl.u_copy0._107_", "u_ctrl.u_copy0._108_", "u_ctrl.u_copy0._109_",
-          "u_ctrl.u_copy0._110_", "u_ctrl.u_copy0._111_", "u_ctrl.u_copy0._112_", "u_ctrl.u_copy0._113_", "u_ctrl.u_copy0._114_", "u_ctrl.u_copy0._115_", "u_ctrl.u_copy0._116_", "u_ctrl.u_copy0._117_",
-          "u_ctrl.u_copy0._118_", "u_ctrl.u_copy0._119_", "u_ctrl.u_copy0._120_", "u_ctrl.u_copy0._121_", "u_ctrl.u_copy0._122_", "u_ctrl.u_copy0._123_", "u_ctrl.u_copy0._124_", "u_ctrl.u_copy0._125_",
-          "u_ctrl.u_copy0._126_", "u_ctrl.u_copy0._127_", "u_ctrl.u_copy0._128_", "u_ctrl.u_copy0._129_", "u_ctrl.u_copy0._130_", "u_ctrl.u_copy0._131_", "u_ctrl.u_copy0._132_", "u_ctrl.u_copy0._133_",
-          "u_ctrl.u_copy0._134_", "u_ctrl.u_copy0._135_", "u_ctrl.u_copy0._136_", "u_ctrl.u_copy0._137_", "u_ctrl.u_copy0._138_", "u_ctrl.u_copy0._139_", "u_ctrl.u_copy0._140_", "u_ctrl.u_copy0._141_",
-          "u_ctrl.u_copy0._142_", "u_ctrl.u_copy0._143_", "u_ctrl.u_copy0._145_", "u_ctrl.u_copy0._146_", "u_ctrl.u_copy0._147_", "u_ctrl.u_copy0._148_", "u_ctrl.u_copy0._149_", "u_ctrl.u_copy0._150_",
-          "u_ctrl.u_copy0._151_", "u_ctrl.u_copy0._152_", "u_ctrl.u_copy0._153_", "u_ctrl.u_copy0._154_", "u_ctrl.u_copy0._155_", "u_ctrl.u_copy0._156_", "u_ctrl.u_copy0._157_", "u_ctrl.u_copy0._158_",
-          "u_ctrl.u_copy0._159_", "u_ctrl.u_copy0._160_", "u_ctrl.u_copy0._161_", "u_ctrl.u_copy0.active_mapping[0]$_SDFF_PP0_", "u_ctrl.u_copy0.active_mapping[0]$_SDFF_PP0__3534", "u_ctrl.u_copy0.active_mapping[1]$_SDFF_PP0_", "u_ctrl.u_copy0.active_mapping[1]$_SDFF_PP0__3535", "u_ctrl.u_copy0.active_mapping[2]$_SDFF_PP0_",
-          "u_ctrl.u_copy0.active_mapping[2]$_SDFF_PP0__3536", "u_ctrl.u_copy0.active_set$_SDFF_PP0_", "u_ctrl.u_copy0.active_set$_SDFF_PP0__3537", "u_ctrl.u_copy0.ecc_set$_DFF_P__3538", "u_ctrl.u_copy0.fanout3991", "u_ctrl.u_copy0.fanout3992", "u_ctrl.u_copy0.fanout3993", "u_ctrl.u_copy0.fanout4179",
-          "u_ctrl.u_copy0.fanout4496", "u_ctrl.u_copy0.fanout4501", "u_ctrl.u_copy0.fanout9690", "u_ctrl.u_copy0.fanout9691", "u_ctrl.u_copy0.fanout9806", "u_ctrl.u_copy0.frame[0]$_SDFF_PP1_", "u_ctrl.u_copy0.frame[0]$_SDFF_PP1__3539", "u_ctrl.u_copy0.frame[1]$_SDFF_PP1_",
-          "u_ctrl.u_copy0.frame[1]$_SDFF_PP1__3540", "u_ctrl.u_copy0.last_slot$_SDFF_PP1_", "u_ctrl.u_copy0.last_slot$_SDFF_PP1__3541", "u_ctrl.u_copy0.pending$_SDFF_PP0_", "u_ctrl.u_copy0.pending$_SDFF_PP0__3542", "u_ctrl.u_copy0.pending_mapping[0]$_SDFF_PP0_", "u_ctrl.u_copy0.pending_mapping[0]$_SDFF_PP0__3543", "u_ctrl.u_copy0.pending_mapping[1]$_SDFF_PP0_",
-          "u_ctrl.u_copy0.pending_mapping[1]$_SDFF_PP0__3544", "u_ctrl.u_copy0.pending_mapping[2]$_SDFF_PP0__3545", "u_ctrl.u_copy0.read_frame[0]$_SDFF_PP0_", "u_ctrl.u_copy0.read_frame[0]$_SDFF_PP0__3546", "u_ctrl.u_copy0.read_frame[1]$_SDFF_PP0_", "u_ctrl.u_copy0.read_frame[1]$_SDFF_PP0__3547", "u_ctrl.u_copy0.read_valid$_SDFF_PP0_", "u_ctrl.u_copy0.read_valid$_SDFF_PP0__3548",
-          "u_ctrl.u_copy0.running$_SDFF_PP0_", "u_ctrl.u_copy0.running$_SDFF_PP0__3549", "u_ctrl.u_copy0.slot[0]$_SDFF_PP1_", "u_ctrl.u_copy0.slot[0]$_SDFF_PP1__3550", "u_ctrl.u_copy0.slot[1]$_SDFF_PP1_", "u_ctrl.u_copy0.slot[1]$_SDFF_PP1__3551", "u_ctrl.u_copy0.slot[2]$_SDFF_PP1_", "u_ctrl.u_copy0.slot[2]$_SDFF_PP1__3552",
-          "u_ctrl.u_copy0.table_mapping[0]$_SDFF_PP0__3553", "u_ctrl.u_copy0.table_mapping[1]$_SDFF_PP0_", "u_ctrl.u_copy0.table_mapping[1]$_SDFF_PP0__3554", "u_ctrl.u_copy0.table_mapping[2]$_SDFF_PP0_", "u_ctrl.u_copy0.table_mapping[2]$_SDFF_PP0__3555", "u_ctrl.u_copy0.take$_SDFF_PP0__3557", "u_ecc.u_dec0._282_", "u_ecc.u_dec0._304_",
-          "u_ecc.u_dec0._421_", "u_ecc.u_dec1._304_", "u_ecc.u_dec1._356_", "u_ecc.u_dec3._282_", "u_ecc.u_dec3._421_", "u_ecc.u_dec5._282_", "u_ecc.u_dec5._382_", "u_ecc.u_dec5._421_",
-          "u_ecc.u_dec6._282_", "u_ecc.u_dec6._326_", "u_ecc.u_dec6._373_", "u_ecc.u_dec6._380_", "u_ecc.u_dec6._381_", "u_ecc.u_dec6._382_", "u_ecc.u_dec6._435_", "u_ecc.u_dec6._437_",
-          "u_ecc.u_dec7._326_", "u_ecc.u_dec7._356_", "u_ecc.u_dec7._421_", "u_ecc.u_dec7._437_", "u_ecc.u_dec7.wire4076", "u_ecc.u_dec7.wire4082", "u_staging.g_group[0].read_q[20]$_DFF_PN0_", "u_staging.g_group[0].read_q[4]$_DFF_PN0_",
-          "u_staging.g_group[0].read_q[5]$_DFF_PN0_", "u_staging.g_group[0].read_q[7]$_DFF_PN0_", "u_staging.g_group[1].read_q[11]$_DFF_PN0_", "u_xbar.select_q[165]$_DFF_P__3350", "u_xbar.select_q[189]$_DFF_P__3376", "u_xbar.select_q[194]$_DFF_P_", "u_xbar.select_q[240]$_DFF_P_", "u_xbar.select_q[59]$_DFF_P__3488",
-          "wire4503"]
-reason = "the error flags, the corrected-read count, the set tag and the class registers, and the give-back's flops of the configuration path (held value and register, answer marks, the taken flag and its two synchronizers, and registers that the base's synthesis had merged), are new flops on leaves with free sinks, listed by name from the ECO's leaf report where no pattern covers them; the 191 listed gates of synthesis names fed only the replaced cones of the changed registers and were removed; the other 291 listed start cells stand elsewhere than in the first revision: drivers that the ECO's sizing step or its closure rounds resized, which the legalizer moved to fit the larger cell, and their neighbours, which the legalizer freed and moved to make room (most around the frame controller's first copy, run 046)"
+          "_44687_", "_44075_", "_44074_", "_45021_", "_45022_", "fanout3936", "_23818_", "_23867_",
+          "_23875_", "_24871_", "_24925_", "_25676_", "_26393_", "_33233_", "_35201_", "_35208_",
+          "_35293_", "_35505_", "_40139_", "_40152_", "_40191_", "_40638_", "_41257_", "_41260_",
+          "_41604_", "_41615_", "_41620_", "_41737_", "_42420_", "_42786_", "_42827_", "_44064_",
+          "_44181_", "closure3_rebuffer_810474", "fanout10456", "fanout3934", "fanout4042", "fanout4045", "fanout4350", "fanout4415",
+          "fanout4416", "fanout4422", "fanout4429", "fanout4436", "fanout4437", "fanout4439", "fanout4442", "fanout4454",
+          "fanout4459", "fanout4470", "fanout4479", "fanout4486", "fanout4487", "fanout4500", "fanout4508", "fanout4509",
+          "fanout4510", "fanout4580", "fanout4584", "fanout4618", "fanout4788", "fanout4791", "fanout4803", "fanout4829",
+          "fanout5189", "fanout5195", "fanout5207", "fanout5213", "fanout5215", "fanout5216", "fanout5223", "fanout5224",
+          "fanout5226", "fanout5227", "fanout5231", "fanout5235", "fanout5238", "fanout5262", "fanout5265", "fanout5266",
+          "fanout5267", "fanout5268", "fanout5796", "fanout5848", "fanout5893", "fanout5894", "fanout5896", "fanout5897",
+          "fanout5898", "fanout5899", "fanout5901", "fanout5902", "fanout5908", "fanout5915", "fanout5917", "fanout5918",
+          "fanout5919", "fanout5921", "fanout5923", "fanout5925", "fanout5926", "fanout5928", "fanout5929", "fanout5931",
+          "fanout5932", "fanout5933", "fanout5936", "fanout5943", "fanout5944", "fanout6535", "fanout6763", "fanout6855",
+          "fanout6875", "fanout6876", "fanout6884", "fanout6889", "fanout7191", "fanout7256", "fanout7287", "fanout7294",
+          "fanout7311", "fanout7492", "fanout7692", "fanout7701", "fanout7703", "fanout7723", "fanout7728", "fanout7729",
+          "fanout7849", "fanout7850", "fanout7888", "fanout8166", "fanout8235", "fanout8571", "fanout8683", "fanout8734",
+          "fanout8748", "fanout8821", "fanout8896", "fanout8912", "fanout9021", "fanout9040", "fanout9053", "fanout9093",
+          "fanout9277", "fanout9280", "fanout9282", "fanout9284", "fanout9308", "fanout9320", "fanout9694", "fanout9695",
+          "rebuffer10164", "rebuffer9898", "rebuffer9904", "rebuffer9915", "spare_copy0_0", "spare_copy0_1", "spare_copy0_2", "spare_copy0_3",
+          "spare_copy0_4", "spare_copy0_5", "spare_copy0_6", "spare_copy0_7", "spare_copy0_8", "spare_copy0_9", "spare_copy0_tie", "u_ctrl.u_copy0._081_",
+          "u_ctrl.u_copy0._082_", "u_ctrl.u_copy0._083_", "u_ctrl.u_copy0._084_", "u_ctrl.u_copy0._085_", "u_ctrl.u_copy0._088_", "u_ctrl.u_copy0._089_", "u_ctrl.u_copy0._090_", "u_ctrl.u_copy0._091_",
+          "u_ctrl.u_copy0._092_", "u_ctrl.u_copy0._093_", "u_ctrl.u_copy0._094_", "u_ctrl.u_copy0._095_", "u_ctrl.u_copy0._096_", "u_ctrl.u_copy0._097_", "u_ctrl.u_copy0._098_", "u_ctrl.u_copy0._099_",
+          "u_ctrl.u_copy0._100_", "u_ctrl.u_copy0._101_", "u_ctrl.u_copy0._102_", "u_ctrl.u_copy0._103_", "u_ctrl.u_copy0._104_", "u_ctrl.u_copy0._105_", "u_ctrl.u_copy0._106_", "u_ctrl.u_copy0._107_",
+          "u_ctrl.u_copy0._108_", "u_ctrl.u_copy0._109_", "u_ctrl.u_copy0._110_", "u_ctrl.u_copy0._111_", "u_ctrl.u_copy0._112_", "u_ctrl.u_copy0._113_", "u_ctrl.u_copy0._114_", "u_ctrl.u_copy0._115_",
+          "u_ctrl.u_copy0._116_", "u_ctrl.u_copy0._117_", "u_ctrl.u_copy0._118_", "u_ctrl.u_copy0._119_", "u_ctrl.u_copy0._120_", "u_ctrl.u_copy0._121_", "u_ctrl.u_copy0._122_", "u_ctrl.u_copy0._123_",
+          "u_ctrl.u_copy0._124_", "u_ctrl.u_copy0._125_", "u_ctrl.u_copy0._126_", "u_ctrl.u_copy0._127_", "u_ctrl.u_copy0._128_", "u_ctrl.u_copy0._129_", "u_ctrl.u_copy0._130_", "u_ctrl.u_copy0._131_",
+          "u_ctrl.u_copy0._132_", "u_ctrl.u_copy0._133_", "u_ctrl.u_copy0._134_", "u_ctrl.u_copy0._135_", "u_ctrl.u_copy0._136_", "u_ctrl.u_copy0._137_", "u_ctrl.u_copy0._138_", "u_ctrl.u_copy0._139_",
+          "u_ctrl.u_copy0._140_", "u_ctrl.u_copy0._141_", "u_ctrl.u_copy0._142_", "u_ctrl.u_copy0._143_", "u_ctrl.u_copy0._145_", "u_ctrl.u_copy0._146_", "u_ctrl.u_copy0._147_", "u_ctrl.u_copy0._148_",
+          "u_ctrl.u_copy0._149_", "u_ctrl.u_copy0._150_", "u_ctrl.u_copy0._151_", "u_ctrl.u_copy0._152_", "u_ctrl.u_copy0._153_", "u_ctrl.u_copy0._154_", "u_ctrl.u_copy0._155_", "u_ctrl.u_copy0._156_",
+          "u_ctrl.u_copy0._157_", "u_ctrl.u_copy0._158_", "u_ctrl.u_copy0._159_", "u_ctrl.u_copy0._160_", "u_ctrl.u_copy0._161_", "u_ctrl.u_copy0.active_mapping[0]$_SDFF_PP0_", "u_ctrl.u_copy0.active_mapping[0]$_SDFF_PP0__3534", "u_ctrl.u_copy0.active_mapping[1]$_SDFF_PP0_",
+          "u_ctrl.u_copy0.active_mapping[1]$_SDFF_PP0__3535", "u_ctrl.u_copy0.active_mapping[2]$_SDFF_PP0_", "u_ctrl.u_copy0.active_mapping[2]$_SDFF_PP0__3536", "u_ctrl.u_copy0.active_set$_SDFF_PP0_", "u_ctrl.u_copy0.active_set$_SDFF_PP0__3537", "u_ctrl.u_copy0.ecc_set$_DFF_P__3538", "u_ctrl.u_copy0.fanout3991", "u_ctrl.u_copy0.fanout3992",
+          "u_ctrl.u_copy0.fanout3993", "u_ctrl.u_copy0.fanout4179", "u_ctrl.u_copy0.fanout4496", "u_ctrl.u_copy0.fanout4501", "u_ctrl.u_copy0.fanout9690", "u_ctrl.u_copy0.fanout9691", "u_ctrl.u_copy0.fanout9806", "u_ctrl.u_copy0.frame[0]$_SDFF_PP1_",
+          "u_ctrl.u_copy0.frame[0]$_SDFF_PP1__3539", "u_ctrl.u_copy0.frame[1]$_SDFF_PP1_", "u_ctrl.u_copy0.frame[1]$_SDFF_PP1__3540", "u_ctrl.u_copy0.last_slot$_SDFF_PP1_", "u_ctrl.u_copy0.last_slot$_SDFF_PP1__3541", "u_ctrl.u_copy0.pending$_SDFF_PP0_", "u_ctrl.u_copy0.pending$_SDFF_PP0__3542", "u_ctrl.u_copy0.pending_mapping[0]$_SDFF_PP0_",
+          "u_ctrl.u_copy0.pending_mapping[0]$_SDFF_PP0__3543", "u_ctrl.u_copy0.pending_mapping[1]$_SDFF_PP0_", "u_ctrl.u_copy0.pending_mapping[1]$_SDFF_PP0__3544", "u_ctrl.u_copy0.pending_mapping[2]$_SDFF_PP0__3545", "u_ctrl.u_copy0.read_frame[0]$_SDFF_PP0_", "u_ctrl.u_copy0.read_frame[0]$_SDFF_PP0__3546", "u_ctrl.u_copy0.read_frame[1]$_SDFF_PP0_", "u_ctrl.u_copy0.read_frame[1]$_SDFF_PP0__3547",
+          "u_ctrl.u_copy0.read_valid$_SDFF_PP0_", "u_ctrl.u_copy0.read_valid$_SDFF_PP0__3548", "u_ctrl.u_copy0.running$_SDFF_PP0_", "u_ctrl.u_copy0.running$_SDFF_PP0__3549", "u_ctrl.u_copy0.slot[0]$_SDFF_PP1_", "u_ctrl.u_copy0.slot[0]$_SDFF_PP1__3550", "u_ctrl.u_copy0.slot[1]$_SDFF_PP1_", "u_ctrl.u_copy0.slot[1]$_SDFF_PP1__3551",
+          "u_ctrl.u_copy0.slot[2]$_SDFF_PP1_", "u_ctrl.u_copy0.slot[2]$_SDFF_PP1__3552", "u_ctrl.u_copy0.table_mapping[0]$_SDFF_PP0__3553", "u_ctrl.u_copy0.table_mapping[1]$_SDFF_PP0_", "u_ctrl.u_copy0.table_mapping[1]$_SDFF_PP0__3554", "u_ctrl.u_copy0.table_mapping[2]$_SDFF_PP0_", "u_ctrl.u_copy0.table_mapping[2]$_SDFF_PP0__3555", "u_ctrl.u_copy0.table_set$_SDFF_PP0__3556",
+          "u_ctrl.u_copy0.take$_SDFF_PP0_", "u_ctrl.u_copy0.take$_SDFF_PP0__3557", "u_ecc.u_dec0._421_", "u_ecc.u_dec2._304_", "u_ecc.u_dec4._403_", "u_ecc.u_dec5._282_", "u_ecc.u_dec5._382_", "u_ecc.u_dec6._326_",
+          "u_ecc.u_dec6._373_", "u_ecc.u_dec6._376_", "u_ecc.u_dec6._380_", "u_ecc.u_dec6._381_", "u_ecc.u_dec6._382_", "u_ecc.u_dec6._403_", "u_ecc.u_dec6._421_", "u_ecc.u_dec6._435_",
+          "u_ecc.u_dec6._437_", "u_ecc.u_dec7._282_", "u_ecc.u_dec7._303_", "u_ecc.u_dec7._304_", "u_ecc.u_dec7._324_", "u_ecc.u_dec7._326_", "u_ecc.u_dec7._356_", "u_ecc.u_dec7._403_",
+          "u_ecc.u_dec7._421_", "u_ecc.u_dec7._437_", "u_ecc.u_dec7.wire4076", "u_ecc.u_dec7.wire4082", "u_staging.g_group[0].read_q[12]$_DFF_PN0_", "u_staging.g_group[0].read_q[19]$_DFF_PN0_", "u_staging.g_group[0].read_q[20]$_DFF_PN0_", "u_staging.g_group[0].read_q[21]$_DFF_PN0_",
+          "u_staging.g_group[0].read_q[4]$_DFF_PN0_", "u_staging.g_group[0].read_q[5]$_DFF_PN0_", "u_staging.g_group[0].read_q[7]$_DFF_PN0_", "u_staging.g_group[1].read_q[11]$_DFF_PN0_", "u_staging.g_group[1].read_q[1]$_DFF_PN0_", "u_xbar.select_q[165]$_DFF_P__3350", "u_xbar.select_q[189]$_DFF_P__3376", "u_xbar.select_q[194]$_DFF_P_",
+          "u_xbar.select_q[240]$_DFF_P_", "u_xbar.select_q[59]$_DFF_P_", "u_xbar.select_q[59]$_DFF_P__3488", "wire4503"]
+reason = "the error flags, the corrected-read count, the set tag and the class registers, and the give-back's flops of the configuration path (held value and register, answer marks, the taken flag and its two synchronizers, and registers that the base's synthesis had merged), are new flops on leaves with free sinks, listed by name from the ECO's leaf report where no pattern covers them; the 191 listed gates of synthesis names fed only the replaced cones of the changed registers and were removed; the other 334 listed start cells stand elsewhere than in the first revision: drivers that the ECO's sizing step or its closure rounds resized, which the legalizer moved to fit the larger cell, and their neighbours, which the legalizer freed and moved to make room (most around the frame controller's first copy and decoders 6 and 7, run 047)"
 
 [[goal]]
 figure = "eco2_cells"
