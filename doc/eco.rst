@@ -203,7 +203,7 @@ The flow synthesizes the whole design for area, and each decoder's classificatio
 Cell count
 ~~~~~~~~~~
 
-The budget is 300 added and moved cells. Resized cells are counted apart (``cells_resized``). The mended patch of run 045 misses it by its own logic: 807 cells were added before any repair (700 gates, 56 flops, 23 ties and 28 fanout buffers on existing nets past 8 loads), and 903 with the cone rule of commit 7313e21, and sign-off counted 1,279 added and moved cells after the closure rounds of ``make eco2`` in run 046, against 278 for release 1.2's patch in run 041. The rest of this section and its table are release 1.2's patch. Run 040 used 281 with four group registers. Before building the class registers we counted from that figure: the four group flops and their four ties go, and so does the OR ahead of them, which reappears after the class registers with about the same gates. Sixteen class flops come in. With one tie per flop, as in run 040, that is 12 + 12 = 24 cells more, 305 in all. A tie may drive up to eight ``RESET_B`` pins under the kit's fanout limit, so the script now shares a tie among new flops of one unit within 40 um of each other, which gave an estimate of about 290. With area recovery, since run 043, a new flop takes no sink inside a fence, since the legalizer had moved flops placed at select fence sinks up to 50 um after their ties were shared (a tie then stood 95.9 um from a pin). No clock load cell is removed: the new flops join leaves with free sinks, which count the load cells as sinks.
+The budget is 300 added and moved cells. Resized cells are counted apart (``cells_resized``). The mended patch misses it by its own logic: in run 047 the ECO step added 858 cells before any repair (707 gates, 56 flops, 22 ties and 73 fanout buffers on existing nets past 8 loads; the delay mapping reads some syndrome bits more often than the area mapping, which put more of them past 8 loads), and sign-off counted 1,285 added and moved cells after the closure rounds of ``make eco2``, against 278 for release 1.2's patch in run 041. The rest of this section and its table are release 1.2's patch. Run 040 used 281 with four group registers. Before building the class registers we counted from that figure: the four group flops and their four ties go, and so does the OR ahead of them, which reappears after the class registers with about the same gates. Sixteen class flops come in. With one tie per flop, as in run 040, that is 12 + 12 = 24 cells more, 305 in all. A tie may drive up to eight ``RESET_B`` pins under the kit's fanout limit, so the script now shares a tie among new flops of one unit within 40 um of each other, which gave an estimate of about 290. With area recovery, since run 043, a new flop takes no sink inside a fence, since the legalizer had moved flops placed at select fence sinks up to 50 um after their ties were shared (a tie then stood 95.9 um from a pin). No clock load cell is removed: the new flops join leaves with free sinks, which count the load cells as sinks.
 
 .. list-table::
    :header-rows: 1

@@ -156,7 +156,7 @@ The base revision ships without the two changes below. The second revision conta
 Hand-off views
 --------------
 
-Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The base revision's views were built from the last closure round of run 040, and the second revision's from run 041, which applies the ECOs to that base. Both revisions are signed off (SIGNOFF PASS, runs 040 and 041). At the commits after release 1.2 that carry the mended second revision, ``make handoff`` stops at ECO 2 (Open items below), so release 1.2's views are those that ``make handoff`` writes at commit 126a157, with the patches kept under ``eco/release_1_2``.
+Each revision is delivered with the views below, written from its finished database into ``build/handoff/base/`` and ``build/handoff/eco2/`` by ``make handoff``, which first brings the base and both ECOs up to date. ``make handoff_views`` writes the views alone, once both databases are finished. The base revision's views come from the last closure round of the base (run 040's database, which run 047 rebuilt to the same DEF file), and the second revision's from the mended second revision of run 047, which applies ECO 1 and the mended ECO 2 to that base. The base is signed off (SIGNOFF PASS); the mended second revision passes every check of the sign-off command but the ECO cell budget, which is open (Open items below). Release 1.2's views, whose second revision has the two faults of the table error registers, are those that ``make handoff`` writes at commit 126a157.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,8 @@ Release 1.2 is declared at commit 126a157, with the databases that ``make signof
 Open items
 ----------
 
-- Utilization of the routed core is 52.0% (52.2% with both ECOs) against our own band of 40 to 50%. It is an item of our floorplan check, not of the sign-off command, and the block's outline and pins are those of the interface.
-- Table error classes and lost reads. The interface (section Table error flags) classes table errors by decode outcome, so the triple error of design review row E3 sets the double-error flag of its set and is not counted as corrected, and a read of ``STATUS``, ``ERRORS`` or ``CORRECTED`` whose answer a reset of the configuration path drops gives back what it returned. Release 1.2's second revision (run 041, and its views) still classes by syndrome weight and gives nothing back. The mended patch passes the bench, but its layout on the first revision is not signed off (run 046): on the database of ``make eco2`` equivalence, the gate-level bench, electrical, clocks and frozen pass, and setup misses by 0.643 ns on decoder 7's two class registers. The patch adds 903 cells before repair against the ECO budget of 300 (1,279 counted by sign-off after the closure rounds). The second revision's figures in these notes are release 1.2's.
-- Slew, load and fanout are met in both revisions at every corner, and every scan port has a buffer (runs 040 and 041).
-- Hold and our clock limits are met in both revisions (runs 040 and 041). The port registers' clock arrivals spread by up to 0.198 ns at the slow corner (0.205 ns in the second revision), within the sign-off limit of 0.5 ns that the port budgets allow for.
+- Utilization of the routed core is 52.0% (52.7% with both ECOs) against our own band of 40 to 50%. It is an item of our floorplan check, not of the sign-off command, and the block's outline and pins are those of the interface.
+- Table error classes and lost reads. The interface (section Table error flags) classes table errors by decode outcome, so the triple error of design review row E3 sets the double-error flag of its set and is not counted as corrected, and a read of ``STATUS``, ``ERRORS`` or ``CORRECTED`` whose answer a reset of the configuration path drops gives back what it returned. The mended second revision of run 047 does both, and its views are those of ``make handoff`` at this commit. Release 1.2's second revision (run 041, and its views) still classes by syndrome weight and gives nothing back.
+- ECO cell budget. The mended ECO 2 adds and moves 1,285 cells as sign-off counts them, against the budget of 300 (858 added before repair, 707 of them gates), so its whole sign-off run ends SIGNOFF OPEN and the mended second revision is not signed off. Every other check of the sign-off command passes on it (run 047): setup +0.021 ns and hold +0.103 ns at sign-off, DRC and LVS clean, equivalence with the patched RTL, the frozen clock tree, pins and outline.
+- Slew, load and fanout are met in both revisions at every corner, and every scan port has a buffer (runs 040 and 047).
+- Hold and our clock limits are met in both revisions (runs 040 and 047). The port registers' clock arrivals spread by up to 0.198 ns at the slow corner (0.182 ns in the mended second revision), within the sign-off limit of 0.5 ns that the port budgets allow for.

@@ -130,3 +130,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 046_eco2_closure,make eco2: ECO step after its route (flow extraction with sign-off's scale),-2.83,-36.29,,,0,,,903 new cells; 1744 clock cells held FIRM; 191 dead gates removed
 046_eco2_closure,make eco2: closure rounds 4 to 6 (round 7 stopped the tool),-0.64,-1.17,,,0,,,sizing then 52 and 11 buffers after gates of one drive; 390 cells and 951 nets changed in all
 046_eco2_closure,mended ECO 2: sign-off (--only all but bench coverage mutants drc lvs),-0.643,-1.17,0.104,,,5.3076e+05,52.7,slack fails (decoder 7's class registers; pending row); eco2_cells 1279 (pending row); electrical clocks frozen equiv rtl gatesim pass
+047_eco2_signoff,make eco2: ECO step after its route (flow extraction with sign-off's scale),-3.31,-71.74,0.10,,0,,,858 new cells (707 gates 56 flops 22 ties 73 fanout buffers); classification cones mapped for delay to 5 levels; 1744 clock cells held FIRM; class_double[7] -0.78
+047_eco2_signoff,make eco2: closure rounds 4 to 8 (round 9 stopped the tool; flow/round_slack.tcl reading),0.021,0,0.103,,0,,,sizing then 48 9 3 and 1 buffers after gates of one drive; 591 cells and 1255 nets changed in all
+047_eco2_signoff,mended ECO 2: whole sign-off with --record,0.021,,0.103,,0,5.3176e+05,52.7,SIGNOFF OPEN: 29 groups pass (drc lvs bench coverage mutants equiv rtl gatesim frozen slack among them); eco2_cells 1285 (pending row)

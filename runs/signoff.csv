@@ -32,17 +32,17 @@ foix_elx_eco1,timed_endpoints,17523
 foix_elx_eco1,wire_length_um,3.14266e+06
 foix_elx_eco2,bench_cycles,8000
 foix_elx_eco2,bench_payload_bits_per_cycle,32
-foix_elx_eco2,cell_area_um2,522101
+foix_elx_eco2,cell_area_um2,531764
 foix_elx_eco2,core_area_um2,1.96646e+06
 foix_elx_eco2,die_area_um2,2.02951e+06
-foix_elx_eco2,eco2_cells,280
-foix_elx_eco2,excepted_endpoints,2580
+foix_elx_eco2,eco2_cells,1285
+foix_elx_eco2,excepted_endpoints,2602
 foix_elx_eco2,exceptions,16
-foix_elx_eco2,hold_slack_ns,0.09858
+foix_elx_eco2,hold_slack_ns,0.103092
 foix_elx_eco2,max_delays_ns,27.142
 foix_elx_eco2,period_ns,7.142
-foix_elx_eco2,power_mw,72.1627
-foix_elx_eco2,setup_slack_ns,0.130632
-foix_elx_eco2,synth_cells,29555
-foix_elx_eco2,timed_endpoints,17631
-foix_elx_eco2,wire_length_um,3.17889e+06
+foix_elx_eco2,power_mw,72.7171
+foix_elx_eco2,setup_slack_ns,0.021052
+foix_elx_eco2,synth_cells,28098
+foix_elx_eco2,timed_endpoints,17749
+foix_elx_eco2,wire_length_um,3.28633e+06
