@@ -263,11 +263,11 @@ The ECO step sizes the patch on the first revision's extraction before it routes
 
 A round that stops the tool is listed in the ECO's ``5_6_eco2_rounds.txt`` and not kept, and the rounds end there, since the same round on the same start stops in the same place; any other failure stops ``make``. The sizing rounds after a round that added buffers stopped the tool in the global router's callback (signal 11) in two of three trials, so no sizing round follows a buffer round.
 
-After each round that finishes, ``flow/round_slack.tcl`` reads the worst setup and hold slack on the round's own extraction at sign-off's capacitance scale, as the next round reads its start (on round 6 of run 046 this reading gave -0.64 ns where sign-off read -0.643 ns). The rounds end at the first one with at least 0.03 ns of setup slack and hold met (``ECO2_MET_SLACK``), and each round's line in ``5_6_eco2_rounds.txt`` gives its reading.
+After each round that finishes, ``flow/round_slack.tcl`` reads the worst setup and hold slack on the round's own extraction at sign-off's capacitance scale, as the next round reads its start (on round 6 of run 046 it gave -0.64 ns where sign-off read -0.643 ns, and on round 8 of run 047 +0.021 ns, as sign-off did). The rounds end at the first one with at least 0.03 ns of setup slack and hold met (``ECO2_MET_SLACK``), and each round's line in ``5_6_eco2_rounds.txt`` gives its reading.
 
 Last, an electrical round gives the next drive to each driver over a slew or load limit on the last round's extraction at sign-off's scale and routes its nets again. It does not size for setup. The buffers of the rounds count as added cells, and a start cell that a round resizes counts apart (``cells_resized``) unless the legalizer moves it.
 
-From before the ECO step's first legalization to the electrical round, every clock buffer, inverter, clock gate and clock load cell is ``FIRM``, which the legalizer neither moves nor frees when it makes room around a cell that does not fit. The electrical round sets them back to ``PLACED`` from the list that the ECO step wrote, and lists any that a round left in another status. Where the legalizer leaves two cells overlapping (``DPL-0033``), ``eco_legalize`` in ``flow/eco.tcl`` frees the cells that are not ``FIRM`` for its next try, and a held clock cell keeps its hold.
+From before the ECO step's first legalization to the electrical round, every clock buffer, inverter, clock gate and clock load cell is ``FIRM``, which the legalizer neither moves nor frees when it makes room around a cell that does not fit. The electrical round sets them back to ``PLACED`` from the list that the ECO step wrote, and lists any that a round left in another status. Where the legalizer leaves two cells overlapping (``DPL-0033``), ``eco_legalize`` in ``flow/eco.tcl`` frees both for its next try unless one is a held clock cell (``FIRM``, with a clock input and outputs on clock nets or none), which keeps its hold; a cell that overlaps a held clock cell first steps off it, to the side nearer its own centre. Other ``FIRM`` cells, such as the base's capture multiplexers, which the rounds may size up over their neighbours, are freed like any other. Four clock gates of ``u_table_a.u_cg_readback`` stand ``PLACED`` after the ECO step of run 047, cause not found, and the electrical round lists them.
 
 Clock leaves and scan
 ~~~~~~~~~~~~~~~~~~~~~
